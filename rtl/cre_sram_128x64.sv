@@ -1,0 +1,25 @@
+// One 128 x 64 register-file macro with a bit write mask, both ports on one clock.
+module cre_sram_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,     // valid in the cycle after the read
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask     // 1 writes the bit
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule
