@@ -1,0 +1,10 @@
+==========
+Otisco-CRE
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   design_review

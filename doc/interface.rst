@@ -1,0 +1,676 @@
+=====================
+Otisco-CRE interface
+=====================
+
+This is what is seen at the ports of ``cre_top`` and of its partitions, and at the AHB-Lite
+registers. The behaviour behind it (arithmetic, rounds and masks, errors, reset, latency) is set out
+in the specification (doc/plan.rst).
+
+Core timing is counted in ``core_clk`` cycles at the top's pins. A signal is in cycle c when it is
+driven after rising edge c and sampled at rising edge c+1. Every input and output of ``cre_top`` in
+the core domain passes through a register in the top with no logic between pin and flop.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - N
+     -
+     - core clock, 1.0 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - N
+     - none
+     - core reset, active low, asynchronous
+   * - ``fab_clk``
+     - in
+     - 1
+     - W
+     -
+     - fabric clock, 4.0 ns, asynchronous to ``core_clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - W
+     - fab
+     - AHB-Lite bus reset, active low, released synchronously
+   * - ``ing_valid``
+     - in
+     - 16
+     - S
+     - core
+     - bit p: port p drives a flit in this cycle
+   * - ``ing_tag``
+     - in
+     - 112
+     - S
+     - core
+     - tag of port p at [7p+6:7p]
+   * - ``ing_count``
+     - in
+     - 80
+     - S
+     - core
+     - contribution count of port p at [5p+4:5p]
+   * - ``ing_data``
+     - in
+     - 2048
+     - S
+     - core
+     - port p at [128p+127:128p], BF16 value k of port p at [128p+16k+15:128p+16k]
+   * - ``ing_credit``
+     - out
+     - 16
+     - N
+     - core
+     - bit p: one credit returned to port p
+   * - ``res_valid``
+     - out
+     - 1
+     - N
+     - core
+     - a result flit is on the ``res_`` outputs
+   * - ``res_tag``
+     - out
+     - 7
+     - N
+     - core
+     - tag of the result
+   * - ``res_count``
+     - out
+     - 9
+     - N
+     - core
+     - sum of the contribution counts of the ports in ``res_mask``
+   * - ``res_mask``
+     - out
+     - 16
+     - N
+     - core
+     - bit p: global port p contributed to this result
+   * - ``res_order``
+     - out
+     - 8
+     - N
+     - core
+     - leaves in merge order, see below
+   * - ``res_data``
+     - out
+     - 128
+     - N
+     - core
+     - BF16 value k at [16k+15:16k]
+   * - ``res_credit``
+     - in
+     - 1
+     - N
+     - core
+     - one freed consumer slot
+   * - ``core_ready``
+     - out
+     - 1
+     - N
+     - core
+     - core domain out of reset and swept
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - W
+     - fab
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - W
+     - fab
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - W
+     - fab
+     - IDLE 0, BUSY 1, NONSEQ 2, SEQ 3
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - W
+     - fab
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - W
+     - fab
+     - 2 (word) is the only legal size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - W
+     - fab
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - W
+     - fab
+     - the bus's ready, qualifies the address phase
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - W
+     - fab
+     - this slave's ready
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - W
+     - fab
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - W
+     - fab
+     - 0 OKAY, 1 ERROR
+   * - ``test_mode``
+     - in
+     - 1
+     - W
+     -
+     - 1 in ``shift`` and ``capture``
+   * - ``scan_en``
+     - in
+     - 1
+     - W
+     -
+     - 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 25
+     - W
+     -
+     - chain inputs, see below
+   * - ``scan_out``
+     - out
+     - 25
+     - W
+     -
+     - chain outputs, see below
+
+Scan bits are assigned by level: [3:0] the top's core chains, [4] the top's fabric chain, [8:5]
+``u_leaf0``, [12:9] ``u_leaf1``, [16:13] ``u_spine``, [20:17] ``u_leaf2`` and [24:21] ``u_leaf3``.
+Chains are stitched after placement, so in the RTL every ``scan_out`` bit is 0.
+
+``res_order`` holds the merged leaves at [2j+1:2j] for the j-th merge, first at [1:0], each as the
+leaf's number (0 for ``u_leaf0`` to 3 for ``u_leaf3``). The number of merges is the number of leaves
+with any bit in ``res_mask``, and the fields beyond it are 0.
+
+Ports and leaves
+================
+
+Leaf l serves global ports 4l to 4l+3. Leaves 2 and 3 are mirrored, so their local port i is global
+port 4l+3-i. Ties in a leaf's arbitration go to the lower local port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Local 0
+     - Local 1
+     - Local 2
+     - Local 3
+   * - ``u_leaf0``
+     - 0
+     - 1
+     - 2
+     - 3
+   * - ``u_leaf1``
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``u_leaf2``
+     - 11
+     - 10
+     - 9
+     - 8
+   * - ``u_leaf3``
+     - 15
+     - 14
+     - 13
+     - 12
+
+Ingress and credits
+===================
+
+A port transfers a flit in a cycle in which its ``ing_valid`` bit is high. There is no ready. The
+block accepts a flit when ``core_ready`` is high at the pins in that cycle and the sender holds a
+credit.
+
+Let k be the first cycle in which ``core_ready`` is high at the pins. ``ing_credit`` is all ones in
+cycles k to k+3. These are the four initial credits, and no other credit pulse falls in those
+cycles. The top keeps, for each port p, the number of credits that the sender holds, at pin timing.
+In cycle c it is the number of ``ing_credit[p]`` pulses in cycles k to c-1, less the flits accepted
+on port p in cycles k to c-1. A flit in cycle c is accepted if that number is above zero. Otherwise
+it is dropped and counted as NO_CREDIT, returns no credit and has no other effect. The number never
+exceeds four.
+
+An accepted flit on the pins in cycle x becomes eligible in its leaf in cycle x+3. A leaf takes at
+most one operation in any two consecutive cycles. Each take is the eligible flit with the earliest
+pin cycle, ties to the lower local port, unless a mask write is pending, which goes first. The
+leaf's take order is therefore the order of the pin cycle, ties to the lower local port. The credit
+pulse for a flit taken in cycle t is on the pins in cycle t+2, whether the leaf accepts the flit or
+drops it for a mask or duplicate error. So each port's pulses come in the order of its flits, the
+earliest pulse for a flit is in x+5, and the pulses of one leaf never share a cycle.
+
+Results and result credits
+==========================
+
+``res_valid`` is high for one cycle per result, in at most one of any two consecutive cycles. The
+other ``res_`` outputs are meaningful only in that cycle. Results leave in the order in which their
+rounds closed at the spine.
+
+A ``res_credit`` pulse in a cycle in which ``core_ready`` is high gives the block one credit, and a
+pulse while ``core_ready`` is low is ignored. The number of results on the pins since ``core_ready``
+rose never exceeds the number of credits given in earlier cycles. The consumer returns one pulse for
+each slot that is empty when ``core_ready`` rises, then one for each slot that it frees, and has at
+most 255 slots.
+
+Each value of ``res_data`` is the round's FP32 sum rounded to BF16. The leaf sums in its take order,
+the first contribution taken as it is, and the spine merges the leaf sums in the order given by
+``res_order``, the first taken as it is.
+
+Readiness
+=========
+
+If ``core_rst_n`` is first low at the pin in cycle f, ``core_ready`` is low from cycle f+3, or from
+f+4 when the falling edge meets the synchronizer's setup window. It rises within 140 cycles of
+``core_rst_n`` rising, after the meta sweep. In every cycle in which ``core_ready`` is low,
+``ing_credit`` and ``res_valid`` are low, and ``ing_valid`` and ``res_credit`` are ignored. When it
+rises every mask is zero and every counter is zero.
+
+AHB-Lite slave
+==============
+
+The slave samples an address phase at a rising edge of ``fab_clk`` when ``ahb_hsel``, ``ahb_hready``
+and ``ahb_htrans[1]`` are high. SEQ is handled as NONSEQ. ``ahb_hreadyout``, ``ahb_hresp`` and
+``ahb_hrdata`` come from flops, and the AHB inputs feed the slave's next state directly, so the
+response starts in the first cycle of the data phase. In reset and when idle, ``ahb_hreadyout`` is 1
+and ``ahb_hresp`` is 0. ``ahb_hrdata`` is 0 in every cycle except the last cycle of a counter read
+that ends OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Response
+   * - IDLE or BUSY, or no transfer
+     - zero-wait OKAY
+   * - any transfer while the slave sees ``core_ready`` low
+     - ERROR
+   * - ``ahb_hsize`` other than 2, ``ahb_haddr[1:0]`` not 0, or an unmapped address
+     - ERROR
+   * - read of a MASK register
+     - zero-wait OKAY, ``ahb_hrdata`` 0
+   * - write of a MASK register
+     - wait states, then OKAY
+   * - read of a counter
+     - wait states, then OKAY with the count
+   * - write of a counter
+     - wait states, then OKAY
+
+An ERROR response takes two cycles: ``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, then ``ahb_hreadyout``
+1 with ``ahb_hresp`` 1. A wait state has ``ahb_hreadyout`` 0 and ``ahb_hresp`` 0. A transfer that
+crosses to the core domain waits until the acknowledge returns, which takes between 2 and 10 wait
+states depending on the phase of the two clocks and on whether the previous handshake has finished.
+
+The slave sees ``core_ready`` through two ``fab_clk`` flops. Counting the rising edges of
+``fab_clk`` after ``core_ready`` changes at the pin, an address phase sampled at the first or second
+edge sees the old value, one at the third edge may see either, and one at the fourth or later sees
+the new value.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+   * - 0x000 + 4t, t = 0 to 127
+     - MASK[t]
+     - write sets the mask, read returns 0
+     - [15:0] participation mask of tag t, bit p for global port p, [31:16] ignored
+   * - 0x200
+     - CNT_OUTSIDE_MASK
+     - read, write clears
+     - [15:0] count, [31:16] read as 0, write data ignored
+   * - 0x204
+     - CNT_DUPLICATE
+     - read, write clears
+     - as above
+   * - 0x208
+     - CNT_NO_CREDIT
+     - read, write clears
+     - as above
+   * - 0x20C
+     - CNT_RESULT_SPECIAL
+     - read, write clears
+     - as above
+   * - 0x210
+     - CNT_MASK_DROP
+     - read, write clears
+     - as above
+
+Every other address in the 12-bit space gives ERROR. Every write to a MASK register is sent to the
+partitions, even when the mask does not change.
+
+Partition ports
+===============
+
+Every partition port is a flop at the port, with no logic between them. The leaf and the spine have
+the parameter ``LANES`` (4) and no other. ``core_rst_n`` at a partition is the top's synchronized
+reset.
+
+Leaf (``cre_leaf``)
+-------------------
+
+Local port i is wired as given in the table of ports and leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronized reset, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - chain ends
+   * - ``ing_valid``
+     - in
+     - 4
+     - bit i: local port i has a flit, already credit-checked by the top
+   * - ``ing_tag``
+     - in
+     - 28
+     - local port i at [7i+6:7i]
+   * - ``ing_count``
+     - in
+     - 20
+     - local port i at [5i+4:5i]
+   * - ``ing_data``
+     - in
+     - 512
+     - local port i at [128i+127:128i], value k at [128i+16k+15:128i+16k]
+   * - ``ing_credit``
+     - out
+     - 4
+     - bit i: one FIFO entry of local port i freed
+   * - ``fwd_valid``
+     - out
+     - 1
+     - a partial is on the ``fwd_`` outputs
+   * - ``fwd_tag``
+     - out
+     - 7
+     -
+   * - ``fwd_count``
+     - out
+     - 7
+     - sum of the contribution counts in this partial
+   * - ``fwd_ports``
+     - out
+     - 4
+     - bit i: local port i is in this partial (the arrived set)
+   * - ``fwd_data``
+     - out
+     - 256
+     - FP32 sum k at [32k+31:32k]
+   * - ``fwd_credit``
+     - in
+     - 1
+     - one spine input-buffer entry for this leaf freed
+   * - ``fwd_done_valid``
+     - in
+     - 1
+     - the spine has finished with this leaf's partial for ``fwd_done_tag``
+   * - ``fwd_done_tag``
+     - in
+     - 7
+     -
+   * - ``cfg_valid``
+     - in
+     - 1
+     - one-cycle pulse, mask write
+   * - ``cfg_tag``
+     - in
+     - 7
+     -
+   * - ``cfg_mask``
+     - in
+     - 4
+     - new mask slice, bit i for local port i
+   * - ``err_event``
+     - out
+     - 2
+     - one-cycle pulses, [0] OUTSIDE_MASK, [1] DUPLICATE
+   * - ``core_ready``
+     - out
+     - 1
+     - out of reset and the meta sweep is done
+
+Spine (``cre_spine``)
+---------------------
+
+N is the leaf number, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - as the leaf
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - chain ends
+   * - ``fwdN_valid``
+     - in
+     - 1 each
+     - partial of leaf N
+   * - ``fwdN_tag``
+     - in
+     - 7 each
+     -
+   * - ``fwdN_count``
+     - in
+     - 7 each
+     -
+   * - ``fwdN_ports``
+     - in
+     - 4 each
+     - bit j: global port 4N+j is in the partial
+   * - ``fwdN_data``
+     - in
+     - 256 each
+     - FP32 sum k at [32k+31:32k]
+   * - ``fwdN_credit``
+     - out
+     - 1 each
+     - one input-buffer entry of leaf N freed
+   * - ``fwd_done_valid``
+     - out
+     - 4
+     - bit N: done message for leaf N
+   * - ``fwd_done_tag``
+     - out
+     - 7
+     - tag of the done message, shared by the four leaves
+   * - ``res_valid``, ``res_tag``, ``res_count``, ``res_mask``, ``res_order``, ``res_data``
+     - out
+     - 1, 7, 9, 16, 8, 128
+     - as at the top
+   * - ``res_credit``
+     - in
+     - 1
+     - one result credit, already gated with ``core_ready`` by the top
+   * - ``cfg_valid``
+     - in
+     - 1
+     - one-cycle pulse, mask write
+   * - ``cfg_tag``
+     - in
+     - 7
+     -
+   * - ``cfg_mask``
+     - in
+     - 16
+     - new mask, bit p for global port p
+   * - ``err_event``
+     - out
+     - 3
+     - one-cycle pulses, [0] late partial (DUPLICATE), [1] RESULT_SPECIAL, [2] MASK_DROP
+   * - ``core_ready``
+     - out
+     - 1
+     - out of reset and the meta sweep is done
+
+Wiring in the top
+-----------------
+
+The top connects the partitions with wires only, apart from the registers named here.
+
+- Ingress of global port p passes the top's ingress register (with the credit check) to local port
+  i of leaf p/4, by the port table. ``ing_credit`` of each leaf passes a top register to the pins of
+  the same global ports.
+- ``fwd_`` outputs of ``u_leafN`` go to ``fwdN_`` of the spine. For leaves 0 and 1 ``fwdN_ports[j]``
+  is the leaf's ``fwd_ports[j]``, and for leaves 2 and 3 it is ``fwd_ports[3-j]``, so the spine sees
+  global order. ``fwdN_credit`` and ``fwd_done_valid[N]`` go to leaf N, and ``fwd_done_tag`` to all
+  four.
+- A mask write drives ``cfg_valid`` and ``cfg_tag`` of all five partitions in one cycle. The spine
+  gets the whole mask, and leaf l gets bit i = mask bit of global port 4l+i (leaves 0, 1) or 4l+3-i
+  (leaves 2, 3).
+- The spine's ``res_`` outputs pass the top's result register to the pins. ``res_credit`` passes a
+  top register to the spine, gated with the value that ``core_ready`` had at the pins in the same
+  cycle. The ingress valid bits are gated the same way after the ingress register.
+- The five ``core_ready`` outputs are ANDed and registered in the top. The ``err_event`` pulses feed
+  the counters.
+
+Where requests meet
+===================
+
+The outcome where two requests meet on one tag, register or resource. Where the order is free, the
+testbench must accept every outcome listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Flits of one tag from several ports of a leaf, back to back or in one cycle
+     - Summed in take order. The same-tag bypass hides the spacing, so the result equals that of
+       the same order with any spacing.
+   * - Partials of one tag from several leaves, back to back at the spine
+     - Merged in the spine's take order, reported in ``res_order``, with the same result as any
+       spacing.
+   * - A port sends the same tag twice before the leaf has forwarded
+     - The later one in take order is dropped (DUPLICATE). Its credit returns.
+   * - A port sends the same tag again after the leaf has forwarded
+     - Let r be the cycle of the round's result at the pins. A flit whose credit pulse is in r+2 or
+       earlier is dropped (DUPLICATE). One whose pulse is in r+4 or later is the port's contribution
+       to the next round. At r+3 either may happen.
+   * - Mask write and flits waiting at a leaf, or partials waiting at the spine
+     - The mask write is taken first.
+   * - Mask write that removes ports during an open round
+     - Contributions already summed stay, and later ones from removed ports are dropped
+       (OUTSIDE_MASK). A leaf forwards at once if its remaining ports have all arrived. The spine
+       closes the round at once if every leaf left in the mask has been merged. A partial of a leaf
+       with no port left, not yet merged, is dropped (MASK_DROP). ``res_mask`` lists the ports
+       whose contributions are in the result.
+   * - Mask write against contributions in flight
+     - Order free, at each partition separately. Each contribution of a removed port is either in
+       the result, with its port in ``res_mask``, or dropped and counted, as OUTSIDE_MASK at its
+       leaf or with its leaf's partial as MASK_DROP. The result data is the sum of exactly the ports
+       in ``res_mask``. A flit on the pins after the last data-phase cycle of the AHB write is
+       ordered after the write.
+   * - Mask write against a result waiting for egress
+     - The result leaves unchanged, with its data, count, order and ``res_mask``. The new mask
+       applies from the next round. A partial of the tag that reaches the spine before the result
+       leaves is dropped (DUPLICATE) and its leaf's round cleared. This happens only if ports are
+       added while the tag is not idle, which software must not do.
+   * - Two mask writes to one tag
+     - Applied in AHB order, since the crossing carries one request at a time.
+   * - Counter read against increments
+     - The count is captured at one core edge while the transfer waits. Events counted by then are
+       in it, later ones in the next read. Which side an event near the transfer falls is free.
+   * - Counter clear against increments
+     - After the clear the counter holds the number of events in the clear's own cycle. Earlier
+       events are discarded. Which side an event near the transfer falls is free.
+   * - Several events in one cycle
+     - All are counted. A counter stops at 0xFFFF until cleared.
+   * - Credits against a core reset
+     - Credits held by senders are void, and ``ing_credit`` is low while ``core_ready`` is low.
+       When it rises each port gets exactly the four initial pulses, then one per flit accepted
+       after that. A sender that keeps old credits has its surplus flits dropped (NO_CREDIT).
+   * - Result credits against a core reset
+     - The spine's count is 0 after the reset. Pulses while ``core_ready`` is low are ignored, and
+       a pulse in the cycle in which ``core_ready`` rises counts.
+   * - Results against a core reset
+     - A result on the pins in a cycle with ``core_ready`` high is valid, including the cycles
+       between ``core_rst_n`` falling and ``core_ready`` falling. Results not yet on the pins are
+       lost.
+   * - Flit without a credit
+     - Dropped in the top (NO_CREDIT). No credit pulse, no other effect.
+   * - Flit while ``core_ready`` is low
+     - Ignored, not counted.
+   * - Result credit and result in one cycle
+     - Both count.
+   * - Stalled result consumer
+     - Results wait in completion order. The leaves and the spine go on taking flits and partials
+       for other tags.
+   * - AHB transfer in the first cycle after ``fab_rst_n`` rises
+     - Served normally. A write or counter read may have a few more wait states while the
+       acknowledge of a transfer cut by the reset returns to idle.
+   * - AHB transfer in the first cycle after ``core_rst_n`` rises, alone or with ``fab_rst_n``
+     - ERROR, since ``core_ready`` is low during the sweep.
+   * - AHB transfer while ``core_ready`` is low
+     - ERROR. A transfer waiting for the acknowledge when the slave sees ``core_ready`` fall ends
+       with ERROR, or with OKAY if the acknowledge came first. Either way the core reset then
+       clears every mask and counter.
+   * - AHB transfer around a change of ``core_ready``
+     - By the edge count given for the slave's view of ``core_ready``.
+   * - Fabric reset during a transfer
+     - The transfer is abandoned. Its mask write or counter clear takes effect or not.
