@@ -14,8 +14,11 @@ module cre_compound_add #(
 
   logic [WIDTH-1:0] bit_propagate;
   logic [WIDTH-1:0] bit_generate;
-  logic [WIDTH-1:0] group_propagate [LEVELS+1];
-  logic [WIDTH-1:0] group_generate [LEVELS+1];
+
+  // The tree nodes are kept because the mapper, which sees no input delays,
+  // folds the tree into a ripple carry wherever a path looks short to it.
+  (* keep *) logic [WIDTH-1:0] group_propagate [LEVELS+1];
+  (* keep *) logic [WIDTH-1:0] group_generate [LEVELS+1];
   logic [WIDTH:0]   carry;               // carry into each bit, carry in 0
   logic [WIDTH:0]   carry_plus_one;      // carry into each bit, carry in 1
 

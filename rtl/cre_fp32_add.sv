@@ -88,132 +88,53 @@ module cre_fp32_add (
   assign swap = ~a_exp_not_less;
   assign diff_ba = ~diff_minus_one;
 
+  // SMALLER OPERAND
+  // The operand that may become the smaller one is shifted by the exponent
+  // parity before the swap. The parity is known early, so the far path in
+  // stage 2 needs only even shifts.
+  logic        eff_sub;
+  logic        odd_distance;
+  logic [24:0] small_term_a;
+  logic [24:0] small_term_b;
+
+  assign eff_sub = sign_a ^ sign_b;
+  assign odd_distance = exp_a[0] ^ exp_b[0];
+  assign small_term_a = odd_distance ? {1'b0, small_sig_a} : {small_sig_a, 1'b0};
+  assign small_term_b = odd_distance ? {1'b0, small_sig_b} : {small_sig_b, 1'b0};
+
   // SWAP
   logic [23:0] large_sig;
+  logic [24:0] small_term;
+  logic [7:0]  distance;
   logic [7:0]  large_scale;
   logic        large_sign;
-  logic        eff_sub;
 
   assign large_sig = swap ? sig_b : sig_a;
+  assign small_term = swap ? small_term_a : small_term_b;
+  assign distance = swap ? diff_ba : diff_ab;
   assign large_scale = swap ? scale_b : scale_a;
   assign large_sign = swap ? sign_b : sign_a;
-  assign eff_sub = sign_a ^ sign_b;
-
-  // FAR PATH ALIGNMENT
-  // Each operand is aligned by its own difference and the swap selects
-  // afterwards, so neither shifter waits for the exponent compare.
-  logic [25:0] window_a;
-  logic [25:0] window_b;
-  logic        sticky_a;
-  logic        sticky_b;
-  logic [25:0] small_aligned;
-  logic        sticky;
-
-  cre_fp_align u_align_a (
-    .significand (small_sig_a),
-    .distance    (diff_ba),
-    .window      (window_a),
-    .sticky      (sticky_a)
-  );
-
-  cre_fp_align u_align_b (
-    .significand (small_sig_b),
-    .distance    (diff_ab),
-    .window      (window_b),
-    .sticky      (sticky_b)
-  );
-
-  assign small_aligned = swap ? window_a : window_b;
-  assign sticky = swap ? sticky_a : sticky_b;
-
-  // NEAR PATH DIFFERENCE
-  // All near-path differences start from the raw operands and are selected at
-  // the end, so none waits for the swap. With equal exponents the hidden bits
-  // cancel, and the compound adder gives fa - fb as fa + ~fb + 1 or fb - fa as
-  // ~(fa + ~fb). With exponents one apart both orders are computed.
-  logic        odd_distance;
-  logic        mixed_subnormal;
-  logic [22:0] even_minus_one;
-  logic        even_positive;
-  logic [22:0] even_exact;
-  logic        even_not_less;
-  logic [22:0] even_magnitude;
-  logic [24:0] odd_ab;
-  logic [24:0] odd_ba;
-  logic [24:0] odd_diff;
-  logic [24:0] mixed_diff;
-  logic [24:0] near_diff;
-  logic        near_flip;
-  logic        near_even;
-  logic        near_odd;
-
-  cre_compound_add #(.WIDTH(23)) u_near_even (
-    .a                  (a[22:0]),
-    .b                  (~b[22:0]),
-    .sum                (even_minus_one),
-    .sum_carry          (even_positive),
-    .sum_plus_one       (even_exact),
-    .sum_plus_one_carry (even_not_less)
-  );
-
-  cre_compound_add #(.WIDTH(25)) u_near_odd_ab (
-    .a                  ({1'b1, a[22:0], 1'b0}),
-    .b                  (~{2'b01, b[22:0]}),
-    .sum                (),
-    .sum_carry          (),
-    .sum_plus_one       (odd_ab),
-    .sum_plus_one_carry ()
-  );
-
-  cre_compound_add #(.WIDTH(25)) u_near_odd_ba (
-    .a                  ({1'b1, b[22:0], 1'b0}),
-    .b                  (~{2'b01, a[22:0]}),
-    .sum                (),
-    .sum_carry          (),
-    .sum_plus_one       (odd_ba),
-    .sum_plus_one_carry ()
-  );
-
-  // A subnormal against exponent 1 is distance 0 with unequal hidden bits. The
-  // odd adders assume a normal smaller operand, so this case takes
-  // 2^23 + fa - fb (or 2^23 + fb - fa) from the fraction adder with its carry.
-  assign odd_distance = exp_a[0] ^ exp_b[0];
-  assign mixed_subnormal = exp_zero_a ^ exp_zero_b;
-  assign even_magnitude = even_positive ? even_exact : ~even_minus_one;
-  assign odd_diff = swap ? odd_ba : odd_ab;
-  assign mixed_diff = swap ? {~even_positive, ~even_minus_one, 1'b0} : {even_not_less, even_exact, 1'b0};
-  assign near_diff = odd_distance ? (mixed_subnormal ? mixed_diff : odd_diff) : {1'b0, even_magnitude, 1'b0};
-  assign near_flip = ~odd_distance & ~even_positive;
-
-  assign near_even = eff_sub & (exp_a == exp_b);
-  assign near_odd = eff_sub & ((diff_ab == 8'd1) | (diff_ba == 8'd1));
 
   // STAGE 1 REGISTERS
+  // The operands reach the adder late, after the SRAM read and the bypass
+  // mux, so stage 1 stops at the operand swap and both paths run in stage 2.
   logic [23:0] large_sig_q;
-  logic [25:0] small_aligned_q;
-  logic        sticky_q;
+  logic [24:0] small_term_q;
+  logic [7:0]  distance_q;
   logic [7:0]  large_scale_q;
   logic        large_sign_q;
   logic        eff_sub_q;
-  logic [24:0] near_diff_q;
-  logic        near_flip_q;
-  logic        near_even_q;
-  logic        near_odd_q;
   logic        special_nan_q;
   logic        special_inf_q;
   logic        special_sign_q;
 
   always_ff @(posedge core_clk) begin
     large_sig_q <= large_sig;
-    small_aligned_q <= small_aligned;
-    sticky_q <= sticky;
+    small_term_q <= small_term;
+    distance_q <= distance;
     large_scale_q <= large_scale;
     large_sign_q <= large_sign;
     eff_sub_q <= eff_sub;
-    near_diff_q <= near_diff;
-    near_flip_q <= near_flip;
-    near_even_q <= near_even;
-    near_odd_q <= near_odd;
     special_nan_q <= special_nan;
     special_inf_q <= special_inf;
     special_sign_q <= special_sign;
@@ -223,18 +144,27 @@ module cre_fp32_add (
   // STAGE 2
   // ================================================================
 
+  // FAR PATH ALIGNMENT
+  logic [25:0] small_aligned;
+  logic        sticky;
+
+  cre_fp_align u_align (
+    .significand (small_term_q),
+    .invert      (eff_sub_q),
+    .distance    (distance_q[7:1]),
+    .window      (small_aligned),
+    .sticky      (sticky)
+  );
+
   // FAR PATH ADD
-  logic [23:0] far_addend;
   logic [23:0] far_sum;
   logic        far_sum_carry;
   logic [23:0] far_inc;
   logic        far_inc_carry;
 
-  assign far_addend = eff_sub_q ? ~small_aligned_q[25:2] : small_aligned_q[25:2];
-
   cre_compound_add #(.WIDTH(24)) u_far_add (
     .a                  (large_sig_q),
-    .b                  (far_addend),
+    .b                  (small_aligned[25:2]),
     .sum                (far_sum),
     .sum_carry          (far_sum_carry),
     .sum_plus_one       (far_inc),
@@ -242,24 +172,33 @@ module cre_fp32_add (
   );
 
   // BITS BELOW THE SIGNIFICAND
-  // A subtraction takes the two's complement of guard, round and sticky. It
-  // borrows from the significand only when any of them is set, otherwise the
-  // upper part is a + ~b + 1.
+  // The window of a subtraction arrives inverted, so guard and round are
+  // turned back first. A subtraction takes the two's complement of guard,
+  // round and sticky. It borrows from the significand only when any of them
+  // is set, otherwise the upper part is a + ~b + 1.
+  logic        aligned_guard;
+  logic        aligned_round;
   logic        low_nonzero;
+  logic        base_is_inc;
   logic        guard_bit;
   logic        round_bit;
   logic        sticky_bit;
   logic [23:0] far_base;
 
-  assign low_nonzero = small_aligned_q[1] | small_aligned_q[0] | sticky_q;
-  assign guard_bit = eff_sub_q ? small_aligned_q[1] ^ (small_aligned_q[0] | sticky_q) : small_aligned_q[1];
-  assign round_bit = eff_sub_q ? small_aligned_q[0] ^ sticky_q : small_aligned_q[0];
-  assign sticky_bit = sticky_q;
-  assign far_base = (eff_sub_q & ~low_nonzero) ? far_inc : far_sum;
+  assign aligned_guard = small_aligned[1] ^ eff_sub_q;
+  assign aligned_round = small_aligned[0] ^ eff_sub_q;
+  assign low_nonzero = aligned_guard | aligned_round | sticky;
+  assign base_is_inc = eff_sub_q & ~low_nonzero;
+  assign guard_bit = eff_sub_q ? aligned_guard ^ (aligned_round | sticky) : aligned_guard;
+  assign round_bit = eff_sub_q ? aligned_round ^ sticky : aligned_round;
+  assign sticky_bit = sticky;
+  assign far_base = base_is_inc ? far_inc : far_sum;
 
   // FAR PATH NORMALIZE AND ROUND
   // Whenever a round-up can happen, far_inc is exactly far_base + 1, so the
-  // compound adder leaves only a select after the carry out.
+  // compound adder leaves only a select after the carry out. A round-up that
+  // overflows leaves far_inc at zero, so only the carry case needs the
+  // fraction cleared for an infinite result.
   logic        carry_out;
   logic        left_shift;
   logic        round_up_carry;
@@ -277,7 +216,6 @@ module cre_fp32_add (
   logic [7:0]  exp_left;
   logic [22:0] far_frac;
   logic [7:0]  far_exp;
-  logic        far_overflow;
 
   assign carry_out = ~eff_sub_q & far_sum_carry;
   assign left_shift = eff_sub_q & ~far_base[23];
@@ -286,10 +224,10 @@ module cre_fp32_add (
   assign scale_is_max = large_scale_q == 8'd254;
 
   assign round_up_carry = far_sum[0] & (far_sum[1] | guard_bit | round_bit | sticky_bit);
-  assign frac_carry = round_up_carry ? far_inc[23:1] : far_sum[23:1];
+  assign frac_carry = scale_is_max ? 23'd0 : (round_up_carry ? far_inc[23:1] : far_sum[23:1]);
 
   assign round_up_plain = guard_bit & (round_bit | sticky_bit | far_base[0]);
-  assign rounded_plain = round_up_plain ? far_inc : far_base;
+  assign rounded_plain = (round_up_plain | base_is_inc) ? far_inc : far_sum;
   assign frac_plain = rounded_plain[22:0];
   assign plain_overflow = ~eff_sub_q & round_up_plain & far_inc_carry;
   assign exp_plain = plain_overflow ? scale_plus_one : (rounded_plain[23] ? large_scale_q : 8'd0);
@@ -300,51 +238,127 @@ module cre_fp32_add (
 
   assign far_frac = carry_out ? frac_carry : (left_shift ? frac_left : frac_plain);
   assign far_exp = carry_out ? scale_plus_one : (left_shift ? exp_left : exp_plain);
-  assign far_overflow = scale_is_max & (carry_out | plain_overflow);
+
+  // NEAR PATH DIFFERENCE
+  // Exponents are equal or one apart here. With equal exponents the order is
+  // still open, so a negative difference is taken as ~(large + ~small) and the
+  // sign flips.
+  logic [24:0] near_large;
+  logic [24:0] near_addend;
+  logic [24:0] near_minus_one;
+  logic [24:0] near_exact;
+  logic        near_not_less;
+  logic [24:0] near_diff;
+  logic        near_flip;
+
+  assign near_large = {large_sig_q, 1'b0};
+  assign near_addend = ~small_term_q;
+
+  cre_compound_add #(.WIDTH(25)) u_near_sub (
+    .a                  (near_large),
+    .b                  (near_addend),
+    .sum                (near_minus_one),
+    .sum_carry          (),
+    .sum_plus_one       (near_exact),
+    .sum_plus_one_carry (near_not_less)
+  );
+
+  assign near_diff = near_not_less ? near_exact : ~near_minus_one;
+  assign near_flip = ~near_not_less;
+
+  // LEADING ONE ANTICIPATION
+  // The leading one of the indicator is at the leading one of the difference
+  // or one place above it, for either sign. Only a difference of -1 breaks
+  // this, and the near path never forms one because its differences are even
+  // whenever they can be negative.
+  logic [24:0] lza_propagate;
+  logic [24:0] lza_generate;
+  logic [24:0] lza_kill;
+  logic [24:0] propagate_above;
+  logic [24:0] generate_below;
+  logic [24:0] kill_below;
+  logic [24:0] lza_indicator;
+
+  assign lza_propagate = near_large ^ near_addend;
+  assign lza_generate = near_large & near_addend;
+  assign lza_kill = ~(near_large | near_addend);
+  assign propagate_above = {1'b1, lza_propagate[24:1]};
+  assign generate_below = {lza_generate[23:0], 1'b1};
+  assign kill_below = {lza_kill[23:0], 1'b0};
+  assign lza_indicator = (propagate_above & ((lza_generate & ~kill_below) | (lza_kill & ~generate_below)))
+                       | (~propagate_above & ((lza_kill & ~kill_below) | (lza_generate & ~generate_below)));
 
   // NEAR PATH NORMALIZE
   // A one-hot limit at the position of exponent 1 stops the count there, so a
   // result below the normal range comes out subnormal without a separate clamp.
+  // When the anticipated place was one too high and the indicator reaches
+  // above the limit, one more left shift follows.
   logic [24:0] near_limit;
+  logic [24:0] normal_mask;              // places at or above the limit
+  logic [24:0] above_mask;               // places above the limit
   logic [4:0]  near_shift;
   logic [24:0] norm_1;
   logic [24:0] norm_2;
   logic [24:0] norm_3;
   logic [24:0] norm_4;
   logic [24:0] norm_5;
+  logic [24:0] norm_6;
+  logic        above_limit;
+  logic        near_fix;
+  logic        near_normal;
   logic        near_zero;
   logic [7:0]  near_scale;
+  logic [7:0]  near_scale_minus_one;
   logic [7:0]  near_exp;
+  logic        near_even;
+  logic        near_odd;
   logic        use_near;
 
   for (genvar index = 0; index < 25; index++) begin : g_limit
     assign near_limit[index] = large_scale_q == 8'(25 - index);
+    assign normal_mask[index] = {1'b0, large_scale_q} >= 9'(25 - index);
+    assign above_mask[index] = {1'b0, large_scale_q} >= 9'(26 - index);
   end
 
   cre_lzc #(.LEVELS(5)) u_near_lzc (
-    .value    ({near_diff_q | near_limit, 7'h7f}),
+    .value    ({lza_indicator | near_limit, 7'h7f}),
     .count    (near_shift),
     .all_zero ()
   );
 
-  assign norm_1 = near_shift[0] ? {near_diff_q[23:0], 1'b0} : near_diff_q;
-  assign norm_2 = near_shift[1] ? {norm_1[22:0], 2'b0} : norm_1;
+  assign norm_1 = near_shift[4] ? {near_diff[8:0], 16'b0} : near_diff;
+  assign norm_2 = near_shift[3] ? {norm_1[16:0], 8'b0} : norm_1;
   assign norm_3 = near_shift[2] ? {norm_2[20:0], 4'b0} : norm_2;
-  assign norm_4 = near_shift[3] ? {norm_3[16:0], 8'b0} : norm_3;
-  assign norm_5 = near_shift[4] ? {norm_4[8:0], 16'b0} : norm_4;
+  assign norm_4 = near_shift[1] ? {norm_3[22:0], 2'b0} : norm_3;
+  assign norm_5 = near_shift[0] ? {norm_4[23:0], 1'b0} : norm_4;
 
-  assign near_zero = ~|near_diff_q;
-  assign near_scale = large_scale_q - {3'b0, near_shift};
-  assign near_exp = norm_5[24] ? near_scale : 8'd0;
-  assign use_near = near_even_q | (near_odd_q & ~near_diff_q[24]);
+  assign above_limit = |(lza_indicator & above_mask);
+  assign near_fix = above_limit & ~norm_5[24];
+  assign norm_6 = near_fix ? {norm_5[23:0], 1'b0} : norm_5;
+
+  cre_compound_add #(.WIDTH(8)) u_near_exp (
+    .a                  (large_scale_q),
+    .b                  (~{3'b0, near_shift}),
+    .sum                (near_scale_minus_one),
+    .sum_carry          (),
+    .sum_plus_one       (near_scale),
+    .sum_plus_one_carry ()
+  );
+
+  assign near_normal = |(near_diff & normal_mask);
+  assign near_zero = ~|near_diff;
+  assign near_exp = near_normal ? (near_fix ? near_scale_minus_one : near_scale) : 8'd0;
+  assign near_even = eff_sub_q & (distance_q == 8'd0);
+  assign near_odd = eff_sub_q & (distance_q == 8'd1);
+  assign use_near = near_even | (near_odd & ~near_diff[24]);
 
   // RESULT SELECT
   logic [31:0] far_word;
   logic [31:0] near_word;
   logic [31:0] result;
 
-  assign far_word = far_overflow ? {large_sign_q, 8'hff, 23'd0} : {large_sign_q, far_exp, far_frac};
-  assign near_word = {(large_sign_q ^ near_flip_q) & ~near_zero, near_exp, norm_5[23:1]};
+  assign far_word = {large_sign_q, far_exp, far_frac};
+  assign near_word = {(large_sign_q ^ near_flip) & ~near_zero, near_exp, norm_6[23:1]};
   assign result = special_nan_q ? 32'h7fc0_0000 : (special_inf_q ? {special_sign_q, 8'hff, 23'd0} : (use_near ? near_word : far_word));
 
   // STAGE 2 REGISTER

@@ -49,6 +49,7 @@ EOF
 yosys -q -l "$build/synth.log" -s "$build/synth.ys"
 
 # TIMING AT SS
+input_delay=${1:-400}
 cat > "$build/sta.tcl" <<EOF
 foreach lib {${libs[*]}} {
   read_liberty \$lib
@@ -61,8 +62,8 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Operands arrive from the SRAM read port and the bypass mux.
-set_input_delay 300 -clock core_clk [get_ports {a[*] b[*]}]
+# SRAM read data comes about 240 ps after the edge with the derate, then the bypass mux.
+set_input_delay $input_delay -clock core_clk [get_ports {a[*] b[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {a[*] b[*]}]
 set_load 3.898 [all_outputs]
 
@@ -80,5 +81,6 @@ EOF
 sta -no_init -exit "$build/sta.tcl" > "$build/sta.log"
 
 grep -E "cells$|Chip area" "$build/cell_stat.txt"
+echo "input delay $input_delay ps"
 grep "worst slack" "$build/sta.log"
 ! grep -q "worst slack -" "$build/sta.log"
