@@ -96,8 +96,8 @@ module cre_ahb_slave (
         IDLE: begin
           ahb_hreadyout <= 1'b1;
           ahb_hresp <= 1'b0;
+          ahb_hrdata <= '0;
           if (transfer) begin
-            ahb_hrdata <= '0;
             if (!legal || !ready_sync) begin
               state <= ERROR;
               ahb_hreadyout <= 1'b0;
