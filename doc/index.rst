@@ -8,3 +8,4 @@ Otisco-CRE
    plan
    interface
    design_review
+   protocol_model

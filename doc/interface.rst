@@ -609,9 +609,11 @@ testbench must accept every outcome listed.
    * - A port sends the same tag twice before the leaf has forwarded
      - The later one in take order is dropped (DUPLICATE). Its credit returns.
    * - A port sends the same tag again after the leaf has forwarded
-     - Let r be the cycle of the round's result at the pins. A flit whose credit pulse is in r+2 or
-       earlier is dropped (DUPLICATE). One whose pulse is in r+4 or later is the port's contribution
-       to the next round. At r+3 either may happen.
+     - Let r be the cycle of the round's result at the pins. A flit whose credit pulse is in r or
+       earlier is dropped (DUPLICATE). One whose pulse is in r+1 or later is the port's
+       contribution to the next round, because the done message reaches the leaf's port register
+       in r and also clears the copies of the tag's meta word already in its tag loop. A legal
+       sender's next flit has its credit pulse in r+4 at the earliest.
    * - Mask write and flits waiting at a leaf, or partials waiting at the spine
      - The mask write is taken first.
    * - Mask write that removes ports during an open round

@@ -405,7 +405,33 @@ and its findings are listed here.
 Model findings
 --------------
 
-The findings of the model runs follow.
+The models and their runs are described in doc/protocol_model.rst. Two counterexamples came up,
+and both are now rules of this specification.
+
+- The done message must land before any contribution that answers its result. The spine sends it
+  in the cycle in which the result leaves the spine, so it reaches the leaf's port register in the
+  cycle of the result at the pins, and the earliest legal next flit is taken three cycles later.
+  The ``model_cases`` run sends each tag's next contribution as early as the rules allow.
+- A result that the consumer holds across a core reset answers no contribution. Senders count no
+  result that the consumer received before ``core_ready`` fell. The held result still fills a
+  consumer slot, so the consumer returns one credit per empty slot when ``core_ready`` rises.
+
+The models also settled these rules for software and senders.
+
+- A tag is idle when nothing of it is in the block or downstream and no sender waits for its result.
+  Ports are added only to an idle tag.
+- Removing a port releases its sender. A contribution of that port already in flight is either
+  summed, with the port in ``res_mask``, or dropped and counted, and it gets no result of its own.
+  Software adds the port again only after such a contribution has been dropped or delivered.
+- An added port sends only after the AHB write of the new mask has completed. Every partition has
+  applied the write by then, because the write pulse reaches the partitions before the crossing's
+  acknowledge returns to the fabric side.
+- The spine's late-partial drop and the leaf's forwarded flag are never reached while senders and
+  software keep these rules. Both stay as guards against software that adds ports to a busy tag.
+- The leaf's forward register and queue hold two partials. The pipeline model shows that three
+  would never hold the arbiter back while forward credits are available, and two can when the two
+  operations ahead both forward. With every mask of sixteen ports the spine limits throughput first,
+  so two are kept.
 
 Floorplan
 =========

@@ -22,7 +22,7 @@ module cre_tb;
   localparam int CROSSING_WAITS_MIN = 2;
   localparam int CROSSING_WAITS_MAX = 10;
   localparam int CROSSING_WAITS_AFTER_RESET = 16;
-  localparam real WATCHDOG_NS = 100000.0;
+  localparam real WATCHDOG_NS = 20000.0;
 
   // ERROR COUNTERS
   localparam int CNT_OUTSIDE_MASK = 0;
@@ -49,6 +49,7 @@ module cre_tb;
   localparam int STYLE_NORMAL = 0;
   localparam int STYLE_WIDE = 1;
   localparam int STYLE_PLANNED = 2;
+  localparam int STYLE_SPECIAL = 3;
 
   // AHB
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
@@ -139,29 +140,28 @@ module cre_tb;
     .scan_out      (scan_out)
   );
 
+  // The bench's state and procedures are kept in a class because Verilator compiles class methods
+  // once, where it would inline module tasks at every call and build for a very long time.
   class cre_bench;
 
     // RUN STATE
-    string test_name;
-    int    errors;
-    int    notes;
-      bit    random_start;
+    string        test_name;
+    int           errors;
+    bit           random_start;
 
     // CORE SIDE
-    int          cycle;
-    int          core_reset_left;
-    logic        core_rst_next;
-    int          core_reset_start;
-    int          core_release;
-    int          first_release;
-    bit          core_checks;
-    bit          ready_q;
-    bit          ready_fall_pending;
-    int          ready_high_count;
-    int          ready_rise_cycle;
-    int          ready_fall_cycle;
-    int          ready_rises;
-    bit          junk_on;
+    int           cycle;
+    int           core_reset_left;
+    int           core_reset_start;
+    int           core_release;
+    int           first_release;
+    bit           core_checks;
+    bit           ready_q;
+    bit           ready_fall_pending;
+    int           ready_high_count;
+    int           ready_rise_cycle;
+    int           ready_fall_cycle;
+    bit           junk_on;
 
     // SENDERS
     int           credit [PORTS];
@@ -175,6 +175,9 @@ module cre_tb;
     int           shrink_id [TAGS];
     int           last_sent_id [PORTS];
     int           accepted_flits;
+    int           maybe_summed;
+    int           maybe_dropped;
+    int           late_after_write;
     int           rogue_sent;
 
     logic [127:0] request_data [PORTS][REQUEST_DEPTH];
@@ -195,6 +198,7 @@ module cre_tb;
     logic [15:0]  auto_mask [TAGS];
     bit           auto_tag_on [TAGS];
     int           auto_style;
+    int           auto_send_percent;
 
     // FLIT RECORDS
     logic [127:0] flit_data [MAX_FLITS];
@@ -218,7 +222,6 @@ module cre_tb;
     // RESULTS AND CONSUMER
     int           result_count [TAGS];
     int           result_cycle [TAGS];
-    logic [15:0]  result_mask [TAGS];
     int           results_checked;
     int           consumer_used;
     int           consumer_owed;
@@ -226,7 +229,6 @@ module cre_tb;
     logic         consumer_credit_last;
     bit           consumer_stall;
     int           consumer_drain_percent;
-    logic         res_credit_junk;
 
     // EXPECTED COUNTER RANGES
     int           counter_low [COUNTERS];
@@ -239,11 +241,12 @@ module cre_tb;
     // SOFTWARE VIEW OF THE MASKS
     logic [15:0]  tag_mask [TAGS];
 
-    // PLANNED DATA: pairs of equal and opposite large values with small ones among them
+    // PLANNED DATA
     bit           plan_valid [TAGS];
     logic [15:0]  plan_large [TAGS][VALUES];
     logic [15:0]  plan_plus [TAGS][VALUES];
     logic [15:0]  plan_minus [TAGS][VALUES];
+    bit           plan_near_tie [TAGS][VALUES];
 
     // AHB MASTER
     logic [1:0]   ahb_cmd_trans [MAX_AHB];
@@ -283,13 +286,29 @@ module cre_tb;
     int           data_target;
     bit           error_first;
     int           other_wait;
-    int           fab_resets;
     int           fab_reset_age;
     logic         ready_fab_seen;
     int           ready_fab_edges;
     int           ready_fall_fab;
     int           core_reset_request_fab;
     int           fab_cycle_after_reset;
+
+    // PIN DRIVES FOR THE NEXT CYCLE
+    logic [15:0]   valid_next;
+    logic [111:0]  tag_next;
+    logic [79:0]   count_next;
+    logic [2047:0] data_next;
+    logic          res_credit_next;
+    logic          core_rst_next;
+    logic          fab_rst_next;
+    logic          hsel_next;
+    logic [11:0]   haddr_next;
+    logic [1:0]    htrans_next;
+    logic          hwrite_next;
+    logic [2:0]    hsize_next;
+    logic [31:0]   hwdata_next;
+    logic          other_selected_next;
+    logic          other_ready_next;
 
     // HELPERS
     function automatic int leaf_of(input int port);
@@ -337,7 +356,17 @@ module cre_tb;
 
       value = 16'($urandom);
       pick = $urandom_range(0, 63);
-      if (style == STYLE_WIDE) begin
+      if (style == STYLE_SPECIAL) begin
+        case (pick % 8)
+          0: value[14:7] = 8'hFF;
+          1: value[14:0] = 15'h7F80;
+          2: value[14:0] = 15'h7F7F;
+          3: value[14:7] = 8'd0;
+          4: value[14:0] = 15'd0;
+          5: value[14:7] = 8'hFF ^ (8'h01 << $urandom_range(0, 7));
+          default: value[14:7] = 8'($urandom_range(100, 160));
+        endcase
+      end else if (style == STYLE_WIDE) begin
         case (pick % 8)
           0: value[14:7] = 8'd0;
           1: value[14:7] = 8'($urandom_range(1, 3));
@@ -355,8 +384,12 @@ module cre_tb;
       return value;
     endfunction
 
-    // One port's values for the current round of a tag. In each value, a few ports carry large values
-    // that cancel in pairs and the others small ones, so the sum depends on the order of the additions.
+    // One port's values for the current round of a tag, planned per value in one of two ways so that
+    // the BF16 result shows both the order of the additions and the last bits of each FP32 sum.
+    //  - Cancelling pairs: a few ports carry large values that cancel in pairs, the others small ones.
+    //  - Near a tie: one port carries a (even last bit) and another a / 256, so that their FP32 sum ends
+    //    in 0x8000, a BF16 tie. The others carry values near the FP32 rounding bits of that sum, so
+    //    the guard, round and sticky handling of every add decides the BF16 result.
     function automatic logic [127:0] planned_data(input int port, input int tag, input logic [15:0] ports);
       logic [127:0] data;
       int           order [PORTS];
@@ -365,6 +398,7 @@ module cre_tb;
       int           pick;
       int           swap;
       int           exponent;
+      logic         sign;
 
       if (!plan_valid[tag]) begin
         members = 0;
@@ -381,25 +415,39 @@ module cre_tb;
             order[i] = order[pick];
             order[pick] = swap;
           end
-          pairs = $urandom_range((members >= 2) ? 1 : 0, (members / 2 < 3) ? members / 2 : 3);
-          plan_large[tag][k] = {1'b0, 8'($urandom_range(140, 160)), 7'($urandom)};
+          plan_near_tie[tag][k] = 1'($urandom_range(0, 1));
           plan_plus[tag][k] = 16'd0;
           plan_minus[tag][k] = 16'd0;
-          for (int i = 0; i < pairs; i++) begin
-            plan_plus[tag][k][order[2 * i]] = 1'b1;
-            plan_minus[tag][k][order[2 * i + 1]] = 1'b1;
+          if (plan_near_tie[tag][k]) begin
+            plan_large[tag][k] = {1'($urandom), 8'($urandom_range(9, 250)), 6'($urandom), 1'b0};
+            plan_plus[tag][k][order[0]] = 1'b1;
+            if (members >= 2) begin
+              plan_minus[tag][k][order[1]] = 1'b1;
+            end
+          end else begin
+            plan_large[tag][k] = {1'b0, 8'($urandom_range(140, 160)), 7'($urandom)};
+            pairs = $urandom_range((members >= 2) ? 1 : 0, (members / 2 < 3) ? members / 2 : 3);
+            for (int i = 0; i < pairs; i++) begin
+              plan_plus[tag][k][order[2 * i]] = 1'b1;
+              plan_minus[tag][k][order[2 * i + 1]] = 1'b1;
+            end
           end
         end
         plan_valid[tag] = 1'b1;
       end
 
       for (int k = 0; k < VALUES; k++) begin
+        exponent = int'(plan_large[tag][k][14:7]);
+        sign = plan_large[tag][k][15];
         if (plan_plus[tag][k][port]) begin
           data[16 * k +: 16] = plan_large[tag][k];
         end else if (plan_minus[tag][k][port]) begin
-          data[16 * k +: 16] = plan_large[tag][k] | 16'h8000;
+          data[16 * k +: 16] = plan_near_tie[tag][k] ? {sign, 8'(exponent - 8), 7'd0} : plan_large[tag][k] | 16'h8000;
+        end else if (plan_near_tie[tag][k]) begin
+          exponent = exponent - 20 - $urandom_range(0, 14);
+          data[16 * k +: 16] = {1'($urandom), 8'((exponent < 0) ? 0 : exponent), 7'($urandom)};
         end else begin
-          exponent = int'(plan_large[tag][k][14:7]) - $urandom_range(6, 30);
+          exponent = exponent - $urandom_range(6, 30);
           data[16 * k +: 16] = {1'($urandom), 8'(exponent), 7'($urandom)};
         end
       end
@@ -422,14 +470,12 @@ module cre_tb;
     endtask
 
     task automatic note(input string message);
-      notes++;
       $display("NOTE %0.1f ns core cycle %0d: %s", $realtime, cycle, message);
     endtask
 
     // INITIAL STATE
     task automatic init_state();
       errors = 0;
-      notes = 0;
       random_start = 1'b0;
       cycle = 0;
       core_reset_left = CORE_RESET_CYCLES;
@@ -443,13 +489,16 @@ module cre_tb;
       ready_high_count = 0;
       ready_rise_cycle = -1;
       ready_fall_cycle = -1;
-      ready_rises = 0;
       junk_on = 1'b0;
       pending_total = 0;
       requests_total = 0;
       accepted_flits = 0;
+      maybe_summed = 0;
+      maybe_dropped = 0;
+      late_after_write = 0;
       rogue_sent = 0;
       auto_style = STYLE_PLANNED;
+      auto_send_percent = 100;
       for (int p = 0; p < PORTS; p++) begin
         credit[p] = 0;
         pend_head[p] = 0;
@@ -475,7 +524,6 @@ module cre_tb;
         shrink_id[t] = -1;
         result_count[t] = 0;
         result_cycle[t] = -1;
-        result_mask[t] = 16'd0;
         tag_mask[t] = 16'd0;
         for (int p = 0; p < PORTS; p++) begin
           open_size[t][p] = 0;
@@ -488,7 +536,6 @@ module cre_tb;
       consumer_credit_last = 1'b0;
       consumer_stall = 1'b0;
       consumer_drain_percent = 100;
-      res_credit_junk = 1'b0;
       for (int i = 0; i < COUNTERS; i++) begin
         counter_low[i] = 0;
         counter_high[i] = 0;
@@ -509,7 +556,6 @@ module cre_tb;
       data_target = TARGET_NONE;
       error_first = 1'b0;
       other_wait = 0;
-      fab_resets = 0;
       fab_reset_age = 0;
       ready_fab_seen = 1'b0;
       ready_fab_edges = 8;
@@ -555,15 +601,7 @@ module cre_tb;
       hwdata_next = $urandom;
     endtask
 
-    // ===========================================================================
     // CORE DOMAIN: SENDERS, CREDITS, RESULTS AND CONSUMER
-    // ===========================================================================
-
-    logic [15:0]   valid_next;
-    logic [111:0]  tag_next;
-    logic [79:0]   count_next;
-    logic [2047:0] data_next;
-    logic          res_credit_next;
 
     function automatic int new_flit(input int port, input logic [6:0] tag, input logic [4:0] count,
                                     input logic [127:0] data, input int fate);
@@ -624,6 +662,7 @@ module cre_tb;
         fate = FATE_DROP;
         flit_fate[id] = FATE_DROP;
         counter_index = CNT_OUTSIDE_MASK;
+        late_after_write++;
       end
 
       credit[port]--;
@@ -712,8 +751,8 @@ module cre_tb;
       end
     endtask
 
-    // A second contribution near its tag's result: dropped up to two cycles after the result,
-    // the port's contribution to the next round from four cycles after it, either in between
+    // A second contribution near its tag's result: dropped if its credit pulse is no later than the
+    // result, the port's contribution to the next round from one cycle after it
     task automatic settle_late(input int id, input int when);
       int tag;
       int port;
@@ -722,13 +761,13 @@ module cre_tb;
       tag = int'(flit_tag[id]);
       port = flit_port[id];
       after = (result_count[tag] > flit_results_seen[id]) ? when - result_cycle[tag] : -100;
-      if (after <= 2) begin
+      if (after <= 0) begin
         flit_fate[id] = FATE_DROP;
         flit_state[id] = FLIT_DROPPED;
         counter_low[CNT_DUPLICATE]++;
         counter_high[CNT_DUPLICATE]++;
       end else begin
-        flit_fate[id] = (after >= 4) ? FATE_SUM : FATE_MAYBE;
+        flit_fate[id] = FATE_SUM;
         if (flit_fate[id] == FATE_SUM) begin
           live_sum++;
         end else begin
@@ -739,8 +778,10 @@ module cre_tb;
         open_id[tag][port][open_size[tag][port]] = id;
         open_size[tag][port]++;
       end
-      $display("second contribution of port %0d to tag %0d (pin cycle %0d, count %0d): credit %0d cycles after the result, %s",
-               port, tag, flit_sent[id], flit_count[id], after, choose(after <= 2, "dropped", "next round"));
+      $display("second contribution of port %0d to tag %0d (pin cycle %0d, count %0d): credit %s, %s", port, tag,
+               flit_sent[id], flit_count[id],
+               choose(after == -100, "before the result", $sformatf("%0d cycles after the result", after)),
+               choose(after <= 0, "dropped", "next round"));
     endtask
 
     // Everything the senders hold is lost when core_ready falls
@@ -805,7 +846,6 @@ module cre_tb;
       results_checked++;
       result_count[tag]++;
       result_cycle[tag] = when;
-      result_mask[tag] = ports;
       plan_valid[tag] = 1'b0;
 
       // Consumer slot and credit
@@ -948,6 +988,7 @@ module cre_tb;
           end else begin
             counter_high[CNT_OUTSIDE_MASK]--;
             counter_high[CNT_MASK_DROP]--;
+            maybe_summed++;
           end
           open_remove(tag, p, chosen[p]);
         end else if (chosen[p] >= 0) begin
@@ -956,6 +997,8 @@ module cre_tb;
             id = open_id[tag][p][j];
             if (flit_fate[id] == FATE_SUM) begin
               live_sum--;
+            end else begin
+              maybe_dropped++;
             end
             flit_state[id] = FLIT_DROPPED;
           end
@@ -1017,7 +1060,6 @@ module cre_tb;
       if (core_checks) begin
         if (ready_now && !ready_q) begin
           ready_rise_cycle = seen;
-          ready_rises++;
           ready_high_count = 0;
           if (!core_rst_next) begin
             fail("core_ready rose while core_rst_n is low");
@@ -1030,6 +1072,9 @@ module cre_tb;
           ready_fall_cycle = seen;
           if (!ready_fall_pending) begin
             fail("core_ready fell with no core reset");
+          end else if (seen < core_reset_start + READY_FALL_LIMIT) begin
+            fail($sformatf("core_ready fell %0d cycles after core_rst_n, before the reset passed its synchronizer",
+                           seen - core_reset_start));
           end
           cancel_all();
         end
@@ -1117,7 +1162,8 @@ module cre_tb;
               request_size[p]--;
               requests_total--;
             end
-          end else if (auto_on[p] && auto_size[p] > 0 && credit[p] > 0) begin
+          end else if (auto_on[p] && auto_size[p] > 0 && credit[p] > 0 &&
+                       $urandom_range(0, 99) < auto_send_percent) begin
             tag = auto_ring[p][auto_head[p]];
             auto_head[p] = (auto_head[p] + 1) % TAGS;
             auto_size[p]--;
@@ -1138,16 +1184,6 @@ module cre_tb;
     // ===========================================================================
     // FABRIC DOMAIN: AHB-LITE MASTER AND A SECOND SLAVE
     // ===========================================================================
-
-    logic        hsel_next;
-    logic [11:0] haddr_next;
-    logic [1:0]  htrans_next;
-    logic        hwrite_next;
-    logic [2:0]  hsize_next;
-    logic [31:0] hwdata_next;
-    logic        fab_rst_next;
-    logic        other_selected_next;
-    logic        other_ready_next;
 
     function automatic int target_of(input int id);
       if (id < 0) begin
@@ -1235,7 +1271,9 @@ module cre_tb;
 
       rdata_allowed = data_target == TARGET_TRANSFER && readyout_seen && !resp_seen && counter_read(data_id);
       if (rdata_seen != 32'd0 && !rdata_allowed) begin
-        fail($sformatf("ahb_hrdata %08h outside the last cycle of a counter read", rdata_seen));
+        fail($sformatf("ahb_hrdata %08h outside the last cycle of a counter read (%s)", rdata_seen,
+                       (data_target == TARGET_TRANSFER) ? $sformatf("data phase of 0x%03h, hreadyout %0d, hresp %0d",
+                       ahb_cmd_addr[data_id], readyout_seen, resp_seen) : "no transfer in its data phase"));
       end
 
       case (data_target)
@@ -1434,7 +1472,6 @@ module cre_tb;
       end
       if (fab_reset_left > 0) begin
         if (!fab_in_reset) begin
-          fab_resets++;
           fab_reset_age = 0;
         end
         fab_reset_age++;
@@ -1462,9 +1499,7 @@ module cre_tb;
       end
     endtask
 
-    // ===========================================================================
     // SEQUENCER PRIMITIVES
-    // ===========================================================================
 
     task automatic wait_cycles(input int count);
       repeat (count) @(core_tick);
@@ -1787,9 +1822,7 @@ module cre_tb;
       $finish;
     endtask
 
-    // ===========================================================================
     // RUNS
-    // ===========================================================================
 
     // WORKLOAD
     task automatic run_workload();
@@ -2043,6 +2076,10 @@ module cre_tb;
       int           reads [4];
       int           latency;
       int           parity;
+      int           first;
+      int           second;
+      int           tag;
+      logic [15:0]  mask;
       int           offset;
       int           start;
 
@@ -2096,6 +2133,35 @@ module cre_tb;
       send_round(43, 16'h3100);
       wait_result(43, 2, 300);
 
+      // Duplicate before the leaf forwards, on each leaf
+      for (int leaf = 0; leaf < 4; leaf++) begin
+        first = 4 * leaf + $urandom_range(0, 3);
+        second = 4 * leaf + (first + 1 + $urandom_range(0, 2)) % 4;
+        write_mask(52 + leaf, (16'h0001 << first) | (16'h0001 << second));
+        send(first, 52 + leaf, FATE_SUM, NO_COUNTER);
+        wait_sent(200);
+        send(first, 52 + leaf, FATE_DROP, CNT_DUPLICATE);
+        wait_sent(200);
+        send(second, 52 + leaf, FATE_SUM, NO_COUNTER);
+        wait_result(52 + leaf, 1, 300);
+      end
+
+      // NaN, infinity, largest finite, zeros and subnormals in every value, lone and summed
+      for (int round = 0; round < 24; round++) begin
+        tag = 56 + round % 8;
+        mask = (round < 8) ? 16'h0001 << $urandom_range(0, 15) : 16'($urandom);
+        if (mask == 16'd0) begin
+          mask = 16'h8001;
+        end
+        write_mask(tag, mask);
+        for (int p = 0; p < PORTS; p++) begin
+          if (mask[p]) begin
+            send_data(p, tag, FATE_SUM, NO_COUNTER, random_data(STYLE_SPECIAL), 5'($urandom));
+          end
+        end
+        wait_quiet(300);
+      end
+
       // A second contribution timed by its credit pulse around the round's result. Every send keeps
       // the cycle parity of the first round, so that the two-cycle slots give the same latency.
       write_mask(51, 16'h0011);
@@ -2106,9 +2172,9 @@ module cre_tb;
       wait_result(51, 1, 300);
       latency = result_cycle[51] - flit_sent[last_sent_id[4]];
       parity = flit_sent[last_sent_id[4]] % 2;
-      for (int step = 0; step < 5; step++) begin
-        offset = (step < 3) ? step - 1 : 4;
-        if (step < 4) begin
+      for (int step = 0; step < 4; step++) begin
+        offset = step - 1;
+        if (step < 3) begin
           wait_quiet(200);
           wait_cycles(10);
           send(0, 51, FATE_SUM, NO_COUNTER);
@@ -2117,7 +2183,7 @@ module cre_tb;
         wait_cycles(10);
         start = cycle + 2 + ((cycle + 2) % 2 != parity ? 1 : 0);
         send_at(4, 51, FATE_SUM, start);
-        if (step < 4) begin
+        if (step < 3) begin
           send_at(0, 51, FATE_LATE, start + latency - 5 + offset);
         end
         wait_result(51, step + 2, 300);
@@ -2192,9 +2258,6 @@ module cre_tb;
         wait_result(t, 1, 300);
       end
       wait_quiet(300);
-      if (counter_low[CNT_RESULT_SPECIAL] != 5) begin
-        fail($sformatf("bench: %0d special results, 5 planned", counter_low[CNT_RESULT_SPECIAL]));
-      end
 
       // Every counter read back, then cleared
       check_counters("before the clears");
@@ -2303,6 +2366,7 @@ module cre_tb;
 
       // A second round against a slow consumer
       consumer_drain_percent = 10;
+      auto_send_percent = 70;
       for (int t = 0; t < 64; t++) begin
         start_traffic(t, t, tag_mask[t]);
       end
@@ -2334,6 +2398,7 @@ module cre_tb;
       power_on();
       write_masks(0, 15, 16'hFFFF);
       consumer_drain_percent = 80;
+      auto_send_percent = 70;
       start_traffic(0, 15, 16'hFFFF);
 
       // Back-to-back reads: mask registers read as zero, counters cross the clocks
@@ -2555,11 +2620,27 @@ module cre_tb;
       write_masks(0, 15, 16'hFFFF);
       start_traffic(0, 15, 16'hFFFF);
       wait_cycles(200);
+
+      // The last reset meets a half-open round and a consumer with results in three of its four slots
+      stop_traffic();
+      write_mask(92, 16'h0011);
+      fill_consumer(3);
+      send(0, 92, FATE_SUM, NO_COUNTER);
+      wait_sent(200);
+      wait_cycles(20);
       core_reset_against_transfer(5, RESP_EITHER, 63, cut_id);
+      while (ready_q) begin
+        @(core_tick);
+      end
+      send(4, 92, FATE_DROP, CNT_OUTSIDE_MASK);
+      send(0, 63, FATE_DROP, CNT_OUTSIDE_MASK);
       report_cut(5, cut_id);
       wait_ready(400);
-      send(0, 63, FATE_DROP, CNT_OUTSIDE_MASK);
+      wait_sent(100);
       write_masks(0, 15, 16'hFFFF);
+      write_mask(92, 16'h0011);
+      round_and_wait(92, 16'h0011);
+      consumer_stall = 1'b0;
       start_traffic(0, 15, 16'hFFFF);
       wait_cycles(200);
 
@@ -2620,6 +2701,7 @@ module cre_tb;
       write_masks(0, 15, 16'hFFFF);
       write_mask(64, 16'h0001);
       consumer_drain_percent = 80;
+      auto_send_percent = 70;
       start_traffic(0, 15, 16'hFFFF);
       measure_crossing(length);
 
@@ -2667,6 +2749,7 @@ module cre_tb;
       end
       wait_fab(6);
       write_masks(0, 7, 16'hFFFF);
+      auto_send_percent = 70;
       consumer_drain_percent = 90;
       start_traffic(0, 7, 16'hFFFF);
       measure_crossing(length);
@@ -2738,14 +2821,14 @@ module cre_tb;
         end
         ahb_wait_all();
 
-        // Contributions spread over 48 cycles, and one shrinking write per tag among them
+        // Contributions spread over 160 cycles, and one shrinking write per tag among them
         for (int i = 0; i < 8; i++) begin
           for (int p = 0; p < PORTS; p++) begin
-            send_at[i][p] = $urandom_range(0, 47);
+            send_at[i][p] = $urandom_range(0, 159);
           end
-          write_at[i] = $urandom_range(0, 47);
+          write_at[i] = $urandom_range(0, 139);
         end
-        for (int now = 0; now < 48; now++) begin
+        for (int now = 0; now < 160; now++) begin
           for (int i = 0; i < 8; i++) begin
             tag = base + i;
             for (int p = 0; p < PORTS; p++) begin
@@ -2772,6 +2855,8 @@ module cre_tb;
       end
 
       wait_consumer_empty(200);
+      $display("mask races: %0d contributions of removed ports summed, %0d dropped, %0d sent after the write",
+               maybe_summed, maybe_dropped, late_after_write);
       check_counters("after the mask races");
     endtask
 
@@ -2782,6 +2867,8 @@ module cre_tb;
           if (flit_fate[open_id[tag][p][j]] == FATE_SUM) begin
             fail($sformatf("tag %0d: contribution of port %0d never summed", tag, p));
             live_sum--;
+          end else begin
+            maybe_dropped++;
           end
           flit_state[open_id[tag][p][j]] = FLIT_DROPPED;
         end
