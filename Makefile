@@ -1,0 +1,26 @@
+SHELL := bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: test unit model bench signoff-function ci-flow check-floorplan
+
+test:
+	bash scripts/ci.sh
+
+# FUNCTION
+unit:
+	$(PYTHON) -m pytest -q tests
+	bash tests/unit/run_fp_unit.sh
+	bash tests/unit/run_fp_unit.sh --self-test
+
+bench:
+	bash tb/run_bench.sh
+
+model:
+	bash model/murphi/run.sh
+	bash model/murphi/run.sh --self-test
+
+signoff-function:
+	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,mutants
+
+include flow/flow.mk

@@ -1,0 +1,172 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD := $(FLOW_ROOT)/build
+FLOW_THREADS := 4
+FLOW_RTL := $(wildcard $(FLOW_ROOT)/rtl/*.sv)
+FLOW_STAGES := $(FLOW_ROOT)/flow/scripts
+FLOW_PARTITIONS := cre_leaf cre_spine
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and the plain flops are swapped for SDFH after synthesis.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# ORFS for one level: $(call flow_orfs,LEVEL,VARIANT)
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
+	FLOW_VARIANT=$(2) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	LEVEL_DIR=$(FLOW_BUILD)/$(1) \
+	PROJECT_DIR=$(FLOW_ROOT)
+
+# Own stage in the ORFS environment: $(call flow_stage,LEVEL,SCRIPT,LOG)
+# make run hides the tool's exit code behind tee, so each stage writes its database
+# last and the recipe fails unless the database is there.
+flow_stage = rm -f $@ && mkdir -p $(FLOW_BUILD)/$(1)/logs && \
+	$(call flow_orfs,$(1),base) run \
+	RUN_SCRIPT=$(FLOW_STAGES)/$(2) RUN_LOG_NAME_STEM=$(3) \
+	> $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 ; \
+	grep -E "^(\[ERROR|Error)" $(FLOW_BUILD)/$(1)/logs/$(3).log ; \
+	test -f $@ || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(3).log ; echo "$(1): $(3) failed" ; false ; }
+
+# SYNTHESIS
+define flow_synth_rules
+synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_RTL) $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/flow/$(1)/config.mk \
+		$(FLOW_ROOT)/flow/plan.mk $(FLOW_STAGES)/blackbox_parameters.tcl
+	mkdir -p $(FLOW_BUILD)/$(1)/logs
+	$$(call flow_orfs,$(1),base) $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
+		> $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/logs/1_synth.log ; false ; }
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/1_synth_stat.txt
+
+# Trial at two lanes, for choosing LANES: a run-time parameter, no copy of the RTL.
+synth-lanes2-$(1): $(FLOW_RTL)
+	mkdir -p $(FLOW_BUILD)/$(1)/logs
+	$$(call flow_orfs,$(1),lanes2) VERILOG_TOP_PARAMS="LANES 2" \
+		$(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/lanes2/1_2_yosys.v \
+		> $(FLOW_BUILD)/$(1)/logs/1_synth_lanes2.log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/logs/1_synth_lanes2.log ; false ; }
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/lanes2/1_2_yosys.v $(FLOW_BUILD)/$(1)/1_synth_lanes2.v
+	cd $(FLOW_BUILD)/$(1) && LEVEL_DIR=$(FLOW_BUILD)/$(1) NETLIST=1_synth_lanes2.v \
+		$$(call flow_orfs,$(1),lanes2) run RUN_SCRIPT=$(FLOW_STAGES)/count_cells.tcl RUN_LOG_NAME_STEM=count_lanes2 \
+		> $(FLOW_BUILD)/$(1)/logs/count_lanes2.log 2>&1
+	grep "^CELLS" $(FLOW_BUILD)/$(1)/logs/count_lanes2.log
+
+.PHONY: synth-$(1) synth-lanes2-$(1)
+endef
+$(foreach level,cre_leaf cre_spine cre_top,$(eval $(call flow_synth_rules,$(level))))
+
+# PARTITIONS: FLOORPLAN, GRID, PLACEMENT, VIEWS
+define flow_partition_rules
+floorplan-$(1): $(FLOW_BUILD)/$(1)/2_floorplan.odb
+pdn-$(1): $(FLOW_BUILD)/$(1)/3_pdn.odb
+global-place-$(1): $(FLOW_BUILD)/$(1)/4_1_global_place.odb
+place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
+views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
+
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $(FLOW_ROOT)/constraints/$(1).sdc \
+		$(FLOW_STAGES)/floorplan.tcl $(FLOW_STAGES)/load.tcl
+	$$(call flow_stage,$(1),floorplan.tcl,2_floorplan)
+
+$(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb $(FLOW_STAGES)/pdn.tcl
+	$$(call flow_stage,$(1),pdn.tcl,3_pdn)
+
+$(FLOW_BUILD)/$(1)/4_1_global_place.odb: $(FLOW_BUILD)/$(1)/3_pdn.odb $(FLOW_STAGES)/global_place.tcl \
+		$(FLOW_STAGES)/checks.tcl $(FLOW_ROOT)/constraints/$(1).sdc
+	$$(call flow_stage,$(1),global_place.tcl,4_1_global_place)
+
+$(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_1_global_place.odb $(FLOW_STAGES)/place.tcl
+	$$(call flow_stage,$(1),place.tcl,4_place)
+
+# Placement-stage views for the top: a Liberty model a corner and an abstract LEF.
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_STAGES)/views.tcl
+	rm -f $(FLOW_BUILD)/$(1)/views/*
+	for corner in slow fast typical ; do \
+		$$(call flow_orfs,$(1),base) VIEW_CORNER=$$$$corner run RUN_SCRIPT=$(FLOW_STAGES)/views.tcl \
+			RUN_LOG_NAME_STEM=5_views_$$$$corner > $(FLOW_BUILD)/$(1)/logs/5_views_$$$$corner.log 2>&1 ; \
+		test -f $(FLOW_BUILD)/$(1)/views/$(1)_$$$$corner.lib || { tail -20 $(FLOW_BUILD)/$(1)/logs/5_views_$$$$corner.log ; exit 1 ; } ; \
+	done
+	test -f $$@
+
+.PHONY: floorplan-$(1) pdn-$(1) global-place-$(1) place-$(1) views-$(1)
+endef
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_partition_rules,$(level))))
+
+# TOP
+floorplan-cre_top: $(FLOW_BUILD)/cre_top/2_floorplan.odb
+pdn-cre_top: $(FLOW_BUILD)/cre_top/3_pdn.odb
+global-place-cre_top: $(FLOW_BUILD)/cre_top/4_1_global_place.odb
+place-cre_top: $(FLOW_BUILD)/cre_top/4_place.odb
+
+$(FLOW_BUILD)/cre_top/2_floorplan.odb: $(FLOW_BUILD)/cre_top/1_synth.v $(FLOW_ROOT)/constraints/cre_top.sdc \
+		$(FLOW_STAGES)/top_floorplan.tcl $(FLOW_STAGES)/load.tcl \
+		$(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
+	$(call flow_stage,cre_top,top_floorplan.tcl,2_floorplan)
+
+$(FLOW_BUILD)/cre_top/3_pdn.odb: $(FLOW_BUILD)/cre_top/2_floorplan.odb $(FLOW_STAGES)/top_pdn.tcl
+	$(call flow_stage,cre_top,top_pdn.tcl,3_pdn)
+
+$(FLOW_BUILD)/cre_top/4_1_global_place.odb: $(FLOW_BUILD)/cre_top/3_pdn.odb $(FLOW_STAGES)/global_place.tcl \
+		$(FLOW_STAGES)/checks.tcl $(FLOW_ROOT)/constraints/cre_top.sdc
+	$(call flow_stage,cre_top,global_place.tcl,4_1_global_place)
+
+$(FLOW_BUILD)/cre_top/4_place.odb: $(FLOW_BUILD)/cre_top/4_1_global_place.odb $(FLOW_STAGES)/place.tcl
+	$(call flow_stage,cre_top,place.tcl,4_place)
+
+.PHONY: floorplan-cre_top pdn-cre_top global-place-cre_top place-cre_top
+
+# FLOORPLAN CHECKS
+# Global placement may leave cells over a placement blockage, so a level is checked once
+# it is legal. CI checks the leaf as global placement leaves it, which has no blockage.
+FLOW_CHECK = openroad -exit -no_splash -threads $(FLOW_THREADS) -python $(FLOW_ROOT)/scripts/check_floorplan.py
+
+check-floorplan-%: $(FLOW_BUILD)/%/4_place.odb
+	$(FLOW_CHECK) --level $* --build $(FLOW_BUILD)/$* --placed 4_place.odb
+
+check-floorplan-global-cre_leaf: $(FLOW_BUILD)/cre_leaf/4_1_global_place.odb
+	$(FLOW_CHECK) --level cre_leaf --build $(FLOW_BUILD)/cre_leaf --placed 4_1_global_place.odb
+
+# A copy of the placed leaf with one register file moved must fail the check.
+check-floorplan-self-test: $(FLOW_BUILD)/cre_leaf/4_1_global_place.odb
+	mkdir -p $(FLOW_BUILD)/flowtest
+	$(FLOW_CHECK) --level cre_leaf --build $(FLOW_BUILD)/cre_leaf --self-test $(FLOW_BUILD)/flowtest
+
+# CI: the leaf through global placement, which stops on a constraint, macro or supply
+# fault, then the floorplan check and its self-test.
+ci-flow: global-place-cre_leaf
+check-floorplan: check-floorplan-global-cre_leaf check-floorplan-self-test
+
+# Early sign-off on what CI builds: the leaf's global placement, the other levels'
+# synthesized netlists.
+early-cre_leaf: $(FLOW_BUILD)/cre_leaf/4_1_global_place.odb
+	cd $(FLOW_ROOT) && signoff run signoff/cre_leaf.toml --early $<
+early-cre_spine: $(FLOW_BUILD)/cre_spine/1_synth.v
+	cd $(FLOW_ROOT) && signoff run signoff/cre_spine.toml --early $<
+early-cre_top: $(FLOW_BUILD)/cre_top/1_synth.v
+	cd $(FLOW_ROOT) && signoff run signoff/cre_top.toml --early $<
+
+.PHONY: check-floorplan-global-cre_leaf check-floorplan-self-test ci-flow check-floorplan
+.PHONY: early-cre_leaf early-cre_spine early-cre_top
+
+# LAYOUT PICTURES
+FLOW_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+FLOW_IMAGE_LEFS_cre_leaf := $(FLOW_KIT_LEFS)
+FLOW_IMAGE_LEFS_cre_spine := $(FLOW_KIT_LEFS)
+FLOW_IMAGE_LEFS_cre_top := $(FLOW_KIT_LEFS) $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
+FLOW_IMAGE_SIZE_cre_leaf := 260 600
+FLOW_IMAGE_SIZE_cre_spine := 400 520
+FLOW_IMAGE_SIZE_cre_top := 920 420
+flow_comma := ,
+flow_space := $(subst ,, )
+
+image-%: $(FLOW_BUILD)/%/4_place.odb
+	mkdir -p $(FLOW_ROOT)/runs/img
+	klayout -zz -rd src=$(FLOW_BUILD)/$*/4_place.def -rd out=$(FLOW_ROOT)/runs/img/$*.png \
+		-rd lefs=$(subst $(flow_space),$(flow_comma),$(strip $(FLOW_IMAGE_LEFS_$*))) \
+		-rd width=$(word 1,$(FLOW_IMAGE_SIZE_$*)) -rd height=$(word 2,$(FLOW_IMAGE_SIZE_$*)) \
+		-r $(FLOW_STAGES)/image.py
+	test -f $(FLOW_ROOT)/runs/img/$*.png

@@ -1,0 +1,40 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+
+load_database 2_floorplan.odb
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# An M8 and M9 mesh carries the supply from the bumps (about 40 um apart) across the die.
+# The bands and channels get rails and M5 to M7 straps for the top's own cells. Vias above
+# M6 take a wider cut pitch, since pdngen's default arrays break the via spacing rules.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Each partition's supply pins are its M6 straps. M7 straps over the partition land on
+# them and rise to the M8 mesh.
+define_pdn_grid -name partitions -macro -cells {cre_leaf cre_spine} -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
+
+pdngen
+
+write_stage 3_pdn

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each record below says what a run decided, with the tool's own lines. Timing is at SS
+for setup and FF for hold, in ``func``, from placement-stage wire estimates with ideal
+clocks, so every figure is an estimate. Area is the placed standard-cell area without
+taps or macros. No run has reached global routing or DRC yet.
+
+===================================  ======================  ========  ========  =========  ========  =======  ==========
+Run                                  Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
+===================================  ======================  ========  ========  =========  ========  =======  ==========
+01_first_synthesis, cre_leaf         synthesis                                                                 3,405
+01_first_synthesis, cre_spine        synthesis                                                                 3,787
+02_leaf_electrical_repair, cre_leaf  placement               +76.3     0         -6.6                          4,180
+03_top_reset_endpoint, cre_top       stopped at check
+04_top_keepout_rows, cre_top         stopped at check
+05_top_scan_out, cre_top             placement               +8.2      0         -6.7                          1,654
+06_placement, cre_leaf               placement               +41.0     0         -6.7       not run   not run  3,905
+06_placement, cre_spine              placement               +33.2     0         -6.6       not run   not run  4,474
+06_placement, cre_top                placement               +261.4    0         -6.7       not run   not run  1,666
+07_floorplan_check, cre_leaf         check failed, as meant
+===================================  ======================  ========  ========  =========  ========  =======  ==========
+
+The two stops were at global placement, in the flow's own checks, before any timing
+was reported.
+
+The records:
+
+- ``01_first_synthesis.rst``: cell counts at four and two lanes, and why ``LANES`` stays 4.
+- ``02_leaf_electrical_repair.rst``: the scan enable and a tie cell with 1,020 loads.
+- ``03_top_reset_endpoint.rst``: the asynchronous reset left an unconstrained endpoint.
+- ``04_top_keepout_rows.rst``: taps inside the monitor keep-out had no supply.
+- ``05_top_scan_out.rst``: scan chain direction and the top's only setup miss.
+- ``06_placement.rst``: all three levels placed, with the worst paths.
+- ``07_floorplan_check.rst``: the floorplan check rejecting a moved register file.
+
+``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
+files and partitions blue, pins red and the monitor keep-out orange.
