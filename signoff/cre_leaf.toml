@@ -19,6 +19,27 @@ sdc = ["constraints/cre_leaf.sdc"]
 name = "capture"
 sdc = ["constraints/cre_leaf.sdc"]
 
+# PORT BUDGETS
+# The top's wire takes a fifth of the cycle and each partition two fifths, so a
+# partition sees 600 ps outside its ports on either side. Test modes keep the
+# same share of their 10 ns period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

@@ -20,6 +20,15 @@ sdc = ["constraints/cre_top.sdc"]
 name = "capture"
 sdc = ["constraints/cre_top.sdc"]
 
+# PORT BUDGETS
+# In func the scan ports reach only scan muxes that scan_en holds off, so they get
+# a nominal tenth of a nanosecond.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
