@@ -6,6 +6,15 @@ FLOW_RTL := $(wildcard $(FLOW_ROOT)/rtl/*.sv)
 FLOW_STAGES := $(FLOW_ROOT)/flow/scripts
 FLOW_PARTITIONS := cre_leaf cre_spine
 
+# A fresh checkout dates every file anew, so stages depend on stamps that change only
+# with a source's content.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_STAMPED := $(shell bash $(FLOW_ROOT)/scripts/stamp_sources.sh $(FLOW_ROOT) $(FLOW_STAMPS) && echo ok)
+ifneq ($(FLOW_STAMPED),ok)
+$(error could not stamp the flow sources)
+endif
+flow_src = $(patsubst $(FLOW_ROOT)/%,$(FLOW_STAMPS)/%.sha,$(1))
+
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 has no scan twin, and the plain flops are swapped for SDFH after synthesis.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -34,8 +43,8 @@ flow_stage = rm -f $@ && mkdir -p $(FLOW_BUILD)/$(1)/logs && \
 define flow_synth_rules
 synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
 
-$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_RTL) $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/flow/$(1)/config.mk \
-		$(FLOW_ROOT)/flow/plan.mk $(FLOW_STAGES)/blackbox_parameters.tcl
+$(FLOW_BUILD)/$(1)/1_synth.v: $(call flow_src,$(FLOW_RTL)) $(call flow_src,$(FLOW_ROOT)/constraints/$(1).sdc) $(call flow_src,$(FLOW_ROOT)/flow/$(1)/config.mk) \
+		$(call flow_src,$(FLOW_ROOT)/flow/plan.mk) $(call flow_src,$(FLOW_STAGES)/blackbox_parameters.tcl)
 	mkdir -p $(FLOW_BUILD)/$(1)/logs
 	$$(call flow_orfs,$(1),base) $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
 		> $(FLOW_BUILD)/$(1)/logs/1_synth.log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/logs/1_synth.log ; false ; }
@@ -43,7 +52,7 @@ $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_RTL) $(FLOW_ROOT)/constraints/$(1).sdc $(FL
 	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/1_synth_stat.txt
 
 # Trial at two lanes, for choosing LANES: a run-time parameter, no copy of the RTL.
-synth-lanes2-$(1): $(FLOW_RTL)
+synth-lanes2-$(1): $(call flow_src,$(FLOW_RTL))
 	mkdir -p $(FLOW_BUILD)/$(1)/logs
 	$$(call flow_orfs,$(1),lanes2) VERILOG_TOP_PARAMS="LANES 2" \
 		$(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/lanes2/1_2_yosys.v \
@@ -66,22 +75,22 @@ global-place-$(1): $(FLOW_BUILD)/$(1)/4_1_global_place.odb
 place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
 views-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef
 
-$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $(FLOW_ROOT)/constraints/$(1).sdc \
-		$(FLOW_STAGES)/floorplan.tcl $(FLOW_STAGES)/load.tcl
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.v $(call flow_src,$(FLOW_ROOT)/constraints/$(1).sdc) \
+		$(call flow_src,$(FLOW_STAGES)/floorplan.tcl) $(call flow_src,$(FLOW_STAGES)/load.tcl)
 	$$(call flow_stage,$(1),floorplan.tcl,2_floorplan)
 
-$(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb $(FLOW_STAGES)/pdn.tcl
+$(FLOW_BUILD)/$(1)/3_pdn.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb $(call flow_src,$(FLOW_STAGES)/pdn.tcl)
 	$$(call flow_stage,$(1),pdn.tcl,3_pdn)
 
-$(FLOW_BUILD)/$(1)/4_1_global_place.odb: $(FLOW_BUILD)/$(1)/3_pdn.odb $(FLOW_STAGES)/global_place.tcl \
-		$(FLOW_STAGES)/checks.tcl $(FLOW_ROOT)/constraints/$(1).sdc
+$(FLOW_BUILD)/$(1)/4_1_global_place.odb: $(FLOW_BUILD)/$(1)/3_pdn.odb $(call flow_src,$(FLOW_STAGES)/global_place.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/checks.tcl) $(call flow_src,$(FLOW_ROOT)/constraints/$(1).sdc)
 	$$(call flow_stage,$(1),global_place.tcl,4_1_global_place)
 
-$(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_1_global_place.odb $(FLOW_STAGES)/place.tcl
+$(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/4_1_global_place.odb $(call flow_src,$(FLOW_STAGES)/place.tcl)
 	$$(call flow_stage,$(1),place.tcl,4_place)
 
 # Placement-stage views for the top: a Liberty model a corner and an abstract LEF.
-$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_STAGES)/views.tcl
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/4_place.odb $(call flow_src,$(FLOW_STAGES)/views.tcl)
 	rm -f $(FLOW_BUILD)/$(1)/views/*
 	for corner in slow fast typical ; do \
 		$$(call flow_orfs,$(1),base) VIEW_CORNER=$$$$corner run RUN_SCRIPT=$(FLOW_STAGES)/views.tcl \
@@ -100,19 +109,19 @@ pdn-cre_top: $(FLOW_BUILD)/cre_top/3_pdn.odb
 global-place-cre_top: $(FLOW_BUILD)/cre_top/4_1_global_place.odb
 place-cre_top: $(FLOW_BUILD)/cre_top/4_place.odb
 
-$(FLOW_BUILD)/cre_top/2_floorplan.odb: $(FLOW_BUILD)/cre_top/1_synth.v $(FLOW_ROOT)/constraints/cre_top.sdc \
-		$(FLOW_STAGES)/top_floorplan.tcl $(FLOW_STAGES)/load.tcl \
+$(FLOW_BUILD)/cre_top/2_floorplan.odb: $(FLOW_BUILD)/cre_top/1_synth.v $(call flow_src,$(FLOW_ROOT)/constraints/cre_top.sdc) \
+		$(call flow_src,$(FLOW_STAGES)/top_floorplan.tcl) $(call flow_src,$(FLOW_STAGES)/load.tcl) \
 		$(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
 	$(call flow_stage,cre_top,top_floorplan.tcl,2_floorplan)
 
-$(FLOW_BUILD)/cre_top/3_pdn.odb: $(FLOW_BUILD)/cre_top/2_floorplan.odb $(FLOW_STAGES)/top_pdn.tcl
+$(FLOW_BUILD)/cre_top/3_pdn.odb: $(FLOW_BUILD)/cre_top/2_floorplan.odb $(call flow_src,$(FLOW_STAGES)/top_pdn.tcl)
 	$(call flow_stage,cre_top,top_pdn.tcl,3_pdn)
 
-$(FLOW_BUILD)/cre_top/4_1_global_place.odb: $(FLOW_BUILD)/cre_top/3_pdn.odb $(FLOW_STAGES)/global_place.tcl \
-		$(FLOW_STAGES)/checks.tcl $(FLOW_ROOT)/constraints/cre_top.sdc
+$(FLOW_BUILD)/cre_top/4_1_global_place.odb: $(FLOW_BUILD)/cre_top/3_pdn.odb $(call flow_src,$(FLOW_STAGES)/global_place.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/checks.tcl) $(call flow_src,$(FLOW_ROOT)/constraints/cre_top.sdc)
 	$(call flow_stage,cre_top,global_place.tcl,4_1_global_place)
 
-$(FLOW_BUILD)/cre_top/4_place.odb: $(FLOW_BUILD)/cre_top/4_1_global_place.odb $(FLOW_STAGES)/place.tcl
+$(FLOW_BUILD)/cre_top/4_place.odb: $(FLOW_BUILD)/cre_top/4_1_global_place.odb $(call flow_src,$(FLOW_STAGES)/place.tcl)
 	$(call flow_stage,cre_top,place.tcl,4_place)
 
 .PHONY: floorplan-cre_top pdn-cre_top global-place-cre_top place-cre_top
