@@ -454,6 +454,11 @@ module cre_tb;
       return data;
     endfunction
 
+    // Three of the four ports of a leaf
+    function automatic logic [15:0] three_ports(input int leaf);
+      return (16'h000F & ~(16'h0001 << $urandom_range(0, 3))) << (4 * leaf);
+    endfunction
+
     function automatic logic [127:0] random_data(input int style);
       logic [127:0] data;
       for (int k = 0; k < VALUES; k++) begin
@@ -2058,9 +2063,72 @@ module cre_tb;
       send_round(26, 16'h00CC);
       wait_result(26, 3, 300);
 
+      mask_write_mid_round();
+
       wait_quiet(300);
       wait_consumer_empty(200);
       check_counters("after the mask cases");
+    endtask
+
+    // A mask write adds -0 to the stored sums of an open round. These sums have low halves that the
+    // final rounding shows, and exponents one bit short of all ones, which must not pass for a NaN.
+    task automatic mask_write_mid_round();
+      logic [127:0] data [4][3];
+      int           ports [4][3];
+      logic [15:0]  full [4];
+      logic [15:0]  kept [4];
+      int           count;
+      int           tag;
+      logic [7:0]   exponent;
+      logic         sign;
+
+      for (int rotation = 0; rotation < 4; rotation++) begin
+        for (int leaf = 0; leaf < 4; leaf++) begin
+          tag = 70 + leaf;
+          full[leaf] = three_ports(leaf);
+          count = 0;
+          for (int p = 4 * leaf; p < 4 * leaf + 4; p++) begin
+            if (full[leaf][p]) begin
+              ports[leaf][count] = p;
+              count++;
+            end
+          end
+          kept[leaf] = full[leaf] & ~(16'h0001 << ports[leaf][2]);
+          for (int k = 0; k < VALUES; k++) begin
+            exponent = 8'hFF ^ (8'h01 << ((k + rotation + leaf) % 8));
+            sign = 1'($urandom);
+            data[leaf][0][16 * k +: 16] = {sign, exponent, 7'($urandom_range(0, 126))};
+            data[leaf][1][16 * k +: 16] = {sign, exponent - 8'd8, 1'b1, 6'($urandom)};
+            data[leaf][2][16 * k +: 16] = {1'($urandom), exponent - 8'd30, 7'($urandom)};
+          end
+          tag_mask[tag] = full[leaf];
+          void'(queue_write(12'(4 * tag), {16'd0, full[leaf]}, RESP_OKAY));
+        end
+        ahb_wait_all();
+
+        for (int leaf = 0; leaf < 4; leaf++) begin
+          for (int j = 0; j < 2; j++) begin
+            send_data(ports[leaf][j], 70 + leaf, FATE_SUM, NO_COUNTER, data[leaf][j], 5'($urandom));
+          end
+        end
+        wait_sent(200);
+        wait_cycles(10);
+
+        // Even rotations write the same mask, odd ones remove the third port so that the write forwards
+        for (int leaf = 0; leaf < 4; leaf++) begin
+          tag_mask[70 + leaf] = (rotation % 2 == 0) ? full[leaf] : kept[leaf];
+          void'(queue_write(12'(4 * (70 + leaf)), {16'd0, tag_mask[70 + leaf]}, RESP_OKAY));
+        end
+        ahb_wait_all();
+        if (rotation % 2 == 0) begin
+          for (int leaf = 0; leaf < 4; leaf++) begin
+            send_data(ports[leaf][2], 70 + leaf, FATE_SUM, NO_COUNTER, data[leaf][2], 5'($urandom));
+          end
+        end
+        for (int leaf = 0; leaf < 4; leaf++) begin
+          wait_result(70 + leaf, rotation + 1, 300);
+        end
+      end
     endtask
 
     // ERRORS
@@ -2259,6 +2327,9 @@ module cre_tb;
       end
       wait_quiet(300);
 
+      merge_sticky_rounds();
+      left_shift_rounds();
+
       // Every counter read back, then cleared
       check_counters("before the clears");
       for (int i = 0; i < COUNTERS; i++) begin
@@ -2309,6 +2380,116 @@ module cre_tb;
       $display("clear of OUTSIDE_MASK: address phase at core cycle %0d, done at %0d, %0d stream events",
                ahb_cmd_addr_core[clear_id], ahb_cmd_done_core[clear_id], last_stream - first_stream);
       check_counters("after a clear during events");
+    endtask
+
+    // The spine merges a large partial with one 16 to 24 places below it. The smaller one has a bit
+    // on the half-ulp place and one more far below, so only the sticky bit keeps the sum off a tie.
+    // Over the three batches the far bit of each lane takes every sticky place from 0 to 22.
+    task automatic merge_sticky_rounds();
+      logic [127:0] data [4][6];
+      logic [15:0]  share [4][2];
+      int           role;
+      int           exponent;
+      int           distance;
+      int           place;
+      int           below;
+      logic         sign;
+      logic [6:0]   mantissa;
+
+      for (int batch = 0; batch < 3; batch++) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int k = 0; k < VALUES; k++) begin
+            exponent = $urandom_range(60, 200);
+            place = (8 * batch + 2 * i + k / 4) % 23;
+            if (place == 0) begin
+              distance = 2 * $urandom_range(8, 11) + 1;
+            end else begin
+              distance = $urandom_range((place + 2 > 16) ? place + 2 : 16, 24);
+              if (distance % 2 == 1 && distance < place + 3) begin
+                distance++;
+              end
+            end
+            below = distance - place - distance % 2;
+            sign = 1'($urandom);
+            mantissa = {6'($urandom), 1'b1};
+            if (mantissa == 7'h7F) begin
+              mantissa = 7'h7D;
+            end
+            data[i][0][16 * k +: 16] = {sign, 8'(exponent), mantissa};
+            data[i][1][16 * k +: 16] = {sign, 8'(exponent - 8), 7'd0};
+            data[i][2][16 * k +: 16] = (distance < 24) ? {sign, 8'(exponent - distance), 7'd0} : 16'h8000;
+            data[i][3][16 * k +: 16] = (distance < 24) ? {!sign, 8'(exponent - distance), 7'd0} : 16'h8000;
+            data[i][4][16 * k +: 16] = {!sign, 8'(exponent - 24), 7'd0};
+            data[i][5][16 * k +: 16] = {!sign, 8'(exponent - 24 - below), 7'd0};
+          end
+          share[i][0] = three_ports(i);
+          share[i][1] = three_ports((i + 1 + batch) % 4);
+          tag_mask[74 + i] = share[i][0] | share[i][1];
+          void'(queue_write(12'(4 * (74 + i)), {16'd0, tag_mask[74 + i]}, RESP_OKAY));
+        end
+        ahb_wait_all();
+
+        for (int i = 0; i < 4; i++) begin
+          for (int side = 0; side < 2; side++) begin
+            role = 3 * side;
+            for (int p = 0; p < PORTS; p++) begin
+              if (share[i][side][p]) begin
+                send_data(p, 74 + i, FATE_SUM, NO_COUNTER, data[i][role], 5'($urandom));
+                role++;
+              end
+            end
+          end
+        end
+        for (int i = 0; i < 4; i++) begin
+          wait_result(74 + i, batch + 1, 300);
+        end
+      end
+    endtask
+
+    // Far-path subtractions that lose the leading bit and round up. A third contribution takes the
+    // large value back out, so the rounded low bits of the difference reach the BF16 result.
+    task automatic left_shift_rounds();
+      logic [127:0] data [4][3];
+      logic [15:0]  mask [4];
+      int           role;
+      int           exponent;
+      int           shift;
+      logic         sign;
+
+      for (int batch = 0; batch < 2; batch++) begin
+        for (int leaf = 0; leaf < 4; leaf++) begin
+          for (int k = 0; k < VALUES; k++) begin
+            exponent = $urandom_range(40, 200);
+            shift = $urandom_range(0, 5);
+            sign = 1'($urandom);
+            data[leaf][0][16 * k +: 16] = {sign, 8'(exponent), 7'd0};
+            data[leaf][1][16 * k +: 16] = {!sign, 8'(exponent - 18 - shift), (7'($urandom) << (shift + 2)) | (7'd1 << shift)};
+            data[leaf][2][16 * k +: 16] = {!sign, 8'(exponent), 7'd0};
+          end
+          mask[leaf] = three_ports(leaf);
+          tag_mask[78 + leaf] = mask[leaf];
+          void'(queue_write(12'(4 * (78 + leaf)), {16'd0, mask[leaf]}, RESP_OKAY));
+        end
+        ahb_wait_all();
+
+        for (int step = 0; step < 2; step++) begin
+          for (int leaf = 0; leaf < 4; leaf++) begin
+            role = 0;
+            for (int p = 4 * leaf; p < 4 * leaf + 4; p++) begin
+              if (mask[leaf][p]) begin
+                if ((step == 0) == (role < 2)) begin
+                  send_data(p, 78 + leaf, FATE_SUM, NO_COUNTER, data[leaf][role], 5'($urandom));
+                end
+                role++;
+              end
+            end
+          end
+          wait_sent(200);
+        end
+        for (int leaf = 0; leaf < 4; leaf++) begin
+          wait_result(78 + leaf, batch + 1, 300);
+        end
+      end
     endtask
 
     // STALL
@@ -2527,6 +2708,7 @@ module cre_tb;
       int first_okay;
       int cut_id;
       int first_id;
+      int read_id;
 
       power_on();
       write_masks(0, 15, 16'h7FFF);
@@ -2643,6 +2825,36 @@ module cre_tb;
       consumer_stall = 1'b0;
       start_traffic(0, 15, 16'hFFFF);
       wait_cycles(200);
+
+      stop_traffic();
+      wait_quiet(1000);
+      wait_consumer_empty(200);
+
+      // Resets that cut a counter read and meet a leaf 2 flit in each stage of the tag loop
+      write_masks(16, 23, 16'h00FF);
+      start_traffic(16, 23, 16'h00FF);
+      for (int offset = 0; offset < 8; offset++) begin
+        write_mask(66, 16'h0600);
+        read_id = queue_read(COUNTER_BASE + 12'(4 * (offset % COUNTERS)), RESP_EITHER, -1, 0);
+        while (ahb_cmd_state[read_id] == AHB_QUEUED) begin
+          @(fab_tick);
+        end
+        wait_fab(offset % 3);
+        send(9 + offset % 2, 66, FATE_SUM, NO_COUNTER);
+        wait_cycles(offset);
+        core_reset_left = CORE_RESET_CYCLES;
+        ahb_wait(read_id);
+        $display("core reset %0d cycles after a leaf 2 flit: counter read %s after %0d wait states", offset,
+                 choose(ahb_cmd_resp[read_id] == RESP_OKAY, "OKAY", "ERROR"), ahb_cmd_waits[read_id]);
+        wait_ready(400);
+        wait_fab(6);
+        write_mask(0, 16'h0F00);
+        write_mask(66, 16'h0600);
+        round_and_wait(0, 16'h0F00);
+        round_and_wait(66, 16'h0600);
+        write_masks(16, 23, 16'h00FF);
+        start_traffic(16, 23, 16'h00FF);
+      end
 
       stop_traffic();
       wait_quiet(1000);
@@ -2897,11 +3109,81 @@ module cre_tb;
       end
     endtask
 
+    // Every port answers each result of the tag in the cycle after res_valid
+    task automatic answer_at_once(input int tag, input logic [15:0] ports, input int rounds);
+      int results_before;
+
+      write_mask(tag, ports);
+      results_before = result_count[tag];
+      start_traffic(tag, tag, ports);
+      for (int round = 1; round <= rounds; round++) begin
+        wait_result(tag, results_before + round, 300);
+        if (round == rounds - 1) begin
+          stop_traffic();
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          if (round < rounds && ports[p] && flit_sent[last_sent_id[p]] != result_cycle[tag] + 1) begin
+            fail($sformatf("bench: port %0d sent tag %0d in cycle %0d, the result was in cycle %0d", p, tag,
+                           flit_sent[last_sent_id[p]], result_cycle[tag]));
+          end
+        end
+      end
+      wait_quiet(200);
+    endtask
+
     task automatic run_model_cases();
       int results_before;
+      int held;
 
       power_on();
       consumer_drain_percent = 100;
+
+      // The done message lands before a contribution sent in the cycle after the result
+      answer_at_once(5, 16'h0001, 8);
+      answer_at_once(5, 16'h0003, 8);
+      answer_at_once(5, 16'h2011, 6);
+      check_counters("after the answers in the first cycle");
+
+      // A result held by the consumer across a core reset answers no later contribution
+      wait_consumer_empty(200);
+      consumer_stall = 1'b1;
+      write_mask(9, 16'h0001);
+      round_and_wait(9, 16'h0001);
+      held = result_count[9];
+      core_reset_left = CORE_RESET_CYCLES;
+      while (ready_q) begin
+        @(core_tick);
+      end
+      wait_ready(400);
+      if (consumer_used != 1) begin
+        fail($sformatf("bench: consumer holds %0d results across the reset, 1 planned", consumer_used));
+      end
+      wait_fab(6);
+      write_mask(9, 16'h0001);
+      send(0, 9, FATE_SUM, NO_COUNTER);
+      wait_result(9, held + 1, 300);
+      wait_cycles(60);
+      if (result_count[9] != held + 1) begin
+        fail($sformatf("tag 9 delivered %0d results for one contribution after the reset", result_count[9] - held));
+      end
+
+      // Three credits came when core_ready rose, so two more results fill the consumer and a third waits
+      for (int t = 30; t <= 32; t++) begin
+        write_mask(t, 16'h0001 << (4 * (t - 30) + 2));
+      end
+      round_and_wait(30, tag_mask[30]);
+      round_and_wait(31, tag_mask[31]);
+      results_before = result_count[32];
+      send_round(32, tag_mask[32]);
+      wait_sent(200);
+      wait_cycles(60);
+      if (result_count[32] != results_before) begin
+        fail("a result left with no consumer credit after the reset");
+      end
+      consumer_stall = 1'b0;
+      wait_result(32, results_before + 1, 300);
+      wait_quiet(300);
+      wait_consumer_empty(200);
 
       // Ports are added only while the tag is idle
       write_mask(90, 16'h0011);

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/bench"
+build="${BENCH_BUILD:-$root/build/bench}"
 all_runs="workload idle_latency masks errors stall ahb reset_core reset_fab reset_both mask_race model_cases"
 runs="${*:-$all_runs}"
 
