@@ -108,7 +108,8 @@ named by their plusarg.
      - The spine keeps the completed round's sums and ports P until the result leaves, and
        ``res_mask`` is P. A partial that arrives meanwhile is dropped (DUPLICATE) and its leaf's
        round cleared. Added ports send only after the result.
-     - ``+test=masks``
+     - ``+test=masks`` (the mask shrinks while the result waits), ``+test=model_cases`` (the late
+       partial dropped as DUPLICATE)
    * - R2-3
      - Tag T has mask {0, 4}. Port 0 has contributed and port 4 has not when the core alone is
        reset. After the sweep port 4's contribution is dropped against the zero mask, software
@@ -154,5 +155,6 @@ named by their plusarg.
        contribution, two cycles of slack. The same-tag bypass takes each field group from its newest
        writer, a dropped flit writes nothing, and the done channel is busy at most every other
        cycle, so a one-entry register per leaf never overflows.
-     - ``+test=workload`` (next contribution in the first allowed cycle after each result),
-       ``+test=idle_latency``, ``+test=model_cases``, the protocol model (``make model``)
+     - ``+test=model_cases`` (next contribution in the cycle after each result, on one-, two- and
+       three-leaf masks), ``+test=errors`` (a repeat one cycle before, at and after the result), the
+       protocol model (``make model``)
