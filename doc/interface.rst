@@ -256,37 +256,40 @@ Ingress and credits
 ===================
 
 A port transfers a flit in a cycle in which its ``ing_valid`` bit is high. There is no ready. The
-block accepts a flit when ``core_ready`` is high at the pins in that cycle and the sender holds a
-credit.
+block accepts a flit in cycle c only if ``core_ready`` is high at the pins in c and the sender holds
+a credit. A flit in a cycle with ``core_ready`` low is ignored and is not counted as an error.
 
 Let k be the first cycle in which ``core_ready`` is high at the pins. ``ing_credit`` is all ones in
 cycles k to k+3. These are the four initial credits, and no other credit pulse falls in those
 cycles. The top keeps, for each port p, the number of credits that the sender holds, at pin timing.
 In cycle c it is the number of ``ing_credit[p]`` pulses in cycles k to c-1, less the flits accepted
-on port p in cycles k to c-1. A flit in cycle c is accepted if that number is above zero. Otherwise
-it is dropped and counted as NO_CREDIT, returns no credit and has no other effect. The number never
-exceeds four.
+on port p in cycles k to c-1. The number is zero in every cycle in which ``core_ready`` is low. A
+flit in cycle c is accepted if that number is above zero. Otherwise it is dropped and counted as
+NO_CREDIT, returns no credit and has no other effect. The number never exceeds four.
 
 An accepted flit on the pins in cycle x becomes eligible in its leaf in cycle x+3. A leaf takes at
 most one operation in any two consecutive cycles. Each take is the eligible flit with the earliest
 pin cycle, ties to the lower local port, unless a mask write is pending, which goes first. The
 leaf's take order is therefore the order of the pin cycle, ties to the lower local port. The credit
 pulse for a flit taken in cycle t is on the pins in cycle t+2, whether the leaf accepts the flit or
-drops it for a mask or duplicate error. So each port's pulses come in the order of its flits, the
-earliest pulse for a flit is in x+5, and the pulses of one leaf never share a cycle.
+drops it for a mask or duplicate error. A mask write takes an arbitration slot and gives no pulse.
+So each port's pulses come in the order of its flits, the earliest pulse for a flit is in x+5, and
+the pulses of one leaf never share a cycle.
 
 Results and result credits
 ==========================
 
 ``res_valid`` is high for one cycle per result, in at most one of any two consecutive cycles. The
-other ``res_`` outputs are meaningful only in that cycle. Results leave in the order in which their
-rounds closed at the spine.
+other ``res_`` outputs carry the result in that cycle and hold their last values while
+``res_valid`` is low, because the result register is clock-gated. Results leave in the order in
+which their rounds closed at the spine.
 
 A ``res_credit`` pulse in a cycle in which ``core_ready`` is high gives the block one credit, and a
-pulse while ``core_ready`` is low is ignored. The number of results on the pins since ``core_ready``
-rose never exceeds the number of credits given in earlier cycles. The consumer returns one pulse for
-each slot that is empty when ``core_ready`` rises, then one for each slot that it frees, and has at
-most 255 slots.
+pulse while ``core_ready`` is low is ignored. The block's count of result credits saturates at
+255, so the consumer has at most 255 slots. A pulse in cycle x allows a result on the pins no
+earlier than x+7, and the number of results on the pins since ``core_ready`` rose never exceeds the
+number of credits given up to seven cycles before. The consumer returns one pulse for each slot
+that is empty when ``core_ready`` rises, then one for each slot that it frees.
 
 Each value of ``res_data`` is the round's FP32 sum rounded to BF16. The leaf sums in its take order,
 the first contribution taken as it is, and the spine merges the leaf sums in the order given by
@@ -295,11 +298,14 @@ the first contribution taken as it is, and the spine merges the leaf sums in the
 Readiness
 =========
 
-If ``core_rst_n`` is first low at the pin in cycle f, ``core_ready`` is low from cycle f+3, or from
-f+4 when the falling edge meets the synchronizer's setup window. It rises within 140 cycles of
-``core_rst_n`` rising, after the meta sweep. In every cycle in which ``core_ready`` is low,
-``ing_credit`` and ``res_valid`` are low, and ``ing_valid`` and ``res_credit`` are ignored. When it
-rises every mask is zero and every counter is zero.
+``core_ready`` falls at the third rising edge of ``core_clk`` after ``core_rst_n`` falls. If
+``core_rst_n`` is first low at the pin in cycle f, ``core_ready`` is low from cycle f+3. A fall that
+meets the setup window of the first synchronizer flop can delay this by one cycle in silicon. After
+``core_rst_n`` rises each partition sweeps its meta words and raises its own ``core_ready``, and
+the top's ``core_ready`` rises one cycle after the last of them, within 140 cycles of
+``core_rst_n`` rising. In every cycle in which ``core_ready`` is low, ``ing_credit`` and
+``res_valid`` are low, and ``ing_valid`` and ``res_credit`` are ignored. When it rises every mask
+is zero and every counter is zero.
 
 AHB-Lite slave
 ==============
@@ -308,8 +314,8 @@ The slave samples an address phase at a rising edge of ``fab_clk`` when ``ahb_hs
 and ``ahb_htrans[1]`` are high. SEQ is handled as NONSEQ. ``ahb_hreadyout``, ``ahb_hresp`` and
 ``ahb_hrdata`` come from flops, and the AHB inputs feed the slave's next state directly, so the
 response starts in the first cycle of the data phase. In reset and when idle, ``ahb_hreadyout`` is 1
-and ``ahb_hresp`` is 0. ``ahb_hrdata`` is 0 in every cycle except the last cycle of a counter read
-that ends OKAY.
+and ``ahb_hresp`` is 0. ``ahb_hrdata`` is 0 in every cycle except the OKAY cycle that ends a counter
+read.
 
 .. list-table::
    :header-rows: 1
@@ -332,14 +338,42 @@ that ends OKAY.
      - wait states, then OKAY
 
 An ERROR response takes two cycles: ``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, then ``ahb_hreadyout``
-1 with ``ahb_hresp`` 1. A wait state has ``ahb_hreadyout`` 0 and ``ahb_hresp`` 0. A transfer that
-crosses to the core domain waits until the acknowledge returns, which takes between 2 and 10 wait
-states depending on the phase of the two clocks and on whether the previous handshake has finished.
+1 with ``ahb_hresp`` 1. A wait state has ``ahb_hreadyout`` 0 and ``ahb_hresp`` 0.
 
-The slave sees ``core_ready`` through two ``fab_clk`` flops. Counting the rising edges of
-``fab_clk`` after ``core_ready`` changes at the pin, an address phase sampled at the first or second
-edge sees the old value, one at the third edge may see either, and one at the fourth or later sees
-the new value.
+A write of a MASK register and a read or write of a counter cross to the core domain and wait until
+the acknowledge returns. The number of wait states depends on the phase of the two clocks, on how
+the synchronizers resolve and on whether the previous handshake has finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Typical wait states
+     - With late synchronizer resolution
+   * - Counter read
+     - 3
+     - 4
+   * - MASK write or counter clear
+     - 4
+     - 5
+   * - Crossing transfer directly after another crossing transfer
+     - 5
+     - 7
+
+The testbench accepts 2 to 10 wait states for a crossing transfer. A transfer whose address phase
+falls within 12 ``fab_clk`` cycles of ``fab_rst_n`` rising may take up to 16, while the
+acknowledge of a transfer cut by the reset returns to idle.
+
+The slave sees ``core_ready`` through two ``fab_clk`` flops, so it sees a change two fabric edges
+later, or three with late resolution. Counting the rising edges of ``fab_clk`` after ``core_ready``
+changes at the pin, an address phase sampled at the first or second edge sees the old value, one at
+the third edge may see either, and one at the fourth or later sees the new value. If the slave sees
+``core_ready`` low while a crossing transfer waits, the ERROR response starts at the next
+``fab_clk`` edge. It wins over an acknowledge seen in the same cycle. An acknowledge seen in an
+earlier cycle ends the transfer with OKAY.
+
+A ``fab_rst_n`` during a transfer abandons it. A MASK write or counter clear that the core side has
+already seen still takes effect, and one it has not seen does not.
 
 Register map
 ------------
@@ -379,12 +413,40 @@ Register map
 Every other address in the 12-bit space gives ERROR. Every write to a MASK register is sent to the
 partitions, even when the mask does not change.
 
+Mask writes and counters
+------------------------
+
+The core side serves a crossing request one core cycle after it sees it. For a MASK write it drives
+``cfg_valid`` to all five partitions in that cycle. Its ordering against flits is given under
+`Where requests meet`_.
+
+Each counter adds its events a fixed number of cycles after them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Added at the end of cycle
+   * - ``err_event`` pulse at a partition output in cycle k
+     - k+2
+   * - NO_CREDIT drop of a flit on the pins in cycle c
+     - c+3
+   * - OUTSIDE_MASK or DUPLICATE at a leaf, for a flit whose ``ing_credit`` pulse is on the pins in
+       cycle y
+     - y+3
+   * - RESULT_SPECIAL, for a result on the pins in cycle r
+     - r+1
+
+A counter read served in cycle q returns the count before the update at the end of q. A clear
+served in q discards that count and keeps the events added at the end of q. The core cycle that
+serves a transfer has no fixed relation to the pins, because the crossing is asynchronous.
+
 Partition ports
 ===============
 
 Every partition port is a flop at the port, with no logic between them. The leaf and the spine have
-the parameter ``LANES`` (4) and no other. ``core_rst_n`` at a partition is the top's synchronized
-reset.
+the parameter ``LANES`` (4) and no other. The spine elaborates only at 4. ``core_rst_n`` at a
+partition is the top's synchronized reset.
 
 Leaf (``cre_leaf``)
 -------------------
@@ -568,6 +630,83 @@ N is the leaf number, 0 to 3.
      - 1
      - out of reset and the meta sweep is done
 
+Leaf timing
+-----------
+
+Cycles are counted at the leaf's ports. P is the cycle in which a flit is in the leaf's input
+register and T the cycle in which the arbiter takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - Flit written into its port FIFO
+     - end of P
+   * - Earliest take (T)
+     - P+1
+   * - Next operation start
+     - T+2 or later
+   * - ``ing_credit[i]`` pulse, one per flit in take order
+     - T+1
+   * - ``err_event`` pulse
+     - T+3
+   * - ``fwd_valid``, with an empty forward queue
+     - T+6, P+7 without contention
+   * - Mask write with ``cfg_valid`` in the input register in cycle c
+     - pending from c+1, ahead of every flit registered in c or later
+   * - Done message in the input register in cycle d
+     - written into ``u_meta`` in d+1 or d+2
+   * - ``core_ready`` after ``core_rst_n`` rises at the port in cycle c
+     - c+130 (129 edges after the edge that registers the reset high)
+
+Flits registered before c may be taken on either side of the mask write. One mask write and one
+done message can be pending at a time. Every flit registered in d or later sees the round cleared
+by the done message, and copies of the tag's meta word that are already in the pipeline are
+cleared too.
+
+The forward credit count resets to 2. The forward queue holds two entries behind the output
+register, and an operation is taken only under the queue rule of the specification. With
+``fwd_credit`` held low after reset the leaf takes exactly four operations and then returns no
+further ``ing_credit`` pulse.
+
+Spine timing
+------------
+
+Cycles are counted at the spine's ports. A phase flop toggles in every cycle after reset, and
+operations start only in phase A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - Partial in the ``fwdN`` port register
+     - 0
+   * - Partial in the input buffer
+     - 1
+   * - Operation starts, with ``fwdN_credit`` high in the same cycle
+     - 2 or 3, whichever is phase A
+   * - ``err_event[0]`` or ``err_event[2]`` pulse
+     - three cycles after the operation starts
+   * - ``res_valid``, without contention
+     - eight cycles after the closing operation starts (10 or 11 after the last partial is in its
+       port register)
+   * - ``fwd_done_valid`` to each leaf in AL and ``err_event[1]``
+     - the ``res_valid`` cycle
+   * - Mask write with ``cfg_valid`` at the port in cycle c
+     - pending from c+2, starts at the next phase A
+   * - Result after a ``res_credit`` pulse at the top pins in cycle x
+     - ``res_valid`` at the spine output from x+6
+   * - ``core_ready`` after ``core_rst_n`` rises at the port in cycle c
+     - c+130
+
+A round closes in stage 3 of its last operation, and egress starts at the next phase A when a result
+credit is held. The egress reads the meta word and values 0 to 3 in phase B and values 4 to 7 in
+phase A, and the round clear is written in phase A. Done messages for dropped partials go through a
+queue of four entries and leave only in phase A. The arbiter takes no partial while the queued
+messages plus one in stage 1 reach four. One mask write can be pending at a time.
+
 Wiring in the top
 -----------------
 
@@ -613,7 +752,8 @@ testbench must accept every outcome listed.
        earlier is dropped (DUPLICATE). One whose pulse is in r+1 or later is the port's
        contribution to the next round, because the done message reaches the leaf's port register
        in r and also clears the copies of the tag's meta word already in its tag loop. A legal
-       sender's next flit has its credit pulse in r+4 at the earliest.
+       sender's next flit is on the pins in r+1 at the earliest, so its credit pulse is in r+6 or
+       later.
    * - Mask write and flits waiting at a leaf, or partials waiting at the spine
      - The mask write is taken first.
    * - Mask write that removes ports during an open round
@@ -626,8 +766,8 @@ testbench must accept every outcome listed.
      - Order free, at each partition separately. Each contribution of a removed port is either in
        the result, with its port in ``res_mask``, or dropped and counted, as OUTSIDE_MASK at its
        leaf or with its leaf's partial as MASK_DROP. The result data is the sum of exactly the ports
-       in ``res_mask``. A flit on the pins after the last data-phase cycle of the AHB write is
-       ordered after the write.
+       in ``res_mask``. A flit on the pins in the cycle after the AHB write's OKAY cycle, or later,
+       is ordered after the write in every partition.
    * - Mask write against a result waiting for egress
      - The result leaves unchanged, with its data, count, order and ``res_mask``. The new mask
        applies from the next round. A partial of the tag that reaches the spine before the result
@@ -636,11 +776,12 @@ testbench must accept every outcome listed.
    * - Two mask writes to one tag
      - Applied in AHB order, since the crossing carries one request at a time.
    * - Counter read against increments
-     - The count is captured at one core edge while the transfer waits. Events counted by then are
-       in it, later ones in the next read. Which side an event near the transfer falls is free.
+     - The read returns the count before the update of the core cycle that serves it. Events added
+       in that cycle or later are in the next read. Which side an event near the transfer falls is
+       free.
    * - Counter clear against increments
-     - After the clear the counter holds the number of events in the clear's own cycle. Earlier
-       events are discarded. Which side an event near the transfer falls is free.
+     - After the clear the counter holds the number of events added in the clear's own core cycle.
+       Earlier events are discarded. Which side an event near the transfer falls is free.
    * - Several events in one cycle
      - All are counted. A counter stops at 0xFFFF until cleared.
    * - Credits against a core reset
@@ -664,15 +805,17 @@ testbench must accept every outcome listed.
      - Results wait in completion order. The leaves and the spine go on taking flits and partials
        for other tags.
    * - AHB transfer in the first cycle after ``fab_rst_n`` rises
-     - Served normally. A write or counter read may have a few more wait states while the
-       acknowledge of a transfer cut by the reset returns to idle.
+     - Served normally, with up to 16 wait states while the acknowledge of a transfer cut by the
+       reset returns to idle.
    * - AHB transfer in the first cycle after ``core_rst_n`` rises, alone or with ``fab_rst_n``
      - ERROR, since ``core_ready`` is low during the sweep.
    * - AHB transfer while ``core_ready`` is low
-     - ERROR. A transfer waiting for the acknowledge when the slave sees ``core_ready`` fall ends
-       with ERROR, or with OKAY if the acknowledge came first. Either way the core reset then
-       clears every mask and counter.
+     - ERROR. A transfer waiting for the acknowledge when the slave sees ``core_ready`` fall gets
+       ERROR from the next ``fab_clk`` edge, even when the acknowledge is seen in the same cycle.
+       It ends with OKAY only if the acknowledge was seen in an earlier cycle. Either way the core
+       reset then clears every mask and counter.
    * - AHB transfer around a change of ``core_ready``
      - By the edge count given for the slave's view of ``core_ready``.
    * - Fabric reset during a transfer
-     - The transfer is abandoned. Its mask write or counter clear takes effect or not.
+     - The transfer is abandoned. A mask write or counter clear that the core side has already seen
+       takes effect, and one that it has not seen does not.

@@ -16,20 +16,27 @@ AHB-Lite slave on the fabric clock.
 
    * - Level
      - Instances
-     - Placed cells (estimate)
+     - Cells, architecture estimate
+     - Logic cells as built
      - Macros
    * - ``cre_top``
      - one
      - 8,000 of its own
+     - 6,601 of its own
      - none
    * - ``cre_leaf``
      - ``u_leaf0`` to ``u_leaf3``
      - 22,000 each
+     - 24,758 each
      - 5
    * - ``cre_spine``
      - ``u_spine``
      - 24,000
+     - 27,730
      - 5
+
+The built counts are logic cells without buffers and ties, from the placement run
+(runs/06_placement.rst).
 
 Each partition is hardened once and placed as a macro. The four leaves are one master, and a leaf
 learns nothing of its position. Leaves 2 and 3 are placed mirrored, and the top's wiring alone maps
@@ -40,23 +47,25 @@ Data flow
 =========
 
 A flit enters the top's ingress register, where the top checks that its sender held a credit. It
-then passes to the leaf's four-entry FIFO for that port. The leaf arbiter takes one operation every
-two cycles. It reads the tag's meta word and sums, adds the flit's eight values in four FP32 lanes
+then passes to the leaf's four-entry FIFO for that port. The leaf has no fixed slot phase. Its
+arbiter can start an operation in any cycle that is at least two cycles after the previous start.
+The operation reads the tag's meta word and sums, adds the flit's eight values in four FP32 lanes
 (values 0 to 3 in one cycle, 4 to 7 in the next) and writes the sums back. When every port of the
 leaf's share of the mask has arrived, the leaf forwards the partial sum to the spine, using one of
 the two forwarding credits that the spine keeps for it.
 
-The spine has a two-entry input buffer per leaf and runs the same tag loop on partials. When every
-participating leaf has arrived, the tag joins the egress queue. The egress engine reads the sums in
-the read slots that the tag loop leaves free, rounds them to BF16 and sends the result when it holds
-a result credit. In the same cycle it tells each contributing leaf that the round is finished, so
-the leaf can start the tag's next round.
+The spine has a two-entry input buffer per leaf and runs the same tag loop on partials, in a fixed
+rhythm. A phase flop toggles in every cycle after reset, and operations start only in phase A. When
+every participating leaf has arrived, the tag joins the egress queue. The egress engine reads the
+sums in the read slots that the tag loop leaves free, rounds them to BF16 and sends the result when
+it holds a result credit. In the same cycle it tells each contributing leaf that the round is
+finished, so the leaf can start the tag's next round.
 
 Each partition has five ``fakeregfile_128x64`` macros (1R1W, 128 words of 64 bits, bit write mask)
 behind the wrapper ``cre_sram_128x64``. ``u_sum0`` and ``u_sum1`` hold values 0 to 3 of each tag,
-``u_sum2`` and ``u_sum3`` values 4 to 7, and ``u_meta`` the round state. Each read and write port is
-used by the tag loop in alternate cycles. The free write slot of ``u_meta`` takes done messages and
-round clears, and the spine's free read slots take the egress reads.
+``u_sum2`` and ``u_sum3`` values 4 to 7, and ``u_meta`` the round state. The tag loop uses each read
+and write port in at most one of any two consecutive cycles. The free write slot of ``u_meta`` takes
+done messages and round clears, and the spine's free read slots take the egress reads.
 
 Flits and results
 =================
@@ -130,11 +139,17 @@ Credits are kept in three separate pools, so that a stalled result consumer stop
   and returns its credit.
 - Forwarding, per leaf. The spine has two input-buffer entries per leaf (``FWD_DEPTH`` = 2). The
   leaf's forward credit count resets to 2 with the shared core reset, and the spine returns one
-  ``fwdN_credit`` pulse per freed entry. A leaf holds partials in a small forward queue, and its
-  arbiter takes no operation that could forward while that queue could overflow. The ports then
-  see their credits slow down.
-- Result egress. The spine's result credit count resets to 0 and counts to 255, so the consumer has
-  at most 255 slots. One result leaves per credit. The spine keeps completed sums in its table and
+  ``fwdN_credit`` pulse per freed entry. Behind its output register the leaf has a forward queue of
+  two entries. The arbiter counts every operation as one that may forward, and takes an operation
+  only if
+
+  (operations in S0 and S1) + (forwards decided and not yet sent) + (queue entries) + 1
+  <= 2 + (forward credits held).
+
+  With the forward credits withheld a leaf therefore takes exactly four operations and then stops,
+  and its ports see no more ``ing_credit`` pulses until a credit returns.
+- Result egress. The spine's result credit count resets to 0 and saturates at 255, so the consumer
+  has at most 255 slots. One result leaves per credit. The spine keeps completed sums in its table and
   goes on merging other tags while results wait, so no leaf waits for a stalled port.
 
 ``core_ready`` tells the senders and the consumer that the core domain is up. It is the AND of the
@@ -182,10 +197,10 @@ so F is always set when it arrives.
 Spine
 -----
 
-The spine keeps, per tag, the mask M (16 bits), the arrived leaves AL (4), the ports P (16, the union
-of the merged ``fwd_ports`` in global order), the count (9), the merge order with the number merged,
-and a state (IDLE, OPEN or DONE). L(M) is the set of leaves with any bit in M. A partial from leaf n,
-in arbitration order, is handled as follows:
+The spine keeps, per tag, the mask M (16 bits), the arrived leaves AL (4), the ports P (16, the
+union of the merged ``fwd_ports`` in global order), the count (9), the merge order with the number
+merged, and a state (IDLE, OPEN or DONE). L(M) is the set of leaves with any bit in M. A partial
+from leaf n, in arbitration order, is handled as follows:
 
 #. n is not in L(M). The partial is dropped and counted (MASK_DROP), and leaf n gets a done message.
 #. The state is DONE, or n is already in AL. The partial is dropped and counted (DUPLICATE), and
@@ -204,8 +219,9 @@ Egress and done messages
 The egress queue is a FIFO of 128 tags in order of completion, and a tag is in it at most once. When
 the head's sums have been read and rounded and a result credit is held, the result leaves with
 ``res_mask`` = P. In that same cycle the spine sends the done message to every leaf in AL and clears
-the tag's round fields (IDLE). Done messages for dropped partials wait in a small queue, and the
-merge arbiter takes no partial while that queue could overflow. The done channel
+the tag's round fields (IDLE). Done messages for dropped partials wait in a queue of four entries
+and are sent only in phase A. The merge arbiter takes no partial while the queued messages plus a
+possible drop in stage 1 could reach four. The done channel
 (``fwd_done_valid``, ``fwd_done_tag``) is busy in at most one of any two consecutive cycles, and an
 egress done has priority. A leaf therefore needs only a one-entry register to write each done
 message in its next free write slot.
@@ -287,9 +303,9 @@ Flits in flight, partial sums, masks, counters and credits are lost. ``core_read
 synchronized reset reaches the top's registers, in the same cycle as the top's ingress credit and
 result registers are cleared. After release each partition writes zero to all 128 meta words, one
 per cycle, and ``core_ready`` rises when every partition has finished. The top then gives the four
-initial credits on every port. The interface specification gives both edges' timing at the pins. The fabric side sees ``core_ready`` low through its
-synchronizer and answers ERROR, and a transfer that is waiting for the acknowledge when it sees
-``core_ready`` fall ends with ERROR.
+initial credits on every port. The interface specification gives both edges' timing at the pins.
+The fabric side sees ``core_ready`` low through its synchronizer and answers ERROR, and a transfer
+that is waiting for the acknowledge when it sees ``core_ready`` fall ends with ERROR.
 
 Fabric reset alone
 ------------------
@@ -332,7 +348,8 @@ Pipeline and latency
 
 Without contention (empty FIFOs and buffers, a result credit held, no mask write), the result of a
 round is on the pins at most 24 cycles after the round's last contribution. Cycle 0 is the cycle in
-which the last contribution's ``ing_valid`` is high at the pins. The budget is set out by stage:
+which the last contribution's ``ing_valid`` is high at the pins. The testbench measures 22 cycles
+(run ``idle_latency``). The budget by stage is:
 
 .. list-table::
    :header-rows: 1
@@ -343,41 +360,60 @@ which the last contribution's ``ing_valid`` is high at the pins. The budget is s
      - 0
    * - Top ingress register, credit check
      - 1
-   * - Leaf port register
+   * - Leaf input register (P)
      - 2
+   * - Leaf arbiter takes the flit (T)
+     - 3
    * - Leaf output register (``fwd_valid``), leaf budget 7 cycles
      - 9
    * - Spine port register
      - 10
+   * - Spine operation starts (phase A)
+     - 13
    * - Spine output register (``res_valid``), spine budget 11 cycles
      - 21
    * - Top result register, at the pins
      - 22
 
-In the leaf the flit enters the FIFO at the end of cycle 2 and can be taken in cycle 3, or 4 when it
-meets the other phase of the two-cycle slot. The meta word and values 0 to 3 are read at the end of
-the take cycle, values 4 to 7 one cycle later. The same-tag compare and bypass mux feed the adder's
-first stage in the cycle in which the read data arrives, so each half's sum comes out exactly when
-the next operation on that half needs it. The forward register is loaded with the second half's sum,
-bypassing the forward queue when it is empty. The spine repeats this and then reads the sums for
-egress in its free read slots and rounds them into its output register. The two cycles left between
-22 and the bound of 24 are kept as margin.
+The two cycles between 22 and the bound of 24 are kept as margin.
+
+Leaf pipeline
+-------------
+
+A flit is written into its FIFO at the end of P, the cycle in which it is in the leaf's input
+register. The arbiter can take it in P+1 (T) at the earliest, and the operation is in stage S0 in
+T+1. The meta word is written back in S0+2, and the two halves of the sums in S0+3 and S0+4. The
+same-tag compare and bypass mux feed the adder's first stage in the cycle in which the read data
+arrives, so each half's sum comes out exactly when the next operation on that half needs it. With
+an empty forward queue ``fwd_valid`` is high in S0+5, which is P+7. The port timing of both
+partitions is tabled in the interface specification.
+
+Spine pipeline
+--------------
+
+A partial in its ``fwdN`` port register in cycle 0 is in the input buffer from cycle 1 and starts
+in cycle 2 or 3, whichever is phase A. The egress reads the meta word and values 0 to 3 in phase B
+and values 4 to 7 in phase A, and the round clear is written in phase A. A round closes in stage 3
+of its last operation. Egress then starts at the next phase A if a result credit is held, and
+``res_valid`` is high 8 cycles after the closing operation started. That is 10 or 11 cycles after
+the last partial was in its port register.
 
 Done message timing
 -------------------
 
-Let s be the cycle in which a result is in the spine's output register. It is on the pins in s+1,
-and a legal sender can put its next contribution for the tag on the pins no earlier than s+2. That
-flit is eligible at the leaf in s+5 at the earliest, and its meta read is registered at the end of
-that cycle. The done message leaves the spine in s, is in the leaf's port register in s+1, and is
-written into ``u_meta`` at the end of s+1 or s+2, whichever is the free write slot. The clear lands
-three edges before the earliest read, so the done path has two cycles of slack.
+Let s be the cycle in which a result is in the spine's output register. The done messages to every
+leaf in AL leave the spine in s, so each is in its leaf's input register in s+1 (d), the cycle in
+which the result is on the pins. The leaf holds one pending done message and writes it into
+``u_meta`` in d+1 or d+2. It also clears the copies of the tag's meta word that are already in its
+pipeline, so every flit registered in d or later sees the cleared round. A legal sender puts its
+next contribution on the pins in s+2 at the earliest, and that flit is registered in the leaf in
+s+4, three cycles after d.
 
 Throughput
 ----------
 
-A leaf takes one flit every two cycles, so each leaf can accept 500 flits per 1,000 cycles. The
-spine merges one partial every two cycles, which also sets a limit. With every mask holding all
+A leaf takes at most one flit every two cycles, so each leaf can accept 500 flits per 1,000 cycles.
+The spine merges one partial every two cycles, which also sets a limit. With every mask holding all
 sixteen ports, each partial carries four flits and both limits are 2,000 ingress flits per 1,000
 cycles, so the spine runs at full occupancy. With k ports of each leaf in the masks, the spine
 limits ingress to 500k flits per 1,000 cycles (1,000 with two ports per leaf). Mask writes take
@@ -387,14 +423,19 @@ sixteen-port masks, with a goal of at least 1,980.
 Lanes
 =====
 
-``LANES`` is a parameter of the leaf and the spine, and is 4. A flit takes 8/``LANES`` cycles, and
-the throughput target is 500 x ``LANES`` flits per 1,000 cycles. The RTL supports 2 and 4. At 2 a
-flit takes four cycles and the rate halves. Eight lanes are excluded for two reasons. A flit every
-cycle needs the FP32 add loop, with its bypass mux, to close in one cycle, which does not fit in the
-27 or so fan-out-of-four delays that a cycle holds at SS. It would also keep every SRAM port busy in
-every cycle, leaving no slot for mask writes, done writes and egress reads. The cell counts of the
-trial synthesis at each supported value are recorded in runs/, and ``LANES`` moves to 2 only if 4
-is further from the estimates.
+``LANES`` is a parameter of the leaf and the spine, and is built at 4. A flit takes 8/``LANES``
+cycles of the tag loop, and the throughput target is 500 x ``LANES`` flits per 1,000 cycles.
+
+- The leaf also builds at 2 lanes. The first synthesis gave 18,360 logic cells at 2 against 23,717
+  at 4 (runs/01_first_synthesis.rst). At 2 lanes, however, ``fwd_valid`` comes 9 cycles after the
+  input register, over the leaf budget of 7.
+- The spine is built for 4 lanes only, and its elaboration stops at any other value.
+
+A change to 2 lanes would need spine work and a new latency budget, so it stays open. Eight lanes
+are excluded for two reasons. A flit every cycle needs the FP32 add loop, with its bypass mux, to
+close in one cycle, which does not fit in the 27 or so fan-out-of-four delays that a cycle holds at
+SS. It would also keep every SRAM port busy in every cycle, leaving no slot for mask writes, done
+writes and egress reads.
 
 Protocol model
 ==============
@@ -410,7 +451,8 @@ and both are now rules of this specification.
 
 - The done message must land before any contribution that answers its result. The spine sends it
   in the cycle in which the result leaves the spine, so it reaches the leaf's port register in the
-  cycle of the result at the pins, and the earliest legal next flit is taken three cycles later.
+  cycle of the result at the pins, and the earliest legal next flit reaches the leaf's input
+  register three cycles later.
   The ``model_cases`` run sends each tag's next contribution as early as the rules allow.
 - A result that the consumer holds across a core reset answers no contribution. Senders count no
   result that the consumer received before ``core_ready`` fell. The held result still fills a
@@ -428,53 +470,99 @@ The models also settled these rules for software and senders.
   acknowledge returns to the fabric side.
 - The spine's late-partial drop and the leaf's forwarded flag are never reached while senders and
   software keep these rules. Both stay as guards against software that adds ports to a busy tag.
-- The leaf's forward register and queue hold two partials. The pipeline model shows that three
-  would never hold the arbiter back while forward credits are available, and two can when the two
-  operations ahead both forward. With every mask of sixteen ports the spine limits throughput first,
-  so two are kept.
+- The pipeline model holds two partials in the leaf's forward register and queue. It shows that
+  three would never hold the arbiter back while forward credits are available, and two can when
+  the two operations ahead both forward. The built leaf has a queue of two entries behind its output
+  register, so it holds three, and its take rule (under flow control) counts every operation as
+  one that may forward.
 
 Floorplan
 =========
 
-The die is a rectangle of about 2:1, with the long south edge taking the ingress. The partitions
-stand in one row between a south band and a north band, west to east ``u_leaf0``, ``u_leaf1``,
-``u_spine``, ``u_leaf2``, ``u_leaf3``, so that leaves 1 and 2 reach the spine across one channel.
-Leaves 2 and 3 are mirrored (MY), so that every leaf's forward pins face the spine.
-
-Grid rules
-----------
-
-Partition x origins and widths are multiples of 0.432 um, the common multiple of the 36, 48 and
-54 nm grids. Heights and y origins are multiples of 2.16 um (eight rows and 45 M4 tracks). The first
-cut also puts both y origins on multiples of 8.64 um, the common multiple of 2.16 um and the M6
-pitch, so that M6 pins land on track.
-
-The mirrored leaves are the exception in x. The M5 tracks sit a quarter pitch (12 nm) from the
-origin, and mirroring turns that into three quarters. So a leaf of a width on the 0.432 um grid,
-placed MY at an origin on that grid, has its south and north pins half an M5 pitch off the top's
-tracks, and ASAP7 allows M5 wires only on track and only at fixed widths. The x origins of
-``u_leaf2`` and ``u_leaf3`` are therefore a multiple of 0.432 um plus 0.216 um. That is still a whole
-number of sites and M3 pitches, and it puts every M5 pin of the mirrored leaves on track.
-
-Channels between partitions are 11.664 um (27 x 0.432 um), the largest width on the grid within the
-12 um limit. The channel between the spine and ``u_leaf2`` takes the mirrored leaves' offset and is
-11.88 um.
+The die is 394.416 x 177.12 um, with the long south edge taking the ingress. The partitions stand in
+one row between a south band and a north band, west to east ``u_leaf0``, ``u_leaf1``, ``u_spine``,
+``u_leaf2``, ``u_leaf3``, so that leaves 1 and 2 reach the spine across one channel. Leaves 2 and 3
+are mirrored (MY), so that every leaf's forward pins face the spine. The figures in this section are
+those of the placement run (runs/06_placement.rst).
 
 Partition size
 --------------
 
-Each partition's area is its standard-cell area divided by the starting utilization (leaf 54%,
-spine 52%), plus five macros of 8.36 x 33.6 um with a 1.08 um halo (376 um2 each). Utilization here
-is standard-cell area over the partition area outside the macros and halos. The leaves take the full
-height between the bands, and the spine is shorter, which leaves room below it for the monitor and
-the top's configuration logic. The width follows from the area and is rounded up to the grid.
+Each partition's height is fixed by the die plan. The leaves take the full height between the bands
+(153.36 um) and the spine is shorter (118.8 um), which leaves room below it for the monitor and the
+top's configuration logic. The core is inset 0.432 um from the sides and 0.54 um (two rows) from the
+north and south edges, so the outer rails stay inside the outline. Utilization is the synthesized
+standard-cell area plus the five macros' area over the core area. The width follows from the area at
+the starting utilization u (leaf 54%, spine 52%):
 
-For the first cut we take the architecture's sizes and check what they allow. A leaf of 55.296 x
-153.36 um allows 3,564 um2 of standard cells at 54%, or 0.162 um2 for each of 22,000 cells. The
-spine at 78.192 x 118.8 um allows 3,852 um2 at 52%, or 0.161 um2 for each of 24,000 cells. After
-the trial synthesis we recompute each width from the synthesized cell area with scan, keeping
-heights, bands and channels, and the die width follows. All figures below are the first cut and
-are recomputed then.
+  width = (cell area + macro area) / (u x (height - 1.08 um)) + 0.864 um, rounded up to 0.432 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Cell area (um2)
+     - Macro area (um2)
+     - Core height (um)
+     - Width (um)
+     - Outline (um)
+     - Start utilization
+   * - ``cre_leaf``
+     - 3,535.2
+     - 1,404.5
+     - 152.28
+     - 60.94
+     - 61.344 x 153.36
+     - 53.63%
+   * - ``cre_spine``
+     - 3,896.3
+     - 1,404.5
+     - 117.72
+     - 87.46
+     - 87.696 x 118.8
+     - 51.86%
+
+For the leaf, 4,939.7 um2 / (0.54 x 152.28 um) gives 60.07 um of core and 60.94 um of outline, which
+rounds up to 142 x 0.432 = 61.344 um. For the spine, 5,300.8 um2 / (0.52 x 117.72 um) gives 86.59 um
+of core and 87.46 um of outline, which rounds up to 203 x 0.432 = 87.696 um.
+
+The first cut was 358.128 um wide, with leaves of 55.296 um and a spine of 78.192 um sized from the
+architecture's estimates (22,000 and 24,000 cells at 0.162 um2 each, macros added at their halo
+area of 376 um2). The partitions came out with more cells than estimated: 24,758 logic cells and
+3,264 buffers in the leaf, 27,730 and 2,962 in the spine. The cells are smaller than the first cut
+assumed, so the cell area stays within about 1% of its allowance (3,535 against 3,564 um2 in the
+leaf, 3,896 against 3,852 um2 in the spine). Most of the growth comes from the accounting. The flow
+counts the macros at the starting utilization where the first cut added them at their halo area,
+and it keeps the core inset. The leaf grew by 6.048 um and the spine by 9.504 um, and the die grew
+to 394.416 um.
+
+Grid rules
+----------
+
+Partition x origins and widths are multiples of 0.432 um, the common multiple of the 36, 48 and 54
+nm grids (M3, M4 and M5 pitches and the site). Heights and y origins are multiples of 2.16 um (eight
+rows and 45 M4 tracks). Both y origins (8.64 and 43.2 um) are also multiples of 8.64 um, the common
+multiple of 2.16 um and the M6 pitch. One master therefore lands on the site, row and M4 grids
+whether it is mirrored or not.
+
+Mirroring does not keep the vertical tracks. The M3 and M5 tracks sit a quarter pitch from the
+origin (9 nm on 36 nm for M3), and a mirror about a 0.432 um outline turns that into three quarters.
+The M3 and M5 pins of ``u_leaf2`` and ``u_leaf3``, including all their ingress pins, therefore land
+half a track pitch off the top's tracks. The top's ingress pins stand straight under them and share
+the offset. Nothing has been routed yet, and whether the top's router reaches these pins is open.
+
+Die
+---
+
+The die height is the south band (8.64 um), the leaf (153.36 um) and the north band (15.12 um),
+177.12 um in all. The die width is the west strip, four leaves, the spine, four channels and the
+east strip:
+
+  10.368 + 4 x 61.344 + 87.696 + 4 x 11.664 + 4.32 = 394.416 um,
+
+a ratio of 2.23 to 1. Channels are 11.664 um (27 x 0.432 um), the largest width on the grid within
+the 12 um limit. The west strip (24 x 0.432 um) holds the AHB slave and the test pins, and the east
+strip (10 x 0.432 um) only the top's rails and taps. The top's core is inset like a partition's.
 
 .. list-table::
    :header-rows: 1
@@ -484,63 +572,70 @@ are recomputed then.
      - y (um)
      - Orientation or contents
    * - West strip
-     - 0 to 9.936
+     - 0 to 10.368
      - full height
      - AHB slave, fabric side of the crossing, test pins
    * - South band
-     - 9.936 to 356.184
+     - 10.368 to 390.096
      - 0 to 8.64
      - ingress registers under their leaves
    * - ``u_leaf0``
-     - 9.936 to 65.232
+     - 10.368 to 71.712
      - 8.64 to 162.0
      - R0
    * - ``u_leaf1``
-     - 76.896 to 132.192
+     - 83.376 to 144.72
      - 8.64 to 162.0
      - R0
    * - ``u_spine``
-     - 143.856 to 222.048
+     - 156.384 to 244.08
      - 43.2 to 162.0
      - R0
    * - ``u_leaf2``
-     - 233.928 to 289.224
+     - 255.744 to 317.088
      - 8.64 to 162.0
      - MY
    * - ``u_leaf3``
-     - 300.888 to 356.184
+     - 328.752 to 390.096
      - 8.64 to 162.0
      - MY
    * - Under the spine
-     - 143.856 to 222.048
+     - 156.384 to 244.08
      - 8.64 to 43.2
      - configuration, counters, core side of the crossing
    * - Monitor keep-out
-     - 190 to 215
-     - 12 to 37
-     - nothing below M8
+     - 190.08 to 215.08
+     - 12.96 to 37.96
+     - nothing placed or routed below M8
    * - North band
-     - 9.936 to 356.184
+     - 10.368 to 390.096
      - 162.0 to 177.12
      - egress and credit registers, forward buses of leaves 0 and 3
+   * - East strip
+     - 390.096 to 394.416
+     - full height
+     - rails and taps
    * - Die
-     - 0 to 358.128
+     - 0 to 394.416
      - 0 to 177.12
      -
 
-The monitor keep-out is fixed by the die's thermal plan, at its hottest spot. It blocks placement
-and routing on M1 to M7 and stays clear of the spine and of every forward bus.
+The monitor keep-out is fixed by the die's thermal plan, at its hottest spot, in the lower half and
+east of the die's centre. It is a placement blockage with obstructions on M1 to M7, and the top's
+rows are cut 1.08 um around it, because tap cells are not kept out by a blockage and a rail that
+touches the obstructions is dropped. It lies 5.24 um below the spine and clear of every forward
+bus.
 
 Forward buses and channels
 --------------------------
 
 Each forward bus has 284 wires: 275 from the leaf (valid, tag, count, ports, data) and 9 back
-(credit, done valid, done tag). Leaf 1's bus crosses the channel beside the spine on M4 and M6 into
-the lower part of the spine's west edge. Leaf 0's bus leaves into the channel between leaves 0 and
-1, runs up it to the north band, east along the band above leaf 1, and down the channel beside the
-spine into the upper part of the spine's west edge. Leaves 2 and 3 mirror this on the east side.
-The top routes only M7 over a partition, and M7 is vertical, so the north band is the only
-horizontal path past a leaf.
+(credit, done valid, done tag). Leaf 1's bus crosses the channel beside the spine on M4 and M6
+straight into the spine's west edge at the same height, and leaf 2's into its east edge. Leaf 0's
+bus leaves into the channel between leaves 0 and 1, runs up it to the north band, east along the
+band above leaf 1, and into the west part of the spine's north edge. Leaf 3's bus mirrors this into
+the east part. The top routes only M7 over a partition, and M7 is vertical, so the north band is the
+only horizontal path past a leaf.
 
 A channel has 324 M3, 243 M5 and 182 M7 vertical tracks, so leaf 0's bus uses 38% of them. The north
 band is 15.12 um high, with 315 M4 and 236 M6 tracks, of which leaf 0's bus uses 52%. M2 there is
@@ -549,52 +644,132 @@ left to the registers in the band.
 Inside a partition
 ------------------
 
-The macros stand in two columns with a lane between them for the tag loop and the adders. The west
-column (``u_meta``, ``u_sum0``, ``u_sum1``) is MY and the east column (``u_sum2``, ``u_sum3``) R0, so
-the pins of both face the lane. The columns take the upper two thirds of the partition. In the leaf
-the ingress FIFOs sit in the lower third near the ingress pins, and the forward queue and registers
-between the east column and the spine side. In the spine the input buffers sit near the west and
-east edges and the egress near the north edge.
+The macros (8.36 x 33.6 um) stand in two columns at a vertical pitch of 34.56 um (a 0.96 um gap, a
+whole number of M4 tracks). Their pins are all on one edge (M4), so the west column (``u_meta``,
+``u_sum0``, ``u_sum2`` from bottom to top) is MY and the east column (``u_sum1``, ``u_sum3``) R0,
+and both face the lane between them, which holds the tag loop and the adders. ``u_sum1`` and
+``u_sum3`` stand level with ``u_sum0`` and ``u_sum2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Column x (um)
+     - Macro y (um)
+     - Placement
+   * - ``cre_leaf``
+     - 0.432 and 52.552
+     - 50.064, 84.624, 119.184
+     - columns flush with the west, east and north core edges, ingress FIFOs in the band below
+   * - ``cre_spine``
+     - 23.808 and 55.528
+     - 0.576, 35.136, 69.696
+     - columns a third of the spare width in from each side, flush with the south edge, input
+       buffers beside them and egress above
+
+Tap cells are inserted at the floorplan every 25 um, and rows stop 2 um short of every macro.
 
 Pin plan
 ========
 
-The top's pins are placed by interface:
+Partition pins are placed in the master's own orientation. Pins on vertical layers go on M3 and M5,
+and on horizontal layers on M4 and M6.
 
-- Ingress enters the south edge in port order, port 0 at the west. Each leaf's four ports (564 pins)
-  lie within the leaf's own x span, alternating between M5 and M7 at 0.192 um pitch on each layer,
-  so the wires go straight up to their registers.
-- ``core_clk`` and ``core_rst_n`` enter the north edge above the spine's centre. The result pins,
-  ``res_credit`` and ``core_ready`` are on the north edge above the spine, and each port's
-  ``ing_credit`` above its leaf.
-- ``fab_clk``, ``fab_rst_n``, the AHB-Lite pins, ``test_mode``, ``scan_en``, ``scan_in`` and
-  ``scan_out`` are on the west edge. The east edge has no pins.
+.. list-table:: Leaf pins
+   :header-rows: 1
 
-A partition's pins are placed in the master's own orientation:
+   * - Edge
+     - Pins
+     - Layer and placement
+   * - South
+     - ingress, 141 pins per local port
+     - M3 at 0.108 um (three tracks), each port centred in its own quarter of the edge, local port 0
+       at the west
+   * - East, spine side
+     - forward group, 284 pins
+     - M4 at 0.096 um, from 1.932 um above the column base (y 51.996 to 79.164 um)
+   * - East, below the forward group
+     - ``cfg_``, ``err_event``, ``core_rst_n``
+     - in order, y 2.0 to 48.06 um
+   * - North, between the columns
+     - ``ing_credit``, ``core_clk``, ``core_ready``
+     - in order
+   * - West, below the column
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in order, y 2.0 to 48.06 um
 
-- The leaf's ingress pins are on its south edge (564 pins on M5 at 0.096 um pitch, 54.1 um in all),
-  local port 0 at the west, so that a mirrored leaf keeps global port order from west to east.
-- ``ing_credit`` and ``core_clk`` (at the centre) are on the leaf's north edge.
-- The leaf's forward group is on its east edge, the spine side, on M4 and M6, with the
-  configuration, error, ``core_ready``, reset and test pins below it.
-- The spine takes the forward groups of leaves 0 and 1 on its west edge and of leaves 3 and 2 on its
-  east edge, the outer leaf in the upper part.
-- The result pins, ``res_credit``, ``fwd_done_tag`` (at the centre) and ``core_clk`` are on the
-  spine's north edge, and its configuration, error, ``core_ready``, reset and test pins on its south
-  edge.
+A mirrored leaf keeps global port order from west to east on its south edge, and its forward group
+faces the spine.
+
+.. list-table:: Spine pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer and placement
+   * - West
+     - ``fwd1_`` group, 277 pins
+     - M4 at 0.096 um at the height of leaf 1's pins (y 17.436 um in the spine, 60.636 um in the die)
+   * - East
+     - ``fwd2_`` group
+     - as the west edge, at the height of leaf 2's pins
+   * - North
+     - ``fwd0_`` group, then ``res_``, ``res_credit``, ``core_ready``, ``core_clk``,
+       ``fwd_done_tag``, then ``fwd3_`` group
+     - west to east, the edge shared in proportion to the pin counts (split at 37.7% and 62.3%)
+   * - South, between the columns
+     - ``cfg_``, ``err_event``, ``core_rst_n``, test and scan
+     - in order
+
+``fwd_done_tag`` is shared by the four leaves, so it leaves with the result and not with a
+forward group.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer and placement
+   * - South
+     - ``ing_valid``, ``ing_tag``, ``ing_count``, ``ing_data`` (2,256 pins)
+     - M3, each pin straight under the leaf pin that it feeds through its port register, so port 0
+       is at the west
+   * - North, above leaves 0 and 1
+     - ``ing_credit[7:0]``
+     - in order
+   * - North, above the spine
+     - ``res_valid``, ``res_tag``, ``res_count``, ``res_mask``, ``res_order``, ``res_data[63:0]``
+       west of the centre, then ``core_rst_n``, ``core_clk``, ``core_ready``, ``res_credit``
+       within 1 um of the centre, then ``res_data[127:64]``
+     - M5 and M7
+   * - North, above leaves 2 and 3
+     - ``ing_credit[15:8]``
+     - in order
+   * - West
+     - ``fab_clk``, ``fab_rst_n`` and the AHB-Lite pins (y 20 to 137.12 um), ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out`` (y 2 to 18 um)
+     - M4 and M6
+   * - East
+     - none
+     -
 
 Power grid
 ==========
 
 Partitions route M1 to M6. Their standard cells use M1 and M2 rails, with M5 straps (0.12 um) and M6
-straps (0.288 um), each VDD and VSS pair at 5.4 um pitch. The M6 straps are the partition's supply
-pins. The macros' M4 supply pins connect to the M5 straps. The top uses the same cell grid in its
-bands and strips. Over each partition it places M7 straps at 5.4 um to join the partition's M6 pins
-to an M8 and M9 mesh of 1.0 um straps with each pair at 10.8 um pitch.
+straps (0.288 um), each VDD and VSS pair at 5.4 um pitch (20 rows). The M6 straps are the
+partition's supply pins. The macros' M4 supply stripes connect to the M5 straps that cross them.
 
-The power density is about 1.4 W/mm2, or about 89 mW over the die (141 mA at 0.63 V), with 1.2 mW for
-each SRAM macro. The top is fed from bumps on M9 at about 40 um pitch, and each bump is modelled as
-feed points along the straps under its pad. The static IR drop limit of 3% per rail is shared out
+The top uses the same rails and M5 and M6 straps for its own cells in the bands, channels and
+strips. Above them it has M7 straps (0.544 um) at 10.8 um pitch and a mesh of M8 and M9 straps,
+1.6 um wide at 20 um pitch. The M9 straps are the top's supply pins. Over each partition the M7
+straps land on the partition's M6 pins and rise to M8. Vias above M6 use a wider cut pitch
+(0.078 um for M6 to M7 and M7 to M8, 0.114 um for M8 to M9), because the default via arrays break
+the via spacing rules.
+
+The power density is about 1.4 W/mm2, or about 98 mW over the die (155 mA at 0.63 V), with 1.2 mW
+for each SRAM macro. The top is fed from bumps on M9 at about 40 um pitch, and each bump is modelled
+as feed points along the straps under its pad. The static IR drop limit of 3% per rail is shared out
 between the levels, since their drops add:
 
 .. list-table::
@@ -611,13 +786,14 @@ between the levels, since their drops add:
    * - Top
      - 2.5%
      - 15.75 mV
-     - about 4 mV
+     - about 5 mV
 
 The estimates treat each strap as a line with uniform load, fed at both ends. For the top that is
-an M9 strap with 60 um between the pads of one net. For a partition it is an M6 strap fed by the M7
-straps every 10.8 um, plus the rails between M5 straps. They show that the shares leave room for
-current crowding at the feed points and local hot spots, and signoff's IR check at every level
-decides.
+an M9 strap with 60 um between the pads of one net, and the load per strap width is 16% above the
+first cut's 1.0 um straps at 10.8 um pitch. For a partition it is an M6 strap fed by the M7 straps
+every 10.8 um, plus the rails between M5 straps. They show that the shares leave room for current
+crowding at the feed points and local hot spots. No IR analysis has been run yet, and signoff's IR
+check at every level decides.
 
 Clocking
 ========
@@ -648,10 +824,11 @@ Clock gates are ``ICGx1`` cells behind ``cre_clock_gate``, with the test enable 
 the flops' arrival.
 
 Crossing paths between the clocks are asynchronous and are not timed as synchronous paths. Each is
-instead bounded by a datapath-only maximum delay of 1.0 ns. The request and read data are held
-stable for at least two destination cycles before they are sampled, so a skew below one core
-period keeps them settled when the synchronized control arrives. ``core_rst_n`` gets the same
-bound to the first synchronizer flop, because it is asynchronous at the pin.
+instead bounded by a datapath-only maximum delay of 1.0 ns, with no hold check, in every mode. The
+request and read data are held stable for at least two destination cycles before they are sampled,
+so a skew below one core period keeps them settled when the synchronized control arrives.
+``core_rst_n`` gets the same bound to the first synchronizer flop, because it is asynchronous at the
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -673,11 +850,30 @@ bound to the first synchronizer flop, because it is asynchronous at the pin.
      - 0
      - both 10 ns
 
-In test modes both clocks come from the tester in phase and are timed as one group, and the
-synchronizers bypass. We use full scan with muxed scan flops. The leaf and the spine have four chains
-each, and the top has four core chains and one fabric chain. Each partition's chain ends go straight
-to their own top pins, so no chain crosses a level. No chain mixes clock domains or ends on a
-synchronizer's first stage, and a lockup latch goes where a chain crosses from one tree to another.
+In test modes both clocks come from the tester in phase, and the synchronizers bypass. The tester
+pulses exactly one clock in each capture cycle, never ``core_clk`` and ``fab_clk`` together. No
+capture cycle therefore launches on one clock and captures on the other, which is why the crossing
+exception above also holds in ``shift`` and ``capture``. ``test_mode`` reaches no logic inside the
+partitions, so their constraints hold only ``scan_en`` by case analysis.
+
+We use full scan with muxed scan flops. Chains are stitched by location after global placement, and
+each chain runs in the direction that ends nearer its ``scan_out`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains (flops each)
+   * - ``cre_leaf``
+     - 4 x 1,199
+   * - ``cre_spine``
+     - 3 x 1,391 and 1 x 1,389
+   * - ``cre_top``
+     - 4 x 669 on ``core_clk``, 1 x 53 on ``fab_clk``
+
+Each partition's chain ends go straight to their own top pins, so no chain crosses a level. No chain
+mixes clock domains or ends on a synchronizer's first stage, and a lockup latch goes where a chain
+crosses from one tree to another.
 
 Timing targets and budgets
 ==========================
@@ -700,7 +896,14 @@ Timing targets and budgets
    * - AHB-Lite ports and ``fab_rst_n``
      - 1.6 ns input and output delay
    * - Partition ports
-     - 600 ps input and output delay
+     - 600 ps input and output delay in ``func``, 6 ns in ``shift`` and ``capture``
+   * - Top ports in ``shift`` and ``capture``
+     - 3 ns input and output delay
+   * - Top scan ports in ``func``
+     - 10% of their clock's period (100 ps on ``core_clk``, 400 ps on ``fab_clk``)
+   * - ``core_rst_n`` at the top
+     - input delay 0 and a datapath-only maximum delay of 1.0 ns to the first synchronizer flop, no
+       hold check
    * - Max transition
      - data 120 ps (90 ps after the ECO), clock 70 ps
    * - Threshold voltage
@@ -709,11 +912,14 @@ Timing targets and budgets
      - under 8% of cell area in each partition after the ECO
 
 Port delays count from the mean clock arrival at the port registers. Every partition port is a flop
-with no logic between it and the pin. A path between partitions has three parts: the launching partition from its flop to its pin, the top's wire, and the capturing
-partition from its pin to its flop. We give each partition side about 40% of the cycle (400 ps,
+with no logic between it and the pin. A path between partitions has three parts: the launching
+partition from its flop to its pin, the top's wire, and the capturing partition from its pin to its
+flop. We give each partition side about 40% of the cycle (400 ps,
 including its share of uncertainty) and the top's wire 20% (200 ps). Each partition's constraints
 therefore carry 600 ps of input and output delay. The longest top wire is a leaf 0 or leaf 3
-forward bus of about 175 um, which the top buffers in the channels and the north band.
+forward bus of about 200 um, which the top buffers in the channels and the north band. The scan
+ports carry no data in ``func`` (``scan_en`` is 0), so outside the top they take only 10% of the
+cycle and the long wires from the west edge to the partitions' chain ends take the rest.
 
 At SS a fan-out-of-four delay is about 30 ps, so a cycle holds about 27 of them after flop,
 uncertainty and OCV. The two-cycle add loop must hold a full FP32 add and the bypass mux. The SRAM's

@@ -32,5 +32,5 @@ Four lanes come nearest the estimate, so ``LANES`` stays 4. The top was synthesi
 later, with the partitions as black boxes, and its figure is its own logic only.
 
 The RTL kept changing while the flow was brought up. By the placement run in
-``06_placement.rst`` the leaf had 26,836 logic cells and the spine 30,018, which is 22%
-and 25% over the estimates. The outlines follow the netlist, so the die grew with them.
+``06_placement.rst`` the leaf had 24,758 logic cells and the spine 27,730, which is 13%
+and 16% over the estimates. The outlines follow the netlist, so the die grew with them.

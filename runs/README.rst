@@ -15,9 +15,9 @@ Run                                  Stage reached           WNS (ps)  TNS (ps) 
 03_top_reset_endpoint, cre_top       stopped at check
 04_top_keepout_rows, cre_top         stopped at check
 05_top_scan_out, cre_top             placement               +8.2      0         -6.7                          1,654
-06_placement, cre_leaf               placement               +41.0     0         -6.7       not run   not run  3,905
-06_placement, cre_spine              placement               +33.2     0         -6.6       not run   not run  4,474
-06_placement, cre_top                placement               +261.4    0         -6.7       not run   not run  1,666
+06_placement, cre_leaf               placement               +41.0     0         -6.7       not run   not run  3,971
+06_placement, cre_spine              placement               +33.2     0         -6.6       not run   not run  4,551
+06_placement, cre_top                placement               +169.3    0         -6.7       not run   not run  1,670
 07_floorplan_check, cre_leaf         check failed, as meant
 ===================================  ======================  ========  ========  =========  ========  =======  ==========
 
@@ -33,6 +33,8 @@ The records:
 - ``05_top_scan_out.rst``: scan chain direction and the top's only setup miss.
 - ``06_placement.rst``: all three levels placed, with the worst paths.
 - ``07_floorplan_check.rst``: the floorplan check rejecting a moved register file.
+- ``08_early_signoff.rst``: the constraints under ``signoff run --early``, and the port
+  entries that the sign-off configurations still need.
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange.

@@ -59,9 +59,10 @@ lassign [report_cell_count synthesis] cell_area macro_area
 # Heights follow the die plan (leaves span the height between the south and north bands,
 # the spine stands above the monitor). The width gives the starting utilization over the
 # core. Widths are multiples of 0.432 um and heights of 2.16 um, so one master lands on
-# the M3, M4, M5 and row grids whether it is mirrored or not. The core stands two rows in
-# from the north and south edges and eight sites from the others, so the outer rails
-# stay inside the outline.
+# the site, row and M4 grids whether it is mirrored or not. Pins on M3 and M5 fall half a
+# pitch off the top's tracks in a mirrored copy, since their offsets do not mirror. The
+# core stands two rows in from the north and south edges and eight sites from the
+# others, so the outer rails stay inside the outline.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set height $::env(PARTITION_HEIGHT)
 if {abs($height / 2.16 - round($height / 2.16)) > 1e-6} {
