@@ -15,8 +15,9 @@ the mirrored leaves 2 and 3 in one row, the monitor keep-out under the spine in 
 
 **Status: not signed off.** The RTL, the testbench, the protocol models and placement of every
 level are in place. No level has been routed or run through a full `signoff run` yet, and the ECO
-has not started. The figures below come from commit `4b143ed` (flow) with the RTL of `d3035ac`
-for the partitions; the top's figures predate the `ahb_hrdata` change of `665d0a5`.
+has not started. The figures below come from the flow of commit `4b143ed` on the RTL as it stands since
+`665d0a5`, and the testbench of `46016c9`. A clean clone of `1f0bee1` passed `bash .ci/run` (7
+passed, 0 failed, 13 minutes).
 
 ## Targets
 
@@ -46,8 +47,9 @@ Closed at the commit above:
   (doc/design_review.rst) and the protocol models (doc/protocol_model.rst, `make model`, all three
   runs pass).
 - The full RTL at four lanes. `signoff run signoff/cre_top.toml --only lock,design,bench,mutants`
-  passes: eleven runs of the testbench, and the mutant bars (six survivors are being answered with
-  better tests).
+  passes: eleven runs of the testbench, 30 of 30 drawn mutants caught and 17 of 20 in control
+  logic. The three survivors need a one-cycle leaf reset or synchronizers resolving apart, which
+  no input at the pins gives (runs/09_mutants.rst).
 - Constraints by mode for every level, and the flow through detailed placement on the designed
   floorplan for every level, within 5% of the period at SS. `signoff run --early` passes at every
   level.
@@ -56,7 +58,9 @@ Open:
 
 - Clock trees, routing, GDS, the hand-off views and a full `signoff run` at every level.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration (runs/01_first_synthesis.rst).
-- The mirrored leaves' M3 pins sit half a track off the top's M3 grid (runs/06_placement.rst).
+- The mirrored leaves' M3 and M5 pins sit half a track off the top's tracks (runs/06_placement.rst).
+- signoff/pending lists these open items; the locked cell counts are twice the specification's
+  estimates, and the project keeps the estimates as its own measure.
 - Coverage, gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS have not
   been run. Scan shift simulation, the four-state reset check, flat timing and the other
   project-owned checks of the requirements are not written yet.
