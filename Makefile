@@ -2,7 +2,7 @@ SHELL := bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: test unit model bench signoff-function ci-flow check-floorplan
+.PHONY: test unit model bench xcheck signoff-function ci-flow check-floorplan
 
 test:
 	bash scripts/ci.sh
@@ -15,6 +15,10 @@ unit:
 
 bench:
 	bash tb/run_bench.sh
+
+xcheck:
+	bash tests/xcheck/run_xcheck.sh
+	bash tests/xcheck/run_xcheck.sh --self-test
 
 model:
 	bash model/murphi/run.sh

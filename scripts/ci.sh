@@ -27,6 +27,7 @@ step() {
 
 # FUNCTION
 step unit make unit
+step xcheck make xcheck
 step signoff-function make signoff-function
 
 # FLOW AND CONSTRAINTS
