@@ -25,6 +25,6 @@ model:
 	bash model/murphi/run.sh --self-test
 
 signoff-function:
-	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,mutants,coverage
 
 include flow/flow.mk

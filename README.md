@@ -49,7 +49,10 @@ Closed at the commit above:
 - The full RTL at four lanes. `signoff run signoff/cre_top.toml --only lock,design,bench,mutants`
   passes: eleven runs of the testbench, 30 of 30 drawn mutants caught and 17 of 20 in control
   logic. The three survivors need a one-cycle leaf reset or synchronizers resolving apart, which
-  no input at the pins gives (runs/09_mutants.rst).
+  no input at the pins gives (runs/09_mutants.rst). Coverage is 98.7% of lines and 98.6% of
+  branches (bar 90%), and CI runs it too.
+- The four-state reset check in Icarus (`make xcheck`): no control output is unknown from the
+  end of each reset on.
 - Constraints by mode for every level, and the flow through detailed placement on the designed
   floorplan for every level, within 5% of the period at SS. `signoff run --early` passes at every
   level.
@@ -61,9 +64,9 @@ Open:
 - The mirrored leaves' M3 and M5 pins sit half a track off the top's tracks (runs/06_placement.rst).
 - signoff/pending lists these open items; the locked cell counts are twice the specification's
   estimates, and the project keeps the estimates as its own measure.
-- Coverage, gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS have not
-  been run. Scan shift simulation, the four-state reset check, flat timing and the other
-  project-owned checks of the requirements are not written yet.
+- Gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS have not been run.
+  The scan shift simulation, flat timing, the clock-pin slew script and the other post-layout
+  checks of the project's own are not written yet.
 
 ## Tools
 
@@ -76,7 +79,7 @@ only, Debian's `rumur` (Murphi).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run` calls it): unit tests of the reference model and the FP32 adder, `signoff` lock, design, bench and mutants, the leaf through global placement with its checks, the floorplan check and its self-test, and `signoff --early` at every level |
+| `make test` | the CI checks (`.ci/run` calls it): unit tests of the reference model and the FP32 adder, the four-state reset check, `signoff` lock, design, bench, mutants and coverage, the leaf through global placement with its checks, the floorplan check and its self-test, and `signoff --early` at every level |
 | `make model` | the Murphi models and their self-test (outside CI) |
 | `make bench` | the testbench on the RTL with Verilator, every run |
 | `make place-cre_top` | every level from synthesis to detailed placement (the partitions first) |
