@@ -179,3 +179,36 @@ image-%: $(FLOW_BUILD)/%/4_place.odb
 		-rd width=$(word 1,$(FLOW_IMAGE_SIZE_$*)) -rd height=$(word 2,$(FLOW_IMAGE_SIZE_$*)) \
 		-r $(FLOW_STAGES)/image.py
 	test -f $(FLOW_ROOT)/runs/img/$*.png
+
+# PARTITIONS: CLOCK TREE, ROUTING, FINISHING
+define flow_route_rules
+cts-$(1): $(FLOW_BUILD)/$(1)/5_1_cts.odb
+global-route-$(1): $(FLOW_BUILD)/$(1)/5_2_grt.odb
+route-$(1): $(FLOW_BUILD)/$(1)/5_3_route.odb
+final-$(1): $(FLOW_BUILD)/$(1)/6_final.gds
+
+$(FLOW_BUILD)/$(1)/5_1_cts.odb: $(FLOW_BUILD)/$(1)/4_place.odb $(call flow_src,$(FLOW_STAGES)/cts.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/checks.tcl) $(call flow_src,$(FLOW_ROOT)/constraints/$(1).sdc)
+	$$(call flow_stage,$(1),cts.tcl,5_1_cts)
+
+$(FLOW_BUILD)/$(1)/5_2_grt.odb: $(FLOW_BUILD)/$(1)/5_1_cts.odb $(call flow_src,$(FLOW_STAGES)/global_route.tcl)
+	$$(call flow_stage,$(1),global_route.tcl,5_2_grt)
+
+$(FLOW_BUILD)/$(1)/5_3_route.odb: $(FLOW_BUILD)/$(1)/5_2_grt.odb $(call flow_src,$(FLOW_STAGES)/route.tcl)
+	$$(call flow_stage,$(1),route.tcl,5_3_route)
+
+$(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/5_3_route.odb $(call flow_src,$(FLOW_STAGES)/finish.tcl)
+	$$(call flow_stage,$(1),finish.tcl,6_final)
+
+# The register file has no layout, so the GDS merge is told to leave it empty.
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb
+	rm -f $$@
+	mkdir -p $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base $(FLOW_BUILD)/$(1)/orfs/logs/asap7/$(1)/base
+	cp $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.def
+	$$(call flow_orfs,$(1),base) GDS_ALLOW_EMPTY="fake.*" do-gds > $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 || \
+		{ tail -20 $(FLOW_BUILD)/$(1)/logs/6_gds.log ; false ; }
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$@
+
+.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1)
+endef
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_route_rules,$(level))))

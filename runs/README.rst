@@ -2,24 +2,32 @@ Runs
 ====
 
 Each record below says what a run decided, with the tool's own lines. Timing is at SS
-for setup and FF for hold, in ``func``, from placement-stage wire estimates with ideal
-clocks, so every figure is an estimate. Area is the placed standard-cell area without
-taps or macros. No run has reached global routing or DRC yet.
+for setup and FF for hold, in ``func``. Up to placement it comes from placement-stage
+wire estimates with ideal clocks, after the tree from propagated clocks with placement
+or global-route wire estimates, and after detailed routing from extracted parasitics.
+The register files have only a typical view, so every figure is an estimate. Area is
+the standard-cell area without taps, fill or macros.
 
-===================================  ======================  ========  ========  =========  ========  =======  ==========
-Run                                  Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
-===================================  ======================  ========  ========  =========  ========  =======  ==========
-01_first_synthesis, cre_leaf         synthesis                                                                 3,405
-01_first_synthesis, cre_spine        synthesis                                                                 3,787
-02_leaf_electrical_repair, cre_leaf  placement               +76.3     0         -6.6                          4,180
-03_top_reset_endpoint, cre_top       stopped at check
-04_top_keepout_rows, cre_top         stopped at check
-05_top_scan_out, cre_top             placement               +8.2      0         -6.7                          1,654
-06_placement, cre_leaf               placement               +41.0     0         -6.7       not run   not run  3,971
-06_placement, cre_spine              placement               +33.2     0         -6.6       not run   not run  4,551
-06_placement, cre_top                placement               +169.3    0         -6.7       not run   not run  1,670
-07_floorplan_check, cre_leaf         check failed, as meant
-===================================  ======================  ========  ========  =========  ========  =======  ==========
+=====================================  ======================  ========  ========  =========  ========  =======  ==========
+Run                                    Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
+=====================================  ======================  ========  ========  =========  ========  =======  ==========
+01_first_synthesis, cre_leaf           synthesis                                                                 3,405
+01_first_synthesis, cre_spine          synthesis                                                                 3,787
+02_leaf_electrical_repair, cre_leaf    placement               +76.3     0         -6.6                          4,180
+03_top_reset_endpoint, cre_top         stopped at check
+04_top_keepout_rows, cre_top           stopped at check
+05_top_scan_out, cre_top               placement               +8.2      0         -6.7                          1,654
+06_placement, cre_leaf                 placement               +41.0     0         -6.7       not run   not run  3,971
+06_placement, cre_spine                placement               +33.2     0         -6.6       not run   not run  4,551
+06_placement, cre_top                  placement               +169.3    0         -6.7       not run   not run  1,670
+07_floorplan_check, cre_leaf           check failed, as meant
+10_clock_tree_and_routing, cre_leaf    clock tree              +27.4     0         +5.0                          4,223
+10_clock_tree_and_routing, cre_spine   clock tree              +22.6     0         +5.0                          4,884
+10_clock_tree_and_routing, cre_leaf    global route            +8.2      0         +5.0       0                  4,231
+10_clock_tree_and_routing, cre_spine   global route            -48.9     -198.4    -0.3       0                  4,985
+10_clock_tree_and_routing, cre_leaf    GDS                     +21.2     0         -0.4       0         2        4,231
+10_clock_tree_and_routing, cre_spine   stopped in routing                                     0         2        4,985
+=====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
 was reported.
@@ -35,6 +43,9 @@ The records:
 - ``07_floorplan_check.rst``: the floorplan check rejecting a moved register file.
 - ``08_early_signoff.rst``: the constraints under ``signoff run --early``, and the port
   entries that the sign-off configurations still need.
+- ``09_mutants.rst``: the mutant run and its three survivors.
+- ``10_clock_tree_and_routing.rst``: the partitions' clock trees, register file clocks,
+  hold buffers, global and detailed routing.
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange.

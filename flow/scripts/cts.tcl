@@ -1,0 +1,182 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/scripts/checks.tcl
+
+load_database 4_place.odb
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 to M6.
+# Every read of the constraints sources the platform's RC again, so this follows each one.
+proc clock_wires {} {
+  set_wire_rc -clock -layer M5
+}
+clock_wires
+
+# REGISTER FILE CLOCKS
+# The tree builder would give the register files a macro tree of their own, clocked well
+# ahead of the flops around them. Their clock pins are taken off the clock before the
+# tree is built and join the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend macro_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# LVT buffers, as for the flops. Leaf clusters stay small so a leaf buffer meets the
+# 70 ps clock slew at SS. The builder's dummy load (CKINVDCx5p33) has no layout in this
+# kit's LEF and stops it with CTS-0118, so no dummy loads are used.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -repair_clock_nets -dont_use_dummy_load
+
+# Skew and insertion delay at both corners.
+proc report_clocks {label} {
+  puts "CLOCK $::level $label"
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_clock_latency -include_internal_latency
+}
+
+# Climb from a clock net through the tree's buffers, and tell whether it reaches the root.
+proc under_root {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Each register file gets a clock buffer of its own on the branch that feeds the leaf
+# buffer of its nearest flop, so it sees the flops' latency. Its two clock pins take
+# 50 fF, which would push a shared leaf net far past the 70 ps clock slew limit.
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    lappend flops $inst
+  }
+}
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach {iterm root} $macro_clocks {
+  dict lappend pins_by_macro [$iterm getInst] $iterm
+  dict set root_by_macro [$iterm getInst] $root
+}
+dict for {macro pins} $pins_by_macro {
+  set root [dict get $root_by_macro $macro]
+  set pin_box [[lindex $pins 0] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set candidates {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $flop]
+  }
+  set branch ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set net [[[lindex $candidate 1] findITerm CLK] getNet]
+    if {$net ne "NULL" && [under_root $net $root]} {
+      set branch [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+      break
+    }
+  }
+  if {$branch eq ""} {
+    error "no branch of [$root getName] found for [$macro getName]"
+  }
+  set name [string map {/ _} [$macro getName]]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_${name}]
+  set leaf [odb::dbNet_create $block clknet_${name}]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $pins {
+    $iterm connect $leaf
+  }
+  set macro_box [$macro getBBox]
+  set centre [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+  $buffer setLocation [expr {$pin_x < $centre ? $pin_x - 2000 : $pin_x + 1000}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "CLOCK $level [$macro getName] on [$branch getName] through [$buffer getName]"
+}
+global_connect
+
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The port budgets count from the tree's mean arrival once the tree is built, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+clock_wires
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clocks "before repair"
+
+# TIMING REPAIR
+# The scan enable is freed for the repair, so the shift paths get their hold buffers
+# too. Its own paths are left out here because it is static in every mode.
+# HB delay cells are allowed for hold, which the platform's *xp* pattern bars.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set instances_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+detailed_placement
+check_placement -verbose
+
+# The repair ran with scan_en free, and the stage reports with it held as in func mode.
+read_constraints
+clock_wires
+set_propagated_clock [all_clocks]
+
+# HOLD BUFFERS
+# Hold repair names its cells hold*, and their share is kept against the cell area.
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "HOLD %s buffers %d area_um2 %.1f share_pct %.2f added_instances %d" $level $hold_count $hold_area \
+  [expr {100.0 * $hold_area / $cell_area}] [expr {[llength [$block getInsts]] - $instances_before}]]
+
+# CHECKS
+check_macros_legal $block
+check_supplies_connected $block
+report_cell_count cts
+report_design_area
+estimate_parasitics -placement
+report_clocks "after repair"
+report_timing_summary cts
+
+write_stage 5_1_cts
