@@ -14,8 +14,9 @@ The picture is the top after placement (runs/06_placement.rst): leaves 0 and 1, 
 the mirrored leaves 2 and 3 in one row, the monitor keep-out under the spine in orange.
 
 **Status: not signed off.** The RTL, the testbench, the protocol models and placement of every
-level are in place. No level has been routed or run through a full `signoff run` yet, and the ECO
-has not started. The figures below come from the flow of commit `4b143ed` on the RTL as it stands since
+level are in place. The leaf has a clock tree, is routed and has a GDS with two router markers
+left; the spine was stopped in detailed routing; the top is placed only. No level has been run
+through a full `signoff run` yet, and the ECO has not started. The figures below come from the flow of commit `4b143ed` on the RTL as it stands since
 `665d0a5`, and the testbench of `46016c9`. A clean clone of `1f0bee1` passed `bash .ci/run` (7
 passed, 0 failed, 13 minutes).
 
@@ -24,7 +25,9 @@ passed, 0 failed, 13 minutes).
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | placed, ideal clocks: leaf +41 ps, spine +33 ps, top +169 ps (estimates) | runs/06_placement.rst |
-| Hold at FF, 5 ps uncertainty | met | -6.7 ps at placement with ideal clocks (hold repair comes after the clock tree) | runs/06_placement.rst |
+| Hold at FF, 5 ps uncertainty | met | -6.7 ps at placement with ideal clocks; leaf routed and extracted -0.4 ps (three endpoints into a register file) | runs/06_placement.rst, runs/10_clock_tree_and_routing.rst |
+| Leaf routed, extracted, SS setup | 1.0 ns | +21.2 ps, two M3 spacing markers left | runs/10_clock_tree_and_routing.rst |
+| Spine after global route, SS setup | 1.0 ns | -48.9 ps, no overflow (hold buffers on forward-bus inputs) | runs/10_clock_tree_and_routing.rst |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | in the top's placed timing above | runs/06_placement.rst |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff ... --only bench`, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
@@ -35,7 +38,7 @@ passed, 0 failed, 13 minutes).
 | Channels between partitions | at most 12 um | 11.664 um | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | set in the flow; nothing routed yet | open |
 | Static IR drop (0.5% per partition, 2.5% at the top) | 3% in all | not run | open |
-| Hold buffers after the ECO | under 8% of cell area per partition | not run | open |
+| Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree, before any ECO: leaf about 3.4%, spine about 5.2% | runs/10_clock_tree_and_routing.rst |
 | ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances | | not started | open |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells | runs/06_placement.rst |
 
@@ -59,7 +62,9 @@ Closed at the commit above:
 
 Open:
 
-- Clock trees, routing, GDS, the hand-off views and a full `signoff run` at every level.
+- The spine's and the top's routing, the leaf's two router markers and its -0.4 ps hold miss, the
+  hand-off views and a full `signoff run` at every level. The 70 ps clock-slew limit has not been
+  measured.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration (runs/01_first_synthesis.rst).
 - The mirrored leaves' M3 and M5 pins sit half a track off the top's tracks (runs/06_placement.rst).
 - signoff/pending lists these open items; the locked cell counts are twice the specification's
@@ -83,6 +88,7 @@ only, Debian's `rumur` (Murphi).
 | `make model` | the Murphi models and their self-test (outside CI) |
 | `make bench` | the testbench on the RTL with Verilator, every run |
 | `make place-cre_top` | every level from synthesis to detailed placement (the partitions first) |
+| `make final-cre_leaf` | a partition through clock tree, routing and GDS (`cts-`, `global-route-`, `route-` for the stages) |
 | `make early-LEVEL`, `make image-LEVEL` | early sign-off, and the layout picture under runs/img |
 
 `build/` holds every result and is never committed. runs/README.rst keeps the table of runs and
