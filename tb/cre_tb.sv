@@ -310,7 +310,7 @@ module cre_tb;
     logic          other_selected_next;
     logic          other_ready_next;
 
-    // HELPERS
+    // COMMON TASKS
     function automatic int leaf_of(input int port);
       return port / 4;
     endfunction

@@ -90,7 +90,7 @@ var
   reference_sum: array [tag_t] of sum_t;
   awaiting_done: array [tag_t] of boolean;
 
--- HELPERS
+-- PROCEDURES
 function no_local(): localset_t;
 var s: localset_t;
 begin

@@ -124,7 +124,7 @@ var
   mask_issued: array [tag_t] of portset_t;  -- last mask written by software
   mask_applied: array [tag_t] of portset_t; -- last mask every partition has applied
 
--- HELPERS
+-- PROCEDURES
 function port_of(l: leaf_t; i: local_t): port_t;
 begin
   return l * LOCAL_PORTS + i;
