@@ -479,7 +479,7 @@ The models also settled these rules for software and senders.
 Floorplan
 =========
 
-The die is 394.416 x 177.12 um, with the long south edge taking the ingress. The partitions stand in
+The die is 394.416 x 185.76 um, with the long south edge taking the ingress. The partitions stand in
 one row between a south band and a north band, west to east ``u_leaf0``, ``u_leaf1``, ``u_spine``,
 ``u_leaf2``, ``u_leaf3``, so that leaves 1 and 2 reach the spine across one channel. Leaves 2 and 3
 are mirrored (MY), so that every leaf's forward pins face the spine. The figures in this section are
@@ -541,7 +541,7 @@ Grid rules
 
 Partition x origins and widths are multiples of 0.432 um, the common multiple of the 36, 48 and 54
 nm grids (M3, M4 and M5 pitches and the site). Heights and y origins are multiples of 2.16 um (eight
-rows and 45 M4 tracks). Both y origins (8.64 and 43.2 um) are also multiples of 8.64 um, the common
+rows and 45 M4 tracks). Both y origins (17.28 and 51.84 um) are also multiples of 8.64 um, the common
 multiple of 2.16 um and the M6 pitch. One master therefore lands on the site, row and M4 grids
 whether it is mirrored or not.
 
@@ -556,13 +556,18 @@ ingress pins stand straight under the leaf pins and move with them.
 Die
 ---
 
-The die height is the south band (8.64 um), the leaf (153.36 um) and the north band (15.12 um),
-177.12 um in all. The die width is the west strip, four leaves, the spine, four channels and the
+The die height is the south band (17.28 um), the leaf (153.36 um) and the north band (15.12 um),
+185.76 um in all. The south band was first cut at 8.64 um. There the ingress registers, their
+output inverters and the hold cells of the ingress inputs filled some 60% of the band under leaves
+0 and 1 after the top's clock tree, spilled into the channels' mouths, and asked for twice the
+band's horizontal tracks at global route; the band was doubled (runs/13_top_corridors.rst). The
+partitions' own floorplans read only the difference of the two y origins, which is unchanged, so
+flow/plan.mk keeps the first cut and the top's configuration sets its own heights. The die width is the west strip, four leaves, the spine, four channels and the
 east strip:
 
   10.368 + 4 x 61.344 + 87.696 + 4 x 11.664 + 4.32 = 394.416 um,
 
-a ratio of 2.23 to 1. Channels are 11.664 um (27 x 0.432 um), the largest width on the grid within
+a ratio of 2.12 to 1. Channels are 11.664 um (27 x 0.432 um), the largest width on the grid within
 the 12 um limit. The west strip (24 x 0.432 um) holds the AHB slave and the test pins, and the east
 strip (10 x 0.432 um) only the top's rails and taps. The top's core is inset like a partition's.
 
@@ -579,39 +584,39 @@ strip (10 x 0.432 um) only the top's rails and taps. The top's core is inset lik
      - AHB slave, fabric side of the crossing, test pins
    * - South band
      - 10.368 to 390.096
-     - 0 to 8.64
+     - 0 to 17.28
      - ingress registers under their leaves
    * - ``u_leaf0``
      - 10.368 to 71.712
-     - 8.64 to 162.0
+     - 17.28 to 170.64
      - R0
    * - ``u_leaf1``
      - 83.376 to 144.72
-     - 8.64 to 162.0
+     - 17.28 to 170.64
      - R0
    * - ``u_spine``
      - 156.384 to 244.08
-     - 43.2 to 162.0
+     - 51.84 to 170.64
      - R0
    * - ``u_leaf2``
      - 255.744 to 317.088
-     - 8.64 to 162.0
+     - 17.28 to 170.64
      - MY
    * - ``u_leaf3``
      - 328.752 to 390.096
-     - 8.64 to 162.0
+     - 17.28 to 170.64
      - MY
    * - Under the spine
      - 156.384 to 244.08
-     - 8.64 to 43.2
+     - 17.28 to 51.84
      - configuration, counters, core side of the crossing
    * - Monitor keep-out
      - 190.08 to 215.08
-     - 12.96 to 37.96
+     - 21.6 to 46.6
      - nothing placed or routed below M8
    * - North band
      - 10.368 to 390.096
-     - 162.0 to 177.12
+     - 170.64 to 185.76
      - egress and credit registers, forward buses of leaves 0 and 3
    * - East strip
      - 390.096 to 394.416
@@ -619,7 +624,7 @@ strip (10 x 0.432 um) only the top's rails and taps. The top's core is inset lik
      - rails and taps
    * - Die
      - 0 to 394.416
-     - 0 to 177.12
+     - 0 to 185.76
      -
 
 The monitor keep-out is fixed by the die's thermal plan, at its hottest spot, in the lower half and
@@ -642,6 +647,18 @@ only horizontal path past a leaf.
 A channel has 324 M3, 243 M5 and 182 M7 vertical tracks, so leaf 0's bus uses 38% of them. The north
 band is 15.12 um high, with 315 M4 and 236 M6 tracks, of which leaf 0's bus uses 52%. M2 there is
 left to the registers in the band.
+
+The top's free area is a set of rectangles: the south and north bands, the west and east strips,
+the four channels, and the space under the spine. A net whose pins lie on both sides of a partition
+has no legal route inside its bounding box, and the global router, which searches near that box,
+left such nets across the partitions (runs/12_top_trial.rst). flow/scripts/corridors.tcl therefore
+finds every top net whose bounding box overlaps a partition, takes the shortest path through the rectangles from its driver's rectangle to each
+load's, and puts a BUFx8 repeater at each junction on the way, so that every part of the net lies
+inside one rectangle and at most reaches across a junction. A repeater stands in a band where one
+side is a band, else in the channel: the side whose long edge the junction is. The flow calls it
+after global placement, before and after the placement repair, after the clock tree's repairs and
+before each global route. The forward buses of leaves 0 and 3 thus take one repeater a wire where
+their channel meets the north band.
 
 Inside a partition
 ------------------
@@ -817,14 +834,18 @@ The two clocks are asynchronous. ``core_clk`` enters at the north edge above the
 which is nearly equidistant from the leaf pairs. Every partition's clock pin is on its north edge.
 The partitions get a branch of their own in the north band: a BUFx12 at the clock pin feeds one
 buffer over each pair of leaves and one over the spine, each through one buffer on the way, so
-every partition pin is three buffers from the port. The tree builder makes the tree for the top's
-own registers and clock gates without the partitions, because with their pins among its sinks it
-balanced the clock gates against the pins and left 390 ps of skew among the top's registers. Each
-partition builds its own tree from its pin, and its view gives the mean arrival at its registers.
-Delay buffers ahead of a partition's pin, or ahead of the top's register tree, bring every
-partition's registers within 10 ps of the top's registers' mean at SS, so that every boundary is
-timed from the mean clock arrival on both sides. ``fab_clk`` enters on the west edge and serves
-only the west strip.
+every partition pin is three buffers from the port. The top's own registers and clock gates are
+grouped by the free rectangle that holds them (south band, north band, channels, strips, under the
+spine), and each group gets a BUFx12 tap at its centre. The trunk from the port buffer to the taps
+takes BUFx12 repeaters at the junctions of the rectangles, as the signal nets do, and the tree
+builder then builds a tree below each tap and each clock gate, inside its rectangle. A tree built
+over all the top's registers at once put its branches across the partitions, and with the
+partitions' pins among its sinks it balanced the clock gates against the pins and left 390 ps of
+skew among the top's registers. Each partition builds its own tree from its pin, and its view gives
+the mean arrival at its registers. BUFx4 delay buffers ahead of a partition's pin or a tap then
+bring every group (a partition's registers, or a tap's) to within about half a buffer (12 ps) of
+the latest group's mean arrival at SS, so that every boundary is timed from the mean clock arrival
+on both sides. ``fab_clk`` enters on the west edge and serves only the west strip.
 
 Clock gates are ``ICGx1`` cells behind ``cre_clock_gate``, with the test enable driven by
 ``scan_en``. The macros' clock pins hang on the register tree, not at its root, so that they see

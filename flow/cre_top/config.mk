@@ -29,8 +29,17 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-# The monitor keep-out (x0 y0 x1 y1) stands under the spine, off centre in the lower half.
-export MONITOR_KEEPOUT = 190.08 12.96 215.08 37.96
+# The south band is twice the plan's first cut (8.64 um): the ingress registers, their
+# output inverters and the hold cells of the ingress inputs filled some 60% of it under
+# leaves 0 and 1, spilled into the channels' mouths and left twice the band's horizontal
+# tracks in demand there (runs/13_top_corridors.rst). The partitions' relative heights
+# stay as in flow/plan.mk, which the partitions read.
+export LEAF_Y = 17.28
+export SPINE_Y = 51.84
+export DIE_HEIGHT = 185.76
+# The monitor keep-out (x0 y0 x1 y1) stands under the spine, off centre in the lower half,
+# 5.24 um below the spine.
+export MONITOR_KEEPOUT = 190.08 21.6 215.08 46.6
 
 # PLACEMENT
 export MIN_ROUTING_LAYER = M2

@@ -114,9 +114,15 @@ if {[sta::worst_slack_cmd min] < 0} {
       error "detailed route after the hold repair: $message"
     }
     foreach {line pin} $pins {
-      set pin [string map {\\ {}} $pin]
+      # The router prints the name as the database holds it, escapes included.
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "detailed route after the hold repair: no instance for $pin"
+      }
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -52,7 +52,11 @@ read_constraints
 
 # GLOBAL PLACEMENT
 source $::env(FASTROUTE_TCL)
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# At the top the placer keeps none of its own timing repairs: their buffers stood wherever
+# the nets' Steiner trees ran, across the partitions, and each was then reached over the
+# bands twice. The nets get their repeaters first and the repair after (place.tcl).
+set keep_repairs [expr {$level eq "cre_top" ? {-keep_resize_below_overflow 0} : {}}]
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$keep_repairs
 
 # SCAN CHAINS
 # Chains follow the placement in a serpentine over bands 5.4 um tall. Each clock domain
@@ -163,6 +167,15 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
 }
 if {[dict size $flops_by_clock]} {
   error "scan flops on clocks with no chain: [dict keys $flops_by_clock]"
+}
+
+# CORRIDORS
+# Nets of the top that would cross a partition get repeaters along the free rectangles
+# (corridors.tcl), now that the top's cells and chains have their places.
+if {$level eq "cre_top"} {
+  source $::env(PROJECT_DIR)/flow/scripts/corridors.tcl
+  corridor_fix_nets
+  corridor_report
 }
 
 # CHECKS

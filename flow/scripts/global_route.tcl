@@ -12,6 +12,19 @@ file mkdir $report
 # Signals on M2 to M6 and the clock on M4 to M6, with the platform's 0.25 adjustment.
 # The route is kept even when congested, so the congestion report can be read.
 source $::env(FASTROUTE_TCL)
+
+# At the top, nets that the repairs since placement left across a partition get
+# repeaters along the free rectangles (corridors.tcl) before routing.
+proc corridor_repair {} {
+  if {$::level eq "cre_top" && [corridor_fix_nets] > 0} {
+    detailed_placement
+  }
+}
+if {$level eq "cre_top"} {
+  source $::env(PROJECT_DIR)/flow/scripts/corridors.tcl
+  corridor_repair
+  corridor_report
+}
 pin_access
 global_route -congestion_report_file $report/5_2_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
@@ -22,16 +35,18 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
-detailed_placement
+corridor_repair
+detailed_placement {*}[expr {$level eq "cre_top" ? "-max_displacement {2000 100}" : ""}]
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 {*}[expr {$level eq "cre_top" ? "-skip_buffer_removal" : ""}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent [dict get {cre_leaf 5 cre_spine 5 cre_top 20} $level]
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
-detailed_placement
+corridor_repair
+detailed_placement {*}[expr {$level eq "cre_top" ? "-max_displacement {2000 100}" : ""}]
 global_route -end_incremental -allow_congestion -congestion_report_file $report/5_2_congestion_repaired.rpt
 check_placement -verbose
 

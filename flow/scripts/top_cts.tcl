@@ -25,11 +25,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK TREE
-# Same buffers and clusters as in the partitions.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
-  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -repair_clock_nets -dont_use_dummy_load
+source $::env(PROJECT_DIR)/flow/scripts/corridors.tcl
 
 # Buffers in series ahead of the given pins, placed at (x, y) and legalized later.
 proc insert_chain {loads count name x y {master BUFx4_ASAP7_75t_L}} {
@@ -62,6 +58,7 @@ proc branch_buffer {input loads name x y} {
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   foreach iterm $loads {
+    $iterm disconnect
     $iterm connect $output
   }
   $buffer setLocation $x $y
@@ -70,8 +67,7 @@ proc branch_buffer {input loads name x y} {
 }
 
 # CLOCK PORT BUFFERS
-# A BUFx12 next to each clock pin drives the wire to the tree's root, and takes the
-# root's double-spacing rule, which broke M3 spacing at the pin in the partitions.
+# A BUFx12 next to each clock pin drives the trunk.
 set core [$block getCoreArea]
 foreach clock {core_clk fab_clk} {
   set port [$block findBTerm $clock]
@@ -80,14 +76,68 @@ foreach clock {core_clk fab_clk} {
   set x [expr {max([$core xMin], min([$core xMax] - 3000, [$box xMin]))}]
   set y [expr {max([$core yMin], min([$core yMax] - 3000, [$box yMin]))}]
   insert_chain [$port_net getITerms] 1 clkbuf_port_$clock $x $y BUFx12_ASAP7_75t_L
-  set rule [$port_net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    [[[$block findInst clkbuf_port_${clock}_0] findITerm Y] getNet] setNonDefaultRule $rule
-    $port_net setNonDefaultRule NULL
-  }
   dict set port_points $clock [list $x $y]
 }
-set trunk [[[$block findInst clkbuf_port_core_clk_0] findITerm Y] getNet]
+
+# REGION TAPS
+# The top's registers lie in the free rectangles around the partitions (corridors.tcl):
+# the ingress registers in the south band, egress and credit registers in the north band,
+# configuration under the spine, the AHB slave in the west strip. A tree built over all of
+# them at once put its branches across the partitions, where no horizontal layer is free.
+# So each rectangle's clock pins get a tap of their own, a BUFx12 at their centre, and the
+# trunk from the port buffer to the taps takes repeaters where it passes from one
+# rectangle to the next. The tree builder then builds a tree below each tap, and below
+# each clock gate, inside its rectangle.
+corridor_regions
+set tree_nets {}
+set taps {}
+foreach clock {core_clk fab_clk} {
+  set trunk_net [[[$block findInst clkbuf_port_${clock}_0] findITerm Y] getNet]
+  set groups {}
+  foreach iterm [$trunk_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set region [corridor::region_of [corridor::point $iterm]]
+    if {$region < 0} {
+      error "clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] lies outside the free area"
+    }
+    dict lappend groups $region $iterm
+  }
+  dict for {region pins} $groups {
+    set xs [lmap iterm $pins {lindex [corridor::point $iterm] 0}]
+    set ys [lmap iterm $pins {lindex [corridor::point $iterm] 1}]
+    lassign [lindex $corridor::regions $region] region_name x0 y0 x1 y1
+    set x [expr {round(([tcl::mathop::+ {*}$xs] / [llength $xs]) / 54.0) * 54}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys] / [llength $ys]) / 270.0) * 270}]
+    set x [expr {max($x0 + 1000, min($x1 - 3000, $x))}]
+    set y [expr {max($y0 + 300, min($y1 - 600, $y))}]
+    set name clktap_${clock}_$region_name
+    set tap_net [branch_buffer $trunk_net $pins $name $x $y]
+    lappend tree_nets [$tap_net getName]
+    lappend taps $name
+    puts [format "CLOCK cre_top tap %s pins %d at %.1f %.1f" $name [llength $pins] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  corridor::fix_net $trunk_net BUFx12_ASAP7_75t_L clktrunk_$clock
+}
+corridor::finish
+
+# Clock gates' outputs get trees of their own.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+
+# CLOCK TREE
+# Same buffers and clusters as in the partitions. The tree builder splits its net list at
+# spaces and looks each name up as written, so the names go in as a plain string.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 40 -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -repair_clock_nets -dont_use_dummy_load
 
 # PARTITION BRANCH
 # Every partition's clock pin is on its north edge, under the north band. A second BUFx12
@@ -124,11 +174,11 @@ clock_wires
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# PARTITION LATENCY
+# LATENCY BALANCE
 # Each partition's registers sit their own insertion delay (from its routed view) behind
-# its clock pin. Each partition, or else the top's whole register tree, gets BUFx4 delay
-# buffers until every partition's registers are within half a buffer of the top's
-# registers' mean at SS.
+# its clock pin, and each tap's registers behind their trunk. The groups that come early
+# get BUFx4 delay buffers (about 24 ps each at SS) ahead of their pin or tap while one
+# more buffer brings their mean arrival nearer the latest group's at the start.
 proc partition_latency {master} {
   set view [lsearch -inline $::env(PARTITION_SLOW_LIBS) */${master}_slow.lib]
   set file [open [file rootname $view].clock]
@@ -137,15 +187,50 @@ proc partition_latency {master} {
   return $latency
 }
 
-proc register_mean {} {
-  set means [lindex [clock_arrival::measure core_clk] 2]
-  return [sta::time_sta_ui [dict get $means slow]]
+# The names of the register instances below a tap, through buffers and clock gates.
+proc tap_registers {tap} {
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst $tap] findITerm Y] getNet]]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        dict set found [string map {\\ {}} [$inst getName]] 1
+      }
+    }
+  }
+  return $found
 }
 
-proc partition_means {} {
-  sta::worst_slack_cmd max
+proc group_means {taps} {
   set block [ord::get_db_block]
+  set pins [lindex [clock_arrival::measure core_clk] 1]
   set found {}
+  foreach tap $taps {
+    set members [tap_registers $tap]
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {[dict exists $members [string map {\\ {}} [sta::get_full_name [$pin instance]]]]} {
+        set sum [expr {$sum + [sta::time_sta_ui [dict get $corners slow]]}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set found $tap [expr {$sum / $count}]
+    }
+  }
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni {cre_leaf cre_spine}} {
@@ -158,39 +243,39 @@ proc partition_means {} {
   return $found
 }
 
-set tolerance 10.0
+set core_taps [lsearch -all -inline $taps clktap_core_clk_*]
+set tolerance 12.0
 for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
-  set registers [register_mean]
-  set partitions [partition_means]
-  puts [format "CLOCK cre_top round %d registers %.1f partitions %s" $round $registers \
-    [join [lmap {name mean} $partitions {format "%s %.1f" $name $mean}]]]
+  set means [group_means $core_taps]
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts [format "CLOCK cre_top round %d target %.1f groups %s" $round $latest \
+    [join [lmap {name mean} $means {format "%s %.1f" $name $mean}]]]
   set early {}
-  set late 0
-  dict for {name mean} $partitions {
-    if {$mean < $registers - $tolerance} {
+  dict for {name mean} $means {
+    if {$mean < $latest - $tolerance} {
       lappend early $name
-    } elseif {$mean > $registers + $tolerance} {
-      set late 1
     }
   }
-  if {[llength $early]} {
-    foreach name $early {
-      set iterm [[$block findInst $name] findITerm core_clk]
-      set box [$iterm getBBox]
-      insert_chain [list $iterm] 1 clkdelay_${name}_$round [$box xMin] [expr {[$box yMax] + 2160}]
-    }
-  } elseif {$late} {
-    lassign [dict get $port_points core_clk] x y
-    set loads [lmap iterm [$trunk getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    insert_chain $loads 1 clkdelay_registers_$round $x [expr {$y - 2160}]
-    set trunk [[[$block findInst clkdelay_registers_${round}_0] findITerm Y] getNet]
-  } else {
+  if {![llength $early]} {
     break
   }
+  foreach name $early {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] in {cre_leaf cre_spine}} {
+      set iterm [$inst findITerm core_clk]
+      set box [$iterm getBBox]
+      insert_chain [list $iterm] 1 clkdelay_${name}_$round [$box xMin] [expr {[$box yMax] + 2160}]
+    } else {
+      lassign [$inst getLocation] x y
+      insert_chain [list [$inst findITerm A]] 1 clkdelay_${name}_$round $x $y
+    }
+  }
 }
-dict for {name mean} [partition_means] {
-  puts [format "CLOCK cre_top %s registers at %.1f against the top's %.1f" $name $mean [register_mean]]
+dict for {name mean} [group_means $core_taps] {
+  puts [format "CLOCK cre_top %s registers at %.1f" $name $mean]
 }
 global_connect
 detailed_placement
@@ -209,13 +294,16 @@ set_false_path -from [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set instances_before [llength [$block getInsts]]
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 # About 2,300 paths into the partitions' pins miss hold by a buffer or so, because OCV
 # counts against some 500 ps of tree that the two sides do not share, so the top's cap
 # on hold buffers is well above the partitions'.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-detailed_placement
+corridor_fix_nets
+# The south band holds the ingress registers and their hold cells side by side, and a
+# port's few last cells may have to move more than 500 sites along it.
+detailed_placement -max_displacement {2000 100}
 check_placement -verbose
 
 read_constraints
