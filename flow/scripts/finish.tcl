@@ -59,10 +59,45 @@ for {set round 0} {$round < 20 && [sta::worst_slack_cmd max] < 0} {incr round} {
 puts [format "REPAIR %s swapped %d cells to SLVT, setup_wns_ps %.1f" $level $swapped \
   [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
+# CLOCK NETS THAT THE ROUTE LEFT SLOW
+# A clock net whose routed wire leaves a load's slew above 60 ps at SS (the project's limit
+# is 70 ps, the data limit 120 ps) gets a BUFx8 at the centre of its loads above 50 ps,
+# which then hang on the new buffer alone. In the spine's fourth pass one leaf net of the
+# tree detoured to two clock gates and gave them 151 ps, and one of their registers 84 ps of
+# port skew (runs/13_top_corridors.rst).
+set slow_clock_loads {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst 0.0
+  set slow {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 50.0} {
+      lappend slow $iterm
+    }
+  }
+  if {$worst > 60.0 && [llength $slow]} {
+    dict set slow_clock_loads [$net getName] $slow
+    puts [format "REPAIR %s clock net %s worst slew %.1f ps, %d loads to a new buffer" $level [$net getName] \
+      $worst [llength $slow]]
+  }
+}
+
 # HOLD REPAIR ON THE ROUTED LAYOUT
 # The last hold misses show only after extraction. Buffers go in with every placed cell
-# locked, and only the nets of the new buffers are routed again.
-if {[sta::worst_slack_cmd min] < 0} {
+# locked, and only the nets of the new buffers are routed again. The clock buffers above go
+# in the same way.
+if {[sta::worst_slack_cmd min] < 0 || [dict size $slow_clock_loads]} {
   set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   unset_case_analysis [get_ports scan_en]
@@ -74,7 +109,22 @@ if {[sta::worst_slack_cmd min] < 0} {
   }
 
   global_route -start_incremental
-  repair_timing -hold -hold_margin 2 -max_buffer_percent 1
+  set index 0
+  dict for {name loads} $slow_clock_loads {
+    set xs [lmap iterm $loads {expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}}]
+    set ys [lmap iterm $loads {expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+    set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name clkslew_$index -net_name clkslew_net_$index
+    # The resizer appends a number to the names given, so the new net is found by its loads.
+    [[lindex $loads 0] getNet] setSigType CLOCK
+    incr index
+  }
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin 2 -max_buffer_percent 1
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
