@@ -120,10 +120,12 @@ $(FLOW_BUILD)/cre_top/3_pdn.odb: $(FLOW_BUILD)/cre_top/2_floorplan.odb $(call fl
 	$(call flow_stage,cre_top,top_pdn.tcl,3_pdn)
 
 $(FLOW_BUILD)/cre_top/4_1_global_place.odb: $(FLOW_BUILD)/cre_top/3_pdn.odb $(call flow_src,$(FLOW_STAGES)/global_place.tcl) \
-		$(call flow_src,$(FLOW_STAGES)/checks.tcl) $(call flow_src,$(FLOW_ROOT)/constraints/cre_top.sdc)
+		$(call flow_src,$(FLOW_STAGES)/checks.tcl) $(call flow_src,$(FLOW_ROOT)/constraints/cre_top.sdc) \
+		$(call flow_src,$(FLOW_STAGES)/corridors.tcl)
 	$(call flow_stage,cre_top,global_place.tcl,4_1_global_place)
 
-$(FLOW_BUILD)/cre_top/4_place.odb: $(FLOW_BUILD)/cre_top/4_1_global_place.odb $(call flow_src,$(FLOW_STAGES)/place.tcl)
+$(FLOW_BUILD)/cre_top/4_place.odb: $(FLOW_BUILD)/cre_top/4_1_global_place.odb $(call flow_src,$(FLOW_STAGES)/place.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/corridors.tcl)
 	$(call flow_stage,cre_top,place.tcl,4_place)
 
 .PHONY: floorplan-cre_top pdn-cre_top global-place-cre_top place-cre_top
@@ -182,6 +184,15 @@ image-%: $(FLOW_BUILD)/%/4_place.odb
 		-r $(FLOW_STAGES)/image.py
 	test -f $(FLOW_ROOT)/runs/img/$*.png
 
+# The routed level, with its wires: runs/img/LEVEL_final.png.
+image-final-%: $(FLOW_BUILD)/%/6_final.odb
+	mkdir -p $(FLOW_ROOT)/runs/img
+	klayout -zz -rd src=$(FLOW_BUILD)/$*/6_final.def -rd out=$(FLOW_ROOT)/runs/img/$*_final.png -rd routed=1 \
+		-rd lefs=$(subst $(flow_space),$(flow_comma),$(strip $(FLOW_IMAGE_LEFS_$*))) \
+		-rd width=$(word 1,$(FLOW_IMAGE_SIZE_$*)) -rd height=$(word 2,$(FLOW_IMAGE_SIZE_$*)) \
+		-r $(FLOW_STAGES)/image.py
+	test -f $(FLOW_ROOT)/runs/img/$*_final.png
+
 # PARTITIONS: CLOCK TREE, ROUTING, FINISHING
 define flow_route_rules
 cts-$(1): $(FLOW_BUILD)/$(1)/5_1_cts.odb
@@ -224,10 +235,12 @@ route-cre_top: $(FLOW_BUILD)/cre_top/5_3_route.odb
 final-cre_top: $(FLOW_BUILD)/cre_top/6_final.gds
 
 $(FLOW_BUILD)/cre_top/5_1_cts.odb: $(FLOW_BUILD)/cre_top/4_place.odb $(call flow_src,$(FLOW_STAGES)/top_cts.tcl) \
-		$(call flow_src,$(FLOW_STAGES)/checks.tcl) $(call flow_src,$(FLOW_ROOT)/constraints/cre_top.sdc)
+		$(call flow_src,$(FLOW_STAGES)/checks.tcl) $(call flow_src,$(FLOW_ROOT)/constraints/cre_top.sdc) \
+		$(call flow_src,$(FLOW_STAGES)/corridors.tcl)
 	$(call flow_stage,cre_top,top_cts.tcl,5_1_cts)
 
-$(FLOW_BUILD)/cre_top/5_2_grt.odb: $(FLOW_BUILD)/cre_top/5_1_cts.odb $(call flow_src,$(FLOW_STAGES)/global_route.tcl)
+$(FLOW_BUILD)/cre_top/5_2_grt.odb: $(FLOW_BUILD)/cre_top/5_1_cts.odb $(call flow_src,$(FLOW_STAGES)/global_route.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/corridors.tcl)
 	$(call flow_stage,cre_top,global_route.tcl,5_2_grt)
 
 $(FLOW_BUILD)/cre_top/5_3_route.odb: $(FLOW_BUILD)/cre_top/5_2_grt.odb $(call flow_src,$(FLOW_STAGES)/route.tcl)

@@ -141,5 +141,20 @@ of lanes) or buffer them by wire length, and repair the data slew on the routed 
 A fourth pass builds the spine's tree against M3's wire resistance instead of M5's
 (``flow/scripts/cts.tcl``), because the extracted slew was about twice the estimate at
 every corner. It reached the end of the clock tree stage at +10.4 ps setup and +4.7 ps
-hold (hold buffers 2.93% of cell area); its routing and sign-off had not finished when
-this record was written, so the table above is still the third pass.
+hold (hold buffers 2.93% of cell area). Its finishing stage first stopped in the
+reroute after hold repair: the router named a pin without an access point with the
+escapes of its instance name, and the stage looked the name up without them. With that
+fixed it ended at +1.8 ps setup and +2.2 ps hold after 77 SLVT swaps and 12 hold buffers.
+
+``signoff run`` on the fourth pass (runs/signoff/cre_spine.txt): 25 checks pass; ``clocks``
+and ``electrical`` stay open, and ``record`` fails because runs/signoff.csv still holds the
+third pass. The clock-pin slew item now passes, and the 21 data pins of the third pass are
+gone. What is left sits on one net of the tree: ``clknet_leaf_2_core_clk``, a BUFx8 at
+(35, 76) um driving two clock gates at (21, 58) and a delay buffer, with 23.5 fF of routed
+wire, gives the gates' CLK pins 150.8 ps at SS (electrical, 6 pins over 120 ps at SS), and
+one register behind them, ``g_buffer[1].u_buffer/g_entry[0].data[55]``, 83.9 ps of port skew
+(limit 50). scripts/check_clock_slew.py reads 150.8 ps there, 17 pins over 70 ps at SS.
+
+The finishing stage now repairs such nets on the routed layout (a BUFx8 at the centre of
+the loads above 50 ps wherever a clock net has a load above 60 ps at SS). It was written
+after the fourth pass and had not been run through ``signoff`` when this was written.

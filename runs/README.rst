@@ -39,13 +39,27 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 11_partition_signoff, cre_spine 3      GDS, signoff FAIL       +0.3      0         +1.8       0         0        4,915
 12_top_trial, cre_top                  clock tree              +119.1    0         +5.2                          2,174
 12_top_trial, cre_top                  stopped, global route                                  28,227
+11_partition_signoff, cre_spine 4      clock tree              +10.4     0         +4.7                          4,871
+11_partition_signoff, cre_spine 4      global route            +4.8      0         -0.5       0                  5,015
+11_partition_signoff, cre_spine 4      GDS, signoff FAIL       +1.8      0         +2.2       0         0        5,017
+13_top_corridors, cre_top A            clock tree                                                     51,186
+13_top_corridors, cre_top B            clock tree                                                     133
+13_top_corridors, cre_top C            clock tree                                                     11,087
+13_top_corridors, cre_top D            placement               +74.5     0         -54.6                         1,815
+13_top_corridors, cre_top D            clock tree              +30.5     0         +5.0                          2,303
+13_top_corridors, cre_top D            global route            +12.9     0         +2.3       0                  2,305
+13_top_corridors, cre_top (make)       placement               +74.2     0         -32.5                         1,816
+13_top_corridors, cre_top (make)       clock tree              +30.1     0         +5.0                          2,312
+13_top_corridors, cre_top (make)       global route            +5.2      0         -0.2       0                  2,314
+13_top_corridors, cre_top (make)       detailed route                                         0         0
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
 was reported. From run 11 on, the final row of a partition gives the extracted timing of
 ``signoff run`` where it ran (hold there is the worst of SS, TT and FF), and DRC is the
 command's count. Spine pass 2 was stopped in detailed routing once pass 1's clock slew was
-known.
+known. Runs A to C of 13_top_corridors give the overflow of a five-iteration global route
+on the clock-tree database, which is all they were run for.
 
 The records:
 
@@ -65,6 +79,9 @@ The records:
   routed-layout hold repair, and the partitions' full sign-off runs (the leaf passes).
 - ``12_top_trial.rst``: the top's clock tree with its own partition branch, and why its
   global route does not converge yet.
+- ``13_top_corridors.rst``: repeaters along the bands and channels, clock taps by region and
+  the doubled south band, which took the top's global route to no overflow; the spine's
+  fourth pass.
 
 ``signoff.csv`` holds the figures of the last whole run of each level that passed, written
 by ``signoff run --record``, and ``signoff/`` the verdict of each level's last whole run.

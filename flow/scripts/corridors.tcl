@@ -37,8 +37,16 @@ proc corridor::finish {} {
   if {[llength $created]} {
     global_connect
   }
+  # Repair leaves the repeaters' nets alone, but for a net with many loads (a reset or the
+  # scan enable within one rectangle), which it must still buffer for fanout.
   foreach net $created_nets {
-    $net setDoNotTouch 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    $net setDoNotTouch [expr {$loads + [llength [$net getBTerms]] <= 8}]
   }
   set created {}
   set created_nets {}
@@ -412,6 +420,18 @@ proc corridor::fix_net {net {buffer_master ""} {prefix corridor}} {
     foreach load $members {
       $load disconnect
       $load connect [dict get $region_net $region]
+    }
+  }
+  # A net keeps the name of an output port that it drove. Where the port moves to a
+  # repeater's net, the names change places, or the written netlist would join the port to
+  # the repeater's input and close a loop through it.
+  dict for {region members} $by_region {
+    foreach load $members {
+      if {[string match *dbBTerm* $load] && $region != $root && [$net getName] eq [$load getName]} {
+        set moved [dict get $region_net $region]
+        $net rename ${prefix}_source_$serial
+        $moved rename [$load getName]
+      }
     }
   }
   return $added

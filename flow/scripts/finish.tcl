@@ -93,11 +93,14 @@ foreach net [$block getNets] {
   }
 }
 
-# HOLD REPAIR ON THE ROUTED LAYOUT
-# The last hold misses show only after extraction. Buffers go in with every placed cell
-# locked, and only the nets of the new buffers are routed again. The clock buffers above go
-# in the same way.
-if {[sta::worst_slack_cmd min] < 0 || [dict size $slow_clock_loads]} {
+# ECO ROUNDS ON THE ROUTED LAYOUT
+# Each round makes its edits with every placed cell locked, places the new cells, and
+# routes again only the nets of the new cells. edits is run at the top level and returns
+# a label for the log.
+proc routed_eco {name edits} {
+  set block [ord::get_db_block]
+  set level $::level
+  set report $::report
   set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   unset_case_analysis [get_ports scan_en]
@@ -109,22 +112,7 @@ if {[sta::worst_slack_cmd min] < 0 || [dict size $slow_clock_loads]} {
   }
 
   global_route -start_incremental
-  set index 0
-  dict for {name loads} $slow_clock_loads {
-    set xs [lmap iterm $loads {expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}}]
-    set ys [lmap iterm $loads {expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
-    set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-      -buffer_name clkslew_$index -net_name clkslew_net_$index
-    # The resizer appends a number to the names given, so the new net is found by its loads.
-    [[lindex $loads 0] getNet] setSigType CLOCK
-    incr index
-  }
-  if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin 2 -max_buffer_percent 1
-  }
+  uplevel #0 $edits
   foreach inst [$block getInsts] {
     if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -154,14 +142,14 @@ if {[sta::worst_slack_cmd min] < 0 || [dict size $slow_clock_loads]} {
   # an access point (DRT-1231). That pin's net is unrouted as well, and the route runs again.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report/5_4_repair_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report/5_4_${name}_drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {$attempt == 4 || ![llength $pins]} {
-      error "detailed route after the hold repair: $message"
+      error "detailed route after the $name repair: $message"
     }
     foreach {line pin} $pins {
       # The router prints the name as the database holds it, escapes included.
@@ -171,7 +159,7 @@ if {[sta::worst_slack_cmd min] < 0 || [dict size $slow_clock_loads]} {
         set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
       }
       if {$inst eq "NULL"} {
-        error "detailed route after the hold repair: no instance for $pin"
+        error "detailed route after the $name repair: no instance for $pin"
       }
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       if {[$net getWire] ne "NULL"} {
@@ -181,11 +169,50 @@ if {[sta::worst_slack_cmd min] < 0 || [dict size $slow_clock_loads]} {
     }
   }
   if {![design_is_routed]} {
-    error "nets are left unrouted after the hold repair"
+    error "nets are left unrouted after the $name repair"
   }
-  puts "REPAIR $level hold buffers [expr {[llength [$block getInsts]] - [dict size $placed]}] nets rerouted [dict size $rerouted]"
+  puts "REPAIR $level $name buffers [expr {[llength [$block getInsts]] - [dict size $placed]}] nets rerouted [dict size $rerouted]"
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   read_constraints
+}
+
+# CLOCK ROUND
+# The clock buffers above go in first, and the layout is extracted again, since the hold
+# repair must see their delay: in the top's first routed pass both went in one round, and
+# 20 ingress registers behind the new clock buffers missed hold by up to 20.5 ps after it.
+if {[dict size $slow_clock_loads]} {
+  routed_eco clock {
+    set index 0
+    dict for {name loads} $slow_clock_loads {
+      set xs [lmap iterm $loads {expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}}]
+      set ys [lmap iterm $loads {expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+      set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+        -buffer_name clkslew_$index -net_name clkslew_net_$index
+      # The resizer appends a number to the names given, so the new net is found by its loads.
+      [[lindex $loads 0] getNet] setSigType CLOCK
+      incr index
+    }
+  }
+  write_db $level_dir/5_4_clock.odb
+  set ::env(EXTRACT_STAGE) 5_4_clock
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow $level_dir/5_4_clock.spef
+  read_spef -corner fast $level_dir/5_4_clock.spef
+  set_propagated_clock [all_clocks]
+  puts [format "TIMING %s clock_round setup_wns_ps %.1f hold_wns_ps %.1f" $level \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# HOLD ROUND
+# The last hold misses show only after extraction.
+if {[sta::worst_slack_cmd min] < 0} {
+  routed_eco hold {
+    repair_timing -hold -hold_margin 2 -max_buffer_percent 1
+  }
 }
 
 report_cell_count final

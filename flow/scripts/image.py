@@ -27,6 +27,13 @@ style = {"OUTLINE": (0x909090, 0xffffff, 1), "M1.PIN": (0x808080, 0x808080, 0), 
          "M3.BLK": (0xd06000, 0xf0b060, 0), "PLACEMENT_BLK": (0xd06000, 0xf0b060, 0),
          "M3.PIN": (0xc00000, 0xc00000, 0), "M4.PIN": (0xc00000, 0xc00000, 0), "M5.PIN": (0xc00000, 0xc00000, 0),
          "M7.PIN": (0xc00000, 0xc00000, 0)}
+# A routed picture (-rd routed=1) shows the wires too, a colour for each layer.
+if globals().get("routed") == "1":
+    wires = {"M2": 0x7fb0ff, "M3": 0x80d080, "M4": 0xffb060, "M5": 0xd080d0, "M6": 0x60c0c0, "M7": 0xc0a040}
+    for name, colour in wires.items():
+        style[name] = (colour, colour, 0)
+    # Fill covers the free area, and its outlines would hide the wires.
+    del style["OUTLINE"]
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
