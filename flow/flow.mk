@@ -252,7 +252,11 @@ $(FLOW_BUILD)/cre_top/6_final.odb: $(FLOW_BUILD)/cre_top/5_3_route.odb $(call fl
 
 # The partitions' layouts are merged in by cell name, and their register files stay empty.
 FLOW_TOP_GDS_INPUTS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/6_final.gds)
-FLOW_TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+# The command line's ADDITIONAL_LEFS replaces the platform's, which holds the RVT and SLVT
+# cells' LEFs: without them the first top GDS placed those cells as empty boxes, flipped
+# rows one row off, and failed sign-off's drc and lvs (runs/13_top_corridors.rst).
+FLOW_TOP_LEFS := $(foreach vt,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	$(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
 
 $(FLOW_BUILD)/cre_top/6_final.gds: $(FLOW_BUILD)/cre_top/6_final.odb $(FLOW_TOP_GDS_INPUTS)

@@ -77,3 +77,51 @@ Open
   every partition carries about 100 ps of delay buffers and more OCV on its clock. Taps fed down
   the nearer channels would shorten it; this was not tried.
 - These runs used the spine's third-pass views. The make-built top that follows reads the fourth.
+
+The make-built top and its sign-off
+-----------------------------------
+
+The flow of commit ``741f0d1`` then built the top with ``make final-cre_top`` (FLOW_THREADS=8,
+the partitions' final views taken as they stood: the routed leaf and the spine's fourth pass).
+Detailed routing ended with no violation in 13 minutes. The finishing stage read +11.4 ps setup
+and -15.5 ps hold after extraction; its clock round put a BUFx8 on each clock net with a load
+over 60 ps and left +2.2 ps and -36.2 ps once extracted again; the hold round found 69
+endpoints, added 65 buffers, and the stage ended at +1.0 ps setup and +2.1 ps hold.
+
+Two faults of the earlier make-built pass (the flow of ``10c8ff3``) were mended before it:
+
+- corridors.tcl left the name ``ing_credit[0]`` on the net that fed a repeater, while the port
+  itself had moved to the repeater's output net. The written netlist joined the two, and the
+  loop failed structure, equiv, rtl, gatesim, power and IR. Names now change places.
+- The scan enable's net inside one band had been kept from repair like the few-load repeater
+  nets, and had 4 ns of slew; only nets of eight loads or fewer are kept now.
+
+The GDS rule replaced the platform's ADDITIONAL_LEFS, which carries the RVT and SLVT cells'
+LEFs, so KLayout placed those cells as empty boxes, and every flipped row one row off: sign-off's
+drc and lvs found 18,340 cells away from their places and thousands of front-end markers. The
+rule now names those LEFs; only the GDS was streamed again.
+
+``signoff run`` (runs/signoff/cre_top.txt): 23 checks pass, among them drc, lvs, equiv, rtl,
+gatesim, crossings, structure, mutants and coverage. Open:
+
+- ``electrical``: 402 pins over 120 ps at SS, worst ``corridor_861/A`` at 1.359 ns, on
+  repeater nets that repair may not touch.
+- ``slack``: setup -0.126 ps on one func path, ``scan_in[23]`` to ``u_leaf3/scan_in[2]``.
+- ``clocks``: port-register skew 109.1 ps at SS (limit 50): the ingress ports' ungated
+  registers arrive about 110 ps before the registers behind their clock gates.
+- ``power`` and ``ir`` stop: the locked ``power.macro_mw`` names the register file, which the
+  top holds only inside its partitions.
+- ``levels``: the spine's report says FAIL.
+
+The project's own scripts on this layout: scan shift through all 25 chains passes,
+scripts/check_layout.py passes, scripts/check_clock_slew.py fails with 63 readings over 70 ps
+(the clock trunk has repeaters only at the junctions, up to 150 um apart). Flat timing and the
+IR split were not run.
+
+A trial of a leaf-net balance after the tree (a BUFx4 ahead of each clock leaf net whose
+registers arrive over 20 ps before the mean, repeated until none does) on run D's placement took
+the spread of the top's register arrivals at SS to 472 to 524 ps around a mean of 500.7 ps, with
+placement parasitics. It is not yet in the flow.
+
+runs/img/cre_top_final.png is this layout with its wires: leaf 0's and leaf 3's forward buses
+run up their outer channels and along the north band.

@@ -48,10 +48,10 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 13_top_corridors, cre_top D            placement               +74.5     0         -54.6                         1,815
 13_top_corridors, cre_top D            clock tree              +30.5     0         +5.0                          2,303
 13_top_corridors, cre_top D            global route            +12.9     0         +2.3       0                  2,305
-13_top_corridors, cre_top (make)       placement               +74.2     0         -32.5                         1,816
-13_top_corridors, cre_top (make)       clock tree              +30.1     0         +5.0                          2,312
-13_top_corridors, cre_top (make)       global route            +5.2      0         -0.2       0                  2,314
-13_top_corridors, cre_top (make)       detailed route                                         0         0
+13_top_corridors, cre_top (make)       placement               +74.2     0         -32.5                         1,826
+13_top_corridors, cre_top (make)       clock tree              +27.6     0         +5.0                          2,322
+13_top_corridors, cre_top (make)       global route            +5.7      0         -1.7       0                  2,325
+13_top_corridors, cre_top (make)       GDS, signoff FAIL       -0.1      -0.1      +2.1       0         0        2,333
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing

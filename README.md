@@ -8,35 +8,39 @@ participation masks and reads the error counters. The block is built for ASAP7 a
 clock: four `cre_leaf` copies and one `cre_spine`, each with five `fakeregfile_128x64` macros,
 under `cre_top`.
 
-![Placed top level](runs/img/cre_top.png)
+![Routed top level](runs/img/cre_top_final.png)
 
-The picture is the top after placement (runs/06_placement.rst): leaves 0 and 1, the spine and
-the mirrored leaves 2 and 3 in one row, the monitor keep-out under the spine in orange.
+The picture is the routed top (runs/13_top_corridors.rst): leaves 0 and 1, the spine and the
+mirrored leaves 2 and 3 in one row, the monitor keep-out under the spine in orange, and the
+top's wires in the bands and channels, where leaf 0's and leaf 3's forward buses run up their
+outer channels and along the north band.
 
 **Status: not signed off.** `cre_leaf` gives SIGNOFF PASS (runs/signoff/cre_leaf.txt). `cre_spine`
-is routed and fails two checks, clock and data slew and two port registers' skew
-(runs/signoff/cre_spine.txt). `cre_top` has a clock tree but its global route does not
-converge (runs/12_top_trial.rst). RTL freeze has not been declared. The figures below come from
-the flow and sign-off runs of commit `f992f48` and its parents, on the RTL as it stands since
+(fourth pass) passes 25 checks and fails `clocks` and `electrical` on one detoured clock net
+(runs/signoff/cre_spine.txt). `cre_top` is routed to GDS and passes 23 checks, drc and lvs
+among them, and fails `electrical`, `slack` (-0.126 ps on one scan input), `clocks` and `levels`;
+`power` and `ir` stop on a locked entry that the top cannot serve (runs/signoff/cre_top.txt).
+RTL freeze has not been declared. The top's figures come from the flow of commit `741f0d1`, the
+spine's from `31c825c` and the leaf's from `f992f48`'s parents, all on the RTL as it stands since
 `665d0a5`. A clean clone of `f992f48` passed `bash .ci/run` (8 passed, 0 failed).
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.3 ps, spine +0.3 ps (signoff, extracted); top +119.1 ps after its clock tree | runs/11_partition_signoff.rst, runs/12_top_trial.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +1.8 ps, spine +1.8 ps (signoff); top +5.2 ps after its clock tree | same |
-| Fabric clock | 4.0 ns, 120 ps uncertainty | timed in the top's trial only (no failing path) | runs/12_top_trial.rst |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.3 ps, spine +1.8 ps, top -0.126 ps on one scan input path (signoff, extracted) | runs/signoff/*.txt, runs/13_top_corridors.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +1.8 ps, spine +2.2 ps, top +2.1 ps (signoff, worst of SS, TT, FF) | same |
+| Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
-| Max transition, data | 120 ps | leaf passes (worst 118.7 ps); spine 21 pins over, worst 132.9 ps | runs/11_partition_signoff.rst |
-| Max transition, clock | 70 ps at every corner and mode | leaf 68.2 ps worst (own script, SS); spine 99.8 ps at SS, 91.0 ps at TT under a clock gate | runs/11_partition_signoff.rst |
+| Max transition, data | 120 ps | leaf passes (worst 118.7 ps); spine 6 pins over, worst 150.8 ps (two clock-gate CLK pins); top 402 pins over, worst 1.359 ns on a repeater net | runs/11_partition_signoff.rst, runs/13_top_corridors.rst |
+| Max transition, clock | 70 ps at every corner and mode | leaf 68.2 ps worst (own script, SS); spine 150.8 ps at SS on one net; top 63 readings over | runs/11_partition_signoff.rst, runs/13_top_corridors.rst |
 | SLVT share of cells | at most 35% | leaf 24.9% (final, own script), spine 21.7%, top 10.6% at placement | scripts/check_layout.py, runs/06_placement.rst |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
-| Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions routed on M2 to M6 with no marker; the top not routed | runs/11_partition_signoff.rst |
-| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.353%; top not run | runs/11_partition_signoff.rst |
+| Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level | runs/signoff/*.txt |
+| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.353%; top not measured (signoff stops on the locked register-file power) | runs/11_partition_signoff.rst, signoff/pending |
 | Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree, before any ECO: leaf 3.2%, spine 2.9% | runs/11_partition_signoff.rst |
 | ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances | | not started | open |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
@@ -61,14 +65,16 @@ Closed at the commit above:
 
 Open (signoff/pending has each item with its figure):
 
-- `cre_spine`: its third pass passes 25 checks (setup +0.3 ps, hold +1.8 ps, 0.353% drop, 27
-  of 30 mutants) and fails `clocks` (91.0 ps of clock-pin slew at TT under the clock gate of
-  the merge lanes, 55.6 ps of skew at two forward-bus capture registers) and `electrical`
-  (21 data pins over 120 ps, worst 132.9 ps). A fourth pass, with the spine's tree built
-  against M3's wire resistance (commit `23a94ad`), had passed its clock tree stage only.
-- `cre_top`: global route leaves 28,227 overflows on nets that must detour around the
-  partitions through the bands; no detailed route, GDS, views, flat timing or `signoff run`.
-- `make signoff` exists but has not yet run from a clean checkout.
+- `cre_spine`: its fourth pass fails `clocks` (83.9 ps of port skew at one register) and
+  `electrical` (150.8 ps at two clock gates), both on one clock net that the router detoured.
+  The finishing stage now repairs such nets, as on the top; the spine has not been run with it.
+- `cre_top`: repeater nets too weak for their wire (`electrical`), one scan input path 0.126 ps
+  short, 109.1 ps of port skew between the ingress ports' ungated and gated registers (a
+  leaf-net balance was tried at the clock tree only), clock-pin slew on the trunk; `power` and
+  `ir` stop on the locked register-file power, which the top holds only inside its partitions.
+  Flat timing and the IR split have not run on it.
+- `make signoff` exists but has not yet run from a clean checkout; the top was built with
+  FLOW_THREADS=8, and the leaf's stage databases must be rebuilt (signoff/pending).
 - RTL freeze, the ECO and the second revision have not started.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
 - The locked cell counts are twice the specification's estimates, and the project keeps the
