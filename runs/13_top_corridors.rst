@@ -125,3 +125,8 @@ placement parasitics. It is not yet in the flow.
 
 runs/img/cre_top_final.png is this layout with its wires: leaf 0's and leaf 3's forward buses
 run up their outer channels and along the north band.
+
+In that run the finishing stage labelled its hold round with an instance's number
+(``REPAIR cre_top hold19157 buffers 65``, and a report ``5_4_hold19157_drc.rpt``), since a loop
+inside the round reused the round's name variable; the label was mended after the run, with no
+other change to the stage.

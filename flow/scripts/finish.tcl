@@ -121,8 +121,8 @@ proc routed_eco {name edits} {
   detailed_placement
   set rerouted {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]} {
+    set inst_name [$inst getName]
+    if {![dict exists $placed $inst_name]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -132,7 +132,7 @@ proc routed_eco {name edits} {
           dict set rerouted [$net getName] 1
         }
       }
-    } elseif {[dict get $placed $name] eq "PLACED"} {
+    } elseif {[dict get $placed $inst_name] eq "PLACED"} {
       $inst setPlacementStatus PLACED
     }
   }

@@ -22,7 +22,8 @@ among them, and fails `electrical`, `slack` (-0.126 ps on one scan input), `cloc
 `power` and `ir` stop on a locked entry that the top cannot serve (runs/signoff/cre_top.txt).
 RTL freeze has not been declared. The top's figures come from the flow of commit `741f0d1`, the
 spine's from `31c825c` and the leaf's from `f992f48`'s parents, all on the RTL as it stands since
-`665d0a5`. A clean clone of `f992f48` passed `bash .ci/run` (8 passed, 0 failed).
+`665d0a5`. A clean clone of `ac7904f` passed `bash .ci/run` (8 passed, 0 failed); the commit
+after it only mends a log label in the finishing stage (runs/13_top_corridors.rst).
 
 ## Targets
 
