@@ -15,6 +15,8 @@
 
 namespace eval corridor {
   variable margin 300
+  variable reach 80000
+  variable step 60000
   variable master BUFx8_ASAP7_75t_L
   variable partitions {}
   variable regions {}
@@ -431,6 +433,124 @@ proc corridor::fix_net {net {buffer_master ""} {prefix corridor}} {
         set moved [dict get $region_net $region]
         $net rename ${prefix}_source_$serial
         $moved rename [$load getName]
+      }
+    }
+  }
+  dict for {region part} $region_net {
+    incr added [split_net $part $buffer_master $prefix]
+  }
+  return $added
+}
+
+# The nearest point of the free area, inside its rectangle by the margin.
+proc corridor::into_free {x y} {
+  variable regions
+  variable margin
+  lassign [lindex $regions [region_of [list $x $y]]] - x0 y0 x1 y1
+  set x [expr {max($x0 + $margin, min($x1 - $margin, $x))}]
+  set y [expr {max($y0 + $margin, min($y1 - $margin, $y))}]
+  return [list [expr {round($x / 54.0) * 54}] [expr {round($y / 270.0) * 270}]]
+}
+
+# LONG PARTS
+# Repeaters at the junctions alone left parts of up to 390 um along a band, and the
+# router laid many on M2 and M3: 402 pins missed the 120 ps slew limit at SS in the first
+# routed top, the worst at 1.36 ns, and the clock trunk read 150 ps (runs/13_top_corridors.rst).
+# A part whose farthest load lies more than 80 um from its driver therefore gets a chain of
+# repeaters on the straight line toward that load, one every 60 um at most, on each side
+# of the driver along the part's long axis, and each load hangs on the last repeater
+# before it.
+proc corridor::split_net {net buffer_master prefix} {
+  variable reach
+  variable step
+  variable serial
+  set terminals [terminals $net]
+  if {![llength $terminals]} {
+    return 0
+  }
+  lassign $terminals driver loads
+  lassign [point $driver] dx dy
+  set far 0
+  set xs [list $dx]
+  set ys [list $dy]
+  foreach load $loads {
+    lassign [point $load] lx ly
+    set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+    lappend xs $lx
+    lappend ys $ly
+  }
+  if {$far <= $reach} {
+    return 0
+  }
+  set horizontal [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set block [ord::get_db_block]
+  set added 0
+  foreach side {1 -1} {
+    # The loads on this side, by their distance along the axis.
+    set members {}
+    set side_far 0
+    set target {}
+    foreach load $loads {
+      lassign [point $load] lx ly
+      set along [expr {$horizontal ? $lx - $dx : $ly - $dy}]
+      if {($side > 0) != ($along >= 0)} {
+        continue
+      }
+      lappend members [list [expr {abs($along)}] $load]
+      set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      if {$distance >= $side_far} {
+        set side_far $distance
+        set target [list $lx $ly]
+      }
+    }
+    set count [expr {int(ceil(double($side_far) / $step))}]
+    if {$count <= 1} {
+      continue
+    }
+    lassign $target tx ty
+    set stops {}
+    set input $net
+    for {set k 1} {$k < $count} {incr k} {
+      set t [expr {double($k) / $count}]
+      lassign [into_free [expr {$dx + $t * ($tx - $dx)}] [expr {$dy + $t * ($ty - $dy)}]] x y
+      incr serial
+      while {[$block findInst ${prefix}_$serial] ne "NULL" || [$block findNet ${prefix}_net_$serial] ne "NULL"} {
+        incr serial
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${prefix}_$serial]
+      set output [odb::dbNet_create $block ${prefix}_net_$serial]
+      $output setSigType [$net getSigType]
+      if {[$net getSigType] ne "CLOCK"} {
+        lappend corridor::created_nets $output
+      }
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend corridor::created $buffer
+      lappend stops [list [expr {abs($horizontal ? $x - $dx : $y - $dy)}] $output]
+      set input $output
+      incr added
+    }
+    foreach member $members {
+      lassign $member along load
+      set target_net ""
+      foreach stop $stops {
+        if {[lindex $stop 0] <= $along} {
+          set target_net [lindex $stop 1]
+        }
+      }
+      if {$target_net eq ""} {
+        continue
+      }
+      # An output port keeps its net's name, as in fix_net.
+      set port_moved [expr {[string match *dbBTerm* $load] && [$net getName] eq [$load getName]}]
+      $load disconnect
+      $load connect $target_net
+      if {$port_moved} {
+        $net rename ${prefix}_source_$serial
+        $target_net rename [$load getName]
       }
     }
   }

@@ -61,8 +61,11 @@ puts [format "REPAIR %s swapped %d cells to SLVT, setup_wns_ps %.1f" $level $swa
 
 # CLOCK NETS THAT THE ROUTE LEFT SLOW
 # A clock net whose routed wire leaves a load's slew above 60 ps at SS (the project's limit
-# is 70 ps, the data limit 120 ps) gets a BUFx8 at the centre of its loads above 50 ps,
-# which then hang on the new buffer alone. In the spine's fourth pass one leaf net of the
+# is 70 ps, the data limit 120 ps) gets a BUFx8 for each cluster of its loads above 50 ps
+# (loads within 40 um of the cluster's first), which then hang on the new buffer alone.
+# The buffer stands at the cluster's centre, or halfway from the driver to it where that
+# is over 60 um away: in the top's first routed pass one buffer at the centre of loads
+# 250 um apart left its own net slow. In the spine's fourth pass one leaf net of the
 # tree detoured to two clock gates and gave them 151 ps, and one of their registers 84 ps of
 # port skew (runs/13_top_corridors.rst).
 set slow_clock_loads {}
@@ -183,17 +186,51 @@ proc routed_eco {name edits} {
 if {[dict size $slow_clock_loads]} {
   routed_eco clock {
     set index 0
-    dict for {name loads} $slow_clock_loads {
-      set xs [lmap iterm $loads {expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}}]
-      set ys [lmap iterm $loads {expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}}]
-      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
-      set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-        -buffer_name clkslew_$index -net_name clkslew_net_$index
-      # The resizer appends a number to the names given, so the new net is found by its loads.
-      [[lindex $loads 0] getNet] setSigType CLOCK
-      incr index
+    dict for {name all_loads} $slow_clock_loads {
+      set driver_box ""
+      foreach iterm [[[lindex $all_loads 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_box [$iterm getBBox]
+        }
+      }
+      set clusters {}
+      foreach iterm $all_loads {
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set joined 0
+        for {set c 0} {$c < [llength $clusters]} {incr c} {
+          lassign [lindex $clusters $c] cx cy members
+          if {abs($px - $cx) + abs($py - $cy) <= 40000} {
+            lset clusters $c [list $cx $cy [concat $members [list [list $iterm $px $py]]]]
+            set joined 1
+            break
+          }
+        }
+        if {!$joined} {
+          lappend clusters [list $px $py [list [list $iterm $px $py]]]
+        }
+      }
+      foreach cluster $clusters {
+        set members [lindex $cluster 2]
+        set loads [lmap m $members {lindex $m 0}]
+        set x [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / double([llength $members])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 2}]] / double([llength $members])}]
+        if {$driver_box ne ""} {
+          set drv_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+          set drv_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+          if {abs($x - $drv_x) + abs($y - $drv_y) > 60000} {
+            set x [expr {($x + $drv_x) / 2}]
+            set y [expr {($y + $drv_y) / 2}]
+          }
+        }
+        set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name clkslew_$index -net_name clkslew_net_$index
+        # The resizer appends a number to the names given, so the new net is found by its loads.
+        [[lindex $loads 0] getNet] setSigType CLOCK
+        incr index
+      }
     }
   }
   write_db $level_dir/5_4_clock.odb
@@ -208,10 +245,14 @@ if {[dict size $slow_clock_loads]} {
 }
 
 # HOLD ROUND
-# The last hold misses show only after extraction.
-if {[sta::worst_slack_cmd min] < 0} {
+# The last hold misses show only after extraction. The top reads its partitions through
+# their timing views, and flat timing of its first routed pass (scripts/flat_timing.sh) found
+# the spine-to-egress paths 7 ps worse than the top's own analysis (-5.1 ps against +2.1),
+# so the top keeps 10 ps of hold margin here.
+set hold_margin [dict get {cre_leaf 2 cre_spine 2 cre_top 10} $level]
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
   routed_eco hold {
-    repair_timing -hold -hold_margin 2 -max_buffer_percent 1
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 1
   }
 }
 

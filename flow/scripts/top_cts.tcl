@@ -277,6 +277,71 @@ for {set round 0} {$round < 40} {incr round} {
 dict for {name mean} [group_means $core_taps] {
   puts [format "CLOCK cre_top %s registers at %.1f" $name $mean]
 }
+
+# LEAF NET BALANCE
+# The tree builder does not balance a clock gate's branch against the registers beside it
+# on the same tap: the ingress ports' ungated registers (valid_q, the credit registers)
+# arrived some 110 ps before their gated data registers, and the port-register skew limit
+# is 50 ps. Each leaf net of core_clk whose registers' mean arrival at SS lies more than
+# 15 ps before the mean of all the top's registers gets a BUFx4 ahead of its loads, placed
+# at their centre, until it does not. In a trial with a 20 ps threshold the registers'
+# arrivals at placement spread over 472 to 524 ps (runs/13_top_corridors.rst).
+proc leaf_net_means {} {
+  set block [ord::get_db_block]
+  set pins [lindex [clock_arrival::measure core_clk] 1]
+  set arrival {}
+  set all 0.0
+  dict for {pin corners} $pins {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    dict set arrival [string map {\\ {}} [sta::get_full_name $pin]] $time
+    set all [expr {$all + $time}]
+  }
+  set mean_all [expr {$all / max(1, [dict size $arrival])}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $arrival $name]} {
+        set sum [expr {$sum + [dict get $arrival $name]}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set found [$net getName] [list [expr {$sum / $count}] $count]
+    }
+  }
+  return [list $mean_all $found]
+}
+
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  lassign [leaf_net_means] mean_all leaves
+  set early 0
+  dict for {name entry} $leaves {
+    lassign $entry mean count
+    if {$mean >= $mean_all - 15.0} {
+      continue
+    }
+    set net [$block findNet $name]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set xs [lmap iterm $loads {lindex [corridor::point $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [corridor::point $iterm] 1}]
+    set x [expr {round(([tcl::mathop::+ {*}$xs] / [llength $xs]) / 54.0) * 54}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys] / [llength $ys]) / 270.0) * 270}]
+    insert_chain $loads 1 clkleaf_${round}_$early $x $y
+    incr early
+  }
+  puts [format "CLOCK cre_top leaf round %d mean %.1f early leaf nets %d" $round $mean_all $early]
+  if {!$early} {
+    break
+  }
+}
+
 global_connect
 detailed_placement
 
