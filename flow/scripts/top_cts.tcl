@@ -283,7 +283,7 @@ dict for {name mean} [group_means $core_taps] {
 # on the same tap: the ingress ports' ungated registers (valid_q, the credit registers)
 # arrived some 110 ps before their gated data registers, and the port-register skew limit
 # is 50 ps. Each leaf net of core_clk whose registers' mean arrival at SS lies more than
-# 15 ps before the mean of all the top's registers gets a BUFx4 ahead of its loads, placed
+# 15 ps before the mean of all the top's registers gets a buffer ahead of its loads, placed
 # at their centre, until it does not. In a trial with a 20 ps threshold the registers'
 # arrivals at placement spread over 472 to 524 ps (runs/13_top_corridors.rst).
 proc leaf_net_means {} {
@@ -333,7 +333,15 @@ for {set round 0} {$round < 8} {incr round} {
     set ys [lmap iterm $loads {lindex [corridor::point $iterm] 1}]
     set x [expr {round(([tcl::mathop::+ {*}$xs] / [llength $xs]) / 54.0) * 54}]
     set y [expr {round(([tcl::mathop::+ {*}$ys] / [llength $ys]) / 270.0) * 270}]
-    insert_chain $loads 1 clkleaf_${round}_$early $x $y
+    # The new buffer takes its driver's cell: BUFx4s ahead of ten to thirteen registers left
+    # up to 98 ps of clock slew on the routed trial (runs/14_clean_signoff.rst).
+    set master BUFx8_ASAP7_75t_L
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    insert_chain $loads 1 clkleaf_${round}_$early $x $y $master
     incr early
   }
   puts [format "CLOCK cre_top leaf round %d mean %.1f early leaf nets %d" $round $mean_all $early]
