@@ -236,7 +236,7 @@ final-cre_top: $(FLOW_BUILD)/cre_top/6_final.gds
 
 $(FLOW_BUILD)/cre_top/5_1_cts.odb: $(FLOW_BUILD)/cre_top/4_place.odb $(call flow_src,$(FLOW_STAGES)/top_cts.tcl) \
 		$(call flow_src,$(FLOW_STAGES)/checks.tcl) $(call flow_src,$(FLOW_ROOT)/constraints/cre_top.sdc) \
-		$(call flow_src,$(FLOW_STAGES)/corridors.tcl)
+		$(call flow_src,$(FLOW_STAGES)/corridors.tcl) $(call flow_src,$(FLOW_STAGES)/clock_groups.tcl)
 	$(call flow_stage,cre_top,top_cts.tcl,5_1_cts)
 
 $(FLOW_BUILD)/cre_top/5_2_grt.odb: $(FLOW_BUILD)/cre_top/5_1_cts.odb $(call flow_src,$(FLOW_STAGES)/global_route.tcl) \
@@ -247,7 +247,7 @@ $(FLOW_BUILD)/cre_top/5_3_route.odb: $(FLOW_BUILD)/cre_top/5_2_grt.odb $(call fl
 	$(call flow_stage,cre_top,route.tcl,5_3_route)
 
 $(FLOW_BUILD)/cre_top/6_final.odb: $(FLOW_BUILD)/cre_top/5_3_route.odb $(call flow_src,$(FLOW_STAGES)/finish.tcl) \
-		$(call flow_src,$(FLOW_STAGES)/extract.tcl)
+		$(call flow_src,$(FLOW_STAGES)/extract.tcl) $(call flow_src,$(FLOW_STAGES)/clock_groups.tcl)
 	$(call flow_stage,cre_top,finish.tcl,6_final)
 
 # The partitions' layouts are merged in by cell name, and their register files stay empty.

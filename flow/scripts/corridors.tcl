@@ -40,15 +40,28 @@ proc corridor::finish {} {
     global_connect
   }
   # Repair leaves the repeaters' nets alone, but for a net with many loads (a reset or the
-  # scan enable within one rectangle), which it must still buffer for fanout.
+  # scan enable within one rectangle), which it must still buffer for fanout, and for a net
+  # into a gate of two or more inputs: repair_timing swaps such a gate's pins without
+  # regard to a kept net and stopped on one (ODB-0372) in a trial.
   foreach net $created_nets {
     set loads 0
+    set gate 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         incr loads
+        set cell [[$iterm getInst] getMaster]
+        set inputs 0
+        foreach mterm [$cell getMTerms] {
+          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+            incr inputs
+          }
+        }
+        if {[$cell getType] ne "BLOCK" && ![$cell isSequential] && $inputs > 1} {
+          set gate 1
+        }
       }
     }
-    $net setDoNotTouch [expr {$loads + [llength [$net getBTerms]] <= 8}]
+    $net setDoNotTouch [expr {$loads + [llength [$net getBTerms]] <= 8 && !$gate}]
   }
   set created {}
   set created_nets {}
@@ -437,7 +450,7 @@ proc corridor::fix_net {net {buffer_master ""} {prefix corridor}} {
     }
   }
   dict for {region part} $region_net {
-    incr added [split_net $part $buffer_master $prefix]
+    incr added [split_net $part $buffer_master $prefix 1]
   }
   return $added
 }
@@ -459,8 +472,8 @@ proc corridor::into_free {x y} {
 # A part whose farthest load lies more than 80 um from its driver therefore gets a chain of
 # repeaters on the straight line toward that load, one every 60 um at most, on each side
 # of the driver along the part's long axis, and each load hangs on the last repeater
-# before it.
-proc corridor::split_net {net buffer_master prefix} {
+# before it. With protect set, the new nets are kept from repair like the corridor's own.
+proc corridor::split_net {net buffer_master prefix protect} {
   variable reach
   variable step
   variable serial
@@ -521,7 +534,7 @@ proc corridor::split_net {net buffer_master prefix} {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${prefix}_$serial]
       set output [odb::dbNet_create $block ${prefix}_net_$serial]
       $output setSigType [$net getSigType]
-      if {[$net getSigType] ne "CLOCK"} {
+      if {$protect && [$net getSigType] ne "CLOCK"} {
         lappend corridor::created_nets $output
       }
       [$buffer findITerm A] connect $input
@@ -558,6 +571,7 @@ proc corridor::split_net {net buffer_master prefix} {
 }
 
 proc corridor::fix_nets {nets} {
+  variable master
   set added 0
   set fixed 0
   foreach net $nets {
@@ -569,8 +583,23 @@ proc corridor::fix_nets {nets} {
       incr fixed
     }
   }
+  # A long net that crosses no partition is split too: the repair's own buffering left
+  # 225 um from a BUFx16f to scan_out[2] along the south band (300 ps at SS). Its parts stay
+  # open to repair: kept from it, the credit broadcast to the sixteen ports missed setup by
+  # 40 ps at global route.
+  set split 0
+  foreach net $nets {
+    if {[$net getSigType] ni {SIGNAL RESET SCAN} || [$net isDoNotTouch]} {
+      continue
+    }
+    set count [split_net $net $master corridor 0]
+    if {$count} {
+      incr added $count
+      incr split
+    }
+  }
   finish
-  puts "CORRIDOR nets $fixed repeaters $added"
+  puts "CORRIDOR nets $fixed long nets $split repeaters $added"
   return $added
 }
 

@@ -20,80 +20,46 @@ set_propagated_clock [all_clocks]
 puts [format "TIMING %s routed setup_wns_ps %.1f hold_wns_ps %.1f" $level \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# SETUP REPAIR ON THE ROUTED LAYOUT
-# A cell and its SLVT twin share footprint and pins, so cells on paths that miss setup
-# are swapped to SLVT with no change to placement or routing. Clock cells keep
-# their threshold. It runs ahead of the hold repair, which then sees the faster cells.
-set db [ord::get_db]
-set swapped 0
-for {set round 0} {$round < 20 && [sta::worst_slack_cmd max] < 0} {incr round} {
-  set cells {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0 -corner slow] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
-        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
-      }
-    }
-  }
-  set count 0
-  foreach name [dict keys $cells] {
-    set inst [sta::sta_to_db_inst [get_cells $name]]
-    if {![regexp {^(.*)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> base]} {
-      continue
-    }
-    set twin [$db findMaster ${base}_ASAP7_75t_SL]
-    set output [$inst getFirstOutput]
-    set clock_cell [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
-    if {$twin eq "NULL" || $clock_cell} {
-      continue
-    }
-    $inst swapMaster $twin
-    incr count
-  }
-  incr swapped $count
-  if {$count == 0} {
-    break
-  }
-}
-puts [format "REPAIR %s swapped %d cells to SLVT, setup_wns_ps %.1f" $level $swapped \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-
 # CLOCK NETS THAT THE ROUTE LEFT SLOW
 # A clock net whose routed wire leaves a load's slew above 60 ps at SS (the project's limit
-# is 70 ps, the data limit 120 ps) gets a BUFx8 for each cluster of its loads above 50 ps
+# is 70 ps, the data limit 120 ps) gets a stronger driver where it has a buffer weaker than
+# BUFx12, and otherwise a BUFx8 for each cluster of its loads above 50 ps
 # (loads within 40 um of the cluster's first), which then hang on the new buffer alone.
 # The buffer stands at the cluster's centre, or halfway from the driver to it where that
 # is over 60 um away: in the top's first routed pass one buffer at the centre of loads
 # 250 um apart left its own net slow. In the spine's fourth pass one leaf net of the
 # tree detoured to two clock gates and gave them 151 ps, and one of their registers 84 ps of
 # port skew (runs/13_top_corridors.rst).
-set slow_clock_loads {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set worst 0.0
-  set slow {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+proc slow_clock_nets {} {
+  set block [ord::get_db_block]
+  set slow_clock_loads {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} {
-      continue
+    set worst 0.0
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 50.0} {
+        lappend slow $iterm
+      }
     }
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew > 50.0} {
-      lappend slow $iterm
+    if {$worst > 60.0 && [llength $slow]} {
+      dict set slow_clock_loads [$net getName] $slow
+      puts [format "REPAIR %s clock net %s worst slew %.1f ps, %d slow loads" $::level [$net getName] \
+        $worst [llength $slow]]
     }
   }
-  if {$worst > 60.0 && [llength $slow]} {
-    dict set slow_clock_loads [$net getName] $slow
-    puts [format "REPAIR %s clock net %s worst slew %.1f ps, %d loads to a new buffer" $level [$net getName] \
-      $worst [llength $slow]]
-  }
+  return $slow_clock_loads
 }
 
 # ECO ROUNDS ON THE ROUTED LAYOUT
@@ -115,9 +81,17 @@ proc routed_eco {name edits} {
   }
 
   global_route -start_incremental
+  # Edits name the cells whose masters they changed in ::eco_resized; those are placed and
+  # routed again like new cells.
+  set ::eco_resized {}
   uplevel #0 $edits
+  set resized {}
+  foreach inst_name $::eco_resized {
+    dict set resized $inst_name 1
+  }
   foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && \
+        ![dict exists $resized [$inst getName]]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -125,7 +99,7 @@ proc routed_eco {name edits} {
   set rerouted {}
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
-    if {![dict exists $placed $inst_name]} {
+    if {![dict exists $placed $inst_name] || [dict exists $resized $inst_name]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -174,10 +148,30 @@ proc routed_eco {name edits} {
   if {![design_is_routed]} {
     error "nets are left unrouted after the $name repair"
   }
-  puts "REPAIR $level $name buffers [expr {[llength [$block getInsts]] - [dict size $placed]}] nets rerouted [dict size $rerouted]"
+  puts "REPAIR $level $name buffers [expr {[llength [$block getInsts]] - [dict size $placed]}] resized [dict size $resized] nets rerouted [dict size $rerouted]"
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   read_constraints
 }
+
+# ROUTED CLOCK BALANCE (top)
+# The top's tap groups and leaf nets are balanced again on the routed layout
+# (clock_groups.tcl), and the layout is extracted again before the clock-slew round.
+if {$level eq "cre_top"} {
+  source $::env(PROJECT_DIR)/flow/scripts/clock_groups.tcl
+  routed_eco balance {
+    puts "REPAIR $::level clock balance buffers [clock_balance_edits]"
+  }
+  write_db $level_dir/5_4_balance.odb
+  set ::env(EXTRACT_STAGE) 5_4_balance
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow $level_dir/5_4_balance.spef
+  read_spef -corner fast $level_dir/5_4_balance.spef
+  set_propagated_clock [all_clocks]
+  puts [format "TIMING %s balance_round setup_wns_ps %.1f hold_wns_ps %.1f" $level \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+set slow_clock_loads [slow_clock_nets]
 
 # CLOCK ROUND
 # The clock buffers above go in first, and the layout is extracted again, since the hold
@@ -188,10 +182,23 @@ if {[dict size $slow_clock_loads]} {
     set index 0
     dict for {name all_loads} $slow_clock_loads {
       set driver_box ""
+      set driver ""
       foreach iterm [[[lindex $all_loads 0] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver_box [$iterm getBBox]
+          set driver [$iterm getInst]
         }
+      }
+      # A buffer weaker than BUFx12 is swapped for the BUFx12 of its threshold instead,
+      # which makes its loads earlier where a new buffer would make them later: on the
+      # top's routed trial the new buffers behind weak leaf-balance buffers made their
+      # registers the latest of the top by up to 61 ps.
+      if {$driver ne "" && [regexp {^BUFx(2|3|4|4f|5|6f|8)_ASAP7_75t_(L|R|SL)$} \
+          [[$driver getMaster] getName] -> size vt]} {
+        puts "REPAIR $::level clock net $name driver [$driver getName] [[$driver getMaster] getName] to BUFx12_ASAP7_75t_$vt"
+        $driver swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt]
+        lappend ::eco_resized [$driver getName]
+        continue
       }
       set clusters {}
       foreach iterm $all_loads {
@@ -243,6 +250,47 @@ if {[dict size $slow_clock_loads]} {
   puts [format "TIMING %s clock_round setup_wns_ps %.1f hold_wns_ps %.1f" $level \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+
+# SETUP REPAIR ON THE ROUTED LAYOUT
+# A cell and its SLVT twin share footprint and pins, so cells on paths that miss setup
+# are swapped to SLVT with no change to placement or routing. Clock cells keep
+# their threshold. It runs after the clock rounds, whose buffers delay the registers
+# behind them (the spine's clock round took setup from +1.8 to -12.4 ps in the clean run
+# of runs/14_clean_signoff.rst), and ahead of the hold repair, which then sees the faster cells.
+set db [ord::get_db]
+set swapped 0
+for {set round 0} {$round < 20 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0 -corner slow] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $cells] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {![regexp {^(.*)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    set output [$inst getFirstOutput]
+    set clock_cell [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+    if {$twin eq "NULL" || $clock_cell} {
+      continue
+    }
+    $inst swapMaster $twin
+    incr count
+  }
+  incr swapped $count
+  if {$count == 0} {
+    break
+  }
+}
+puts [format "REPAIR %s swapped %d cells to SLVT, setup_wns_ps %.1f" $level $swapped \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # HOLD ROUND
 # The last hold misses show only after extraction. The top reads its partitions through

@@ -179,69 +179,7 @@ estimate_parasitics -placement
 # its clock pin, and each tap's registers behind their trunk. The groups that come early
 # get BUFx4 delay buffers (about 24 ps each at SS) ahead of their pin or tap while one
 # more buffer brings their mean arrival nearer the latest group's at the start.
-proc partition_latency {master} {
-  set view [lsearch -inline $::env(PARTITION_SLOW_LIBS) */${master}_slow.lib]
-  set file [open [file rootname $view].clock]
-  set latency [string trim [read $file]]
-  close $file
-  return $latency
-}
-
-# The names of the register instances below a tap, through buffers and clock gates.
-proc tap_registers {tap} {
-  set block [ord::get_db_block]
-  set nets [list [[[$block findInst $tap] findITerm Y] getNet]]
-  set found {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {[string match BUF* $master] || [string match INV* $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } else {
-        dict set found [string map {\\ {}} [$inst getName]] 1
-      }
-    }
-  }
-  return $found
-}
-
-proc group_means {taps} {
-  set block [ord::get_db_block]
-  set pins [lindex [clock_arrival::measure core_clk] 1]
-  set found {}
-  foreach tap $taps {
-    set members [tap_registers $tap]
-    set sum 0.0
-    set count 0
-    dict for {pin corners} $pins {
-      if {[dict exists $members [string map {\\ {}} [sta::get_full_name [$pin instance]]]]} {
-        set sum [expr {$sum + [sta::time_sta_ui [dict get $corners slow]]}]
-        incr count
-      }
-    }
-    if {$count} {
-      dict set found $tap [expr {$sum / $count}]
-    }
-  }
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni {cre_leaf cre_spine}} {
-      continue
-    }
-    set vertex [lindex [[get_pins [$inst getName]/core_clk] vertices] 0]
-    set arrival [dict get [clock_arrival::at_vertex $vertex rise] core_clk slow]
-    dict set found [$inst getName] [expr {[sta::time_sta_ui $arrival] + [partition_latency $master]}]
-  }
-  return $found
-}
+source $::env(PROJECT_DIR)/flow/scripts/clock_groups.tcl
 
 set core_taps [lsearch -all -inline $taps clktap_core_clk_*]
 set tolerance 12.0
@@ -367,7 +305,8 @@ set_false_path -from [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set instances_before [llength [$block getInsts]]
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+# Pin swaps and gate clones would disconnect pins of kept corridor nets (ODB-0372).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 # About 2,300 paths into the partitions' pins miss hold by a buffer or so, because OCV
 # counts against some 500 ps of tree that the two sides do not share, so the top's cap
 # on hold buffers is well above the partitions'.
