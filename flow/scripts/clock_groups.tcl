@@ -77,11 +77,43 @@ proc group_means {taps} {
 # came 43 ps earlier than the placement estimates had them, and the other groups within
 # 12 ps: the south tree's wires span the whole band, and the estimate (M5 resistance) is
 # far from the routed layers. The same in global-route estimates was 67 ps the other way.
-# So on the routed layout, with extracted parasitics, each tap whose registers' mean lies
-# more than 10 ps before the latest partition's gets BUFx4s ahead of it (about 25 ps each
-# at SS, at most four), and then each register leaf net whose mean, with its tap's new
-# delay, still lies more than 20 ps before that target gets one buffer of its driver's
-# cell ahead of its registers. Run inside routed_eco (finish.tcl); returns the count.
+# sign-off holds the top's port registers within 50 ps of their mean, and the south tap
+# holds most of them, so on the routed layout, with extracted parasitics, the other taps
+# are brought to the south tap's mean: a tap more than 25 ps late loses delay buffers of its
+# chain from the tree stage (about 26 ps each), one more than 25 ps early gets BUFx4s ahead
+# of it (about 25 ps each, at most four). Moving the south tap instead, to the partitions'
+# latest mean, cost 67 ps of setup and left -122.6 ps of hold in a trial, since the tree
+# stage's hold cells on the ingress inputs were sized for the earlier clock. The partitions
+# keep their clocks. Then each register leaf net whose mean, with its tap's change, still
+# lies more than 25 ps before the target gets one buffer of its driver's cell ahead of its
+# registers. Run inside routed_eco (finish.tcl), which routes again the nets named in
+# ::eco_nets; returns the count of buffers added and removed.
+
+# The tree stage's delay buffers in series ahead of a tap, nearest the tap first.
+proc tap_chain {tap} {
+  set block [ord::get_db_block]
+  set chain {}
+  set iterm [[$block findInst $tap] findITerm A]
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } elseif {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![string match clkdelay_${tap}_* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  return $chain
+}
+
 proc clock_balance_edits {} {
   set block [ord::get_db_block]
   set taps {}
@@ -91,39 +123,68 @@ proc clock_balance_edits {} {
     }
   }
   set means [group_means $taps]
-  set target 0.0
-  dict for {name mean} $means {
-    if {![string match clktap_* $name]} {
-      set target [expr {max($target, $mean)}]
+  # Register arrivals before any edit; the leaf nets are judged on these and the taps' shifts.
+  set before [lindex [clock_arrival::measure core_clk] 1]
+  set largest ""
+  set largest_count 0
+  set members {}
+  foreach tap $taps {
+    dict set members $tap [tap_registers $tap]
+    if {[dict size [dict get $members $tap]] > $largest_count} {
+      set largest $tap
+      set largest_count [dict size [dict get $members $tap]]
     }
   }
+  set target [dict get $means $largest]
   set step 25.0
   set shift {}
-  set added 0
-  dict for {name mean} $means {
+  set changed 0
+  foreach tap $taps {
+    if {![dict exists $means $tap]} {
+      continue
+    }
+    set mean [dict get $means $tap]
     set count 0
-    if {$mean < $target - 10.0} {
-      set count [expr {min(4, max(1, round(($target - $mean) / $step)))}]
-    }
-    puts [format "CLOCK cre_top routed group %s mean %.1f target %.1f buffers %d" $name $mean $target $count]
-    set inst [$block findInst $name]
-    set pin [expr {[string match clktap_* $name] ? "$name/A" : "$name/core_clk"}]
-    lassign [$inst getLocation] x y
-    for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name clkbalance_${name}_$k -net_name clkbalance_net_${name}_$k
-      incr added
-    }
-    if {[string match clktap_* $name]} {
-      foreach register [dict keys [tap_registers $name]] {
-        dict set shift $register [expr {$count * $step}]
+    if {$mean < $target - 25.0} {
+      set count [expr {min(4, round(($target - $mean) / $step))}]
+      lassign [[$block findInst $tap] getLocation] x y
+      for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $tap/A] \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name clkbalance_${tap}_$k -net_name clkbalance_net_${tap}_$k
+      }
+    } elseif {$mean > $target + 25.0} {
+      set chain [tap_chain $tap]
+      set count [expr {-min([llength $chain], round(($mean - $target) / $step))}]
+      foreach buffer [lrange $chain 0 [expr {-$count - 1}]] {
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        lappend ::eco_nets [$input getName]
       }
     }
+    puts [format "CLOCK cre_top routed group %s mean %.1f target %.1f buffers %+d" $tap $mean $target $count]
+    incr changed [expr {abs($count)}]
+    foreach register [dict keys [dict get $members $tap]] {
+      dict set shift $register [expr {$count * $step}]
+    }
   }
-  # Leaf nets, with each register's arrival moved by its tap's new buffers.
+  dict for {name mean} $means {
+    if {![string match clktap_* $name]} {
+      puts [format "CLOCK cre_top routed group %s mean %.1f (kept)" $name $mean]
+    }
+  }
+  set added $changed
+  # Leaf nets, with each register's arrival moved by its tap's change.
   set arrival {}
-  dict for {pin corners} [lindex [clock_arrival::measure core_clk] 1] {
+  dict for {pin corners} $before {
     set register [string map {\\ {}} [sta::get_full_name [$pin instance]]]
     set moved [expr {[dict exists $shift $register] ? [dict get $shift $register] : 0.0}]
     dict set arrival [string map {\\ {}} [sta::get_full_name $pin]] \
@@ -147,7 +208,7 @@ proc clock_balance_edits {} {
         set sum [expr {$sum + [dict get $arrival $name]}]
       }
     }
-    if {[llength $loads] && $sum / [llength $loads] < $target - 20.0} {
+    if {[llength $loads] && $sum / [llength $loads] < $target - 25.0} {
       lappend leaf_nets [list $net $loads $master [expr {$sum / [llength $loads]}]]
     }
   }

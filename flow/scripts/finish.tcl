@@ -82,8 +82,9 @@ proc routed_eco {name edits} {
 
   global_route -start_incremental
   # Edits name the cells whose masters they changed in ::eco_resized; those are placed and
-  # routed again like new cells.
+  # routed again like new cells. They name in ::eco_nets the nets that lost or gained pins.
   set ::eco_resized {}
+  set ::eco_nets {}
   uplevel #0 $edits
   set resized {}
   foreach inst_name $::eco_resized {
@@ -112,6 +113,14 @@ proc routed_eco {name edits} {
     } elseif {[dict get $placed $inst_name] eq "PLACED"} {
       $inst setPlacementStatus PLACED
     }
+  }
+  # Nets whose loads the edits moved, as where a buffer was taken out.
+  foreach net_name $::eco_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted $net_name 1
   }
   global_route -end_incremental
 
