@@ -52,6 +52,13 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 13_top_corridors, cre_top (make)       clock tree              +27.6     0         +5.0                          2,322
 13_top_corridors, cre_top (make)       global route            +5.7      0         -1.7       0                  2,325
 13_top_corridors, cre_top (make)       GDS, signoff FAIL       -0.1      -0.1      +2.1       0         0        2,333
+14_clean_signoff, cre_top trial 1      global route            +11.8     0         +4.8       0
+14_clean_signoff, cre_top trial 1      routed, extracted       +62.0     0         -15.7      0         0
+14_clean_signoff, cre_top trial 3      global route            +10.0     0         +4.8       0
+14_clean_signoff, cre_top trial 3      final, signoff slack    +58.0     0         +9.6       0
+14_clean_signoff, cre_leaf (clean)     GDS, SIGNOFF PASS       +23.5     0         +2.3       0         0        4,258
+14_clean_signoff, cre_spine 5 (clean)  GDS, signoff OPEN       +2.0      0         +1.4       0         0        5,021
+14_clean_signoff, cre_top (clean)      global route            +4.7      0         +1.2       0
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -82,9 +89,11 @@ The records:
 - ``13_top_corridors.rst``: repeaters along the bands and channels, clock taps by region and
   the doubled south band, which took the top's global route to no overflow; the spine's
   fourth pass.
+- ``14_clean_signoff.rst``: flat timing of the first routed top, repeater chains on long nets,
+  the routed clock balance, and the ``make signoff`` run from a clean clone.
 
-``signoff.csv`` holds the figures of the last whole run of each level that passed, written
-by ``signoff run --record``, and ``signoff/`` the verdict of each level's last whole run.
+``signoff.csv`` holds the figures of each level's last whole run, written by ``signoff run
+--record`` (the spine's from the clean run with ``--only placement`` and ``--only size,routing``), and ``signoff/`` the verdict of each level's last whole run.
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange.

@@ -19,7 +19,7 @@ cre_spine,bench_idle_latency_cycles,22
 cre_spine,bench_ingress_flits_per_kcycle,2000
 cre_spine,bench_workload_end_ns,3321
 cre_spine,bench_workload_start_ns,1321
-cre_spine,cell_area_um2,4915.34
+cre_spine,cell_area_um2,5021.32
 cre_spine,core_area_um2,10221.9
 cre_spine,die_area_um2,10418.3
 cre_spine,excepted_endpoints,0
@@ -30,7 +30,7 @@ cre_spine,power_mw,46.4627
 cre_spine,setup_slack_ns,0.000297
 cre_spine,synth_cells,30703
 cre_spine,timed_endpoints,35256
-cre_spine,wire_length_um,254574
+cre_spine,wire_length_um,262865
 cre_top,bench_idle_latency_cycles,22
 cre_top,bench_ingress_flits_per_kcycle,2000
 cre_top,bench_workload_end_ns,3321

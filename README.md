@@ -15,36 +15,50 @@ mirrored leaves 2 and 3 in one row, the monitor keep-out under the spine in oran
 top's wires in the bands and channels, where leaf 0's and leaf 3's forward buses run up their
 outer channels and along the north band.
 
-**Status: not signed off.** `cre_leaf` gives SIGNOFF PASS (runs/signoff/cre_leaf.txt). `cre_spine`
-(fourth pass) passes 25 checks and fails `clocks` and `electrical` on one detoured clock net
-(runs/signoff/cre_spine.txt). `cre_top` is routed to GDS and passes 23 checks, drc and lvs
-among them, and fails `electrical`, `slack` (-0.126 ps on one scan input), `clocks` and `levels`;
-`power` and `ir` stop on a locked entry that the top cannot serve (runs/signoff/cre_top.txt).
-RTL freeze has not been declared. The top's figures come from the flow of commit `741f0d1`, the
-spine's from `31c825c` and the leaf's from `f992f48`'s parents, all on the RTL as it stands since
-`665d0a5`. A clean clone of `ac7904f` passed `bash .ci/run` (8 passed, 0 failed); the commit
-after it only mends a log label in the finishing stage (runs/13_top_corridors.rst).
+**Status: not signed off.** A `make signoff` run from a clean clone (runs/14_clean_signoff.rst)
+rebuilt every level from synthesis. `cre_leaf` gives SIGNOFF PASS again (runs/signoff/cre_leaf.txt).
+`cre_spine` (fifth pass) passes 25 checks and is open on `clocks` (77.3 ps of port skew at one
+register behind a clock gate on a detoured tree net) and `electrical` (17 data pins, worst
+167.1 ps) (runs/signoff/cre_spine.txt). The top of that run was in its finishing stage when these
+figures were written; a trial of the same top flow on the earlier partition views passed `slack`
+(+58.0 ps setup, +9.6 ps hold) and left one pin over the slew limit (`scan_out[6]`, 120.7 ps) and
+one register over the port skew (53.9 ps), against 402 pins and 109.1 ps in the first routed
+top; `power` and `ir` still stop on a locked entry that the top cannot serve. RTL freeze is
+declared at `665d0a5` (below). The partitions' figures come from the clean run of commits
+`ef82b2f` and `363f0bd` (runs/14_clean_signoff.rst says which stage ran at which), the top
+trial's from `363f0bd`'s scripts. A clean clone of `ac7904f` passed `bash .ci/run` (8 passed,
+0 failed); CI has not run on the commits since.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.3 ps, spine +1.8 ps, top -0.126 ps on one scan input path (signoff, extracted) | runs/signoff/*.txt, runs/13_top_corridors.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +1.8 ps, spine +2.2 ps, top +2.1 ps (signoff, worst of SS, TT, FF) | same |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +2.0 ps (clean run, signoff); top +58.0 ps (trial 3, signoff `--only slack`); first make-built top -0.126 ps | runs/signoff/*.txt, runs/14_clean_signoff.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +2.3 ps, spine +1.4 ps (clean run); top +9.6 ps (trial 3) (signoff, worst of SS, TT, FF) | same |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
-| Max transition, data | 120 ps | leaf passes (worst 118.7 ps); spine 6 pins over, worst 150.8 ps (two clock-gate CLK pins); top 402 pins over, worst 1.359 ns on a repeater net | runs/11_partition_signoff.rst, runs/13_top_corridors.rst |
-| Max transition, clock | 70 ps at every corner and mode | leaf 68.2 ps worst (own script, SS); spine 150.8 ps at SS on one net; top 63 readings over | runs/11_partition_signoff.rst, runs/13_top_corridors.rst |
+| Max transition, data | 120 ps | leaf passes (worst 118.7 ps); spine 17 pins over, worst 167.1 ps (merge unit); top 1 pin over, `scan_out[6]` 120.7 ps (trial 3; 402 pins in the first make-built top) | runs/signoff/*.txt, runs/14_clean_signoff.rst |
+| Max transition, clock | 70 ps at every corner and mode | leaf 68.2 ps worst (own script, SS, runs/11); spine 143.0 ps at SS on one net, 18 readings over (clean run); top not yet read on the clean run (63 readings over in the first make-built top) | runs/11_partition_signoff.rst, runs/14_clean_signoff.rst |
 | SLVT share of cells | at most 35% | leaf 24.9% (final, own script), spine 21.7%, top 10.6% at placement | scripts/check_layout.py, runs/06_placement.rst |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level | runs/signoff/*.txt |
-| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.353%; top not measured (signoff stops on the locked register-file power) | runs/11_partition_signoff.rst, signoff/pending |
+| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.374% (clean run); top not measured (signoff stops on the locked register-file power) | runs/signoff/*.txt, signoff/pending |
 | Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree, before any ECO: leaf 3.2%, spine 2.9% | runs/11_partition_signoff.rst |
 | ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances | | not started | open |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
+
+## RTL freeze
+
+The RTL is frozen at commit `665d0a5`, the last commit that changed rtl/. No sign-off run since
+(runs/11, runs/13 and runs/14) called for an RTL change: every open item below lies in the
+layout, its constraints or the tool. From here an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message and in a record under runs/. Coverage
+is judged by `signoff`'s coverage check in CI (`make test`): 739 of 749 lines (98.7%) and 343
+of 348 branches (98.6%) against the required 90%, in the report of the top's sign-off run of
+runs/13_top_corridors.rst.
 
 ## What is closed and what is open
 
@@ -58,6 +72,7 @@ Closed at the commit above:
 - Constraints by mode for every level, with the forward-bus hold budget split between leaf and
   spine (doc/plan.rst), and the flow from synthesis to GDS and hand-off views for the
   partitions, including hold repair and SLVT swap on the routed layout.
+- `make signoff` from a clean clone built every level to GDS (runs/14_clean_signoff.rst).
 - The project's own checks, each with a self-test that fails on a bad input: scan shift
   simulation (scripts/scan_shift.py), clock-pin slew at every corner and mode
   (scripts/check_clock_slew.py), SLVT share, utilization and channels (scripts/check_layout.py),
@@ -66,17 +81,18 @@ Closed at the commit above:
 
 Open (signoff/pending has each item with its figure):
 
-- `cre_spine`: its fourth pass fails `clocks` (83.9 ps of port skew at one register) and
-  `electrical` (150.8 ps at two clock gates), both on one clock net that the router detoured.
-  The finishing stage now repairs such nets, as on the top; the spine has not been run with it.
-- `cre_top`: repeater nets too weak for their wire (`electrical`), one scan input path 0.126 ps
-  short, 109.1 ps of port skew between the ingress ports' ungated and gated registers (a
-  leaf-net balance was tried at the clock tree only), clock-pin slew on the trunk; `power` and
-  `ir` stop on the locked register-file power, which the top holds only inside its partitions.
-  Flat timing and the IR split have not run on it.
-- `make signoff` exists but has not yet run from a clean checkout; the top was built with
-  FLOW_THREADS=8, and the leaf's stage databases must be rebuilt (signoff/pending).
-- RTL freeze, the ECO and the second revision have not started.
+- `cre_spine`: its fifth pass is open on `clocks` (77.3 ps of port skew at one register) and
+  `electrical` (17 data pins in the merge unit, worst 167.1 ps); its own clock-slew check reads
+  143.0 ps at two clock gates on one detoured tree net, which the finishing stage's BUFx12 did not
+  cure. A spine pass that rebuilds that branch has not been run.
+- `cre_top`: in trial 3 one register over the port skew limit (53.9 ps against 50) and one output
+  over the slew limit (`scan_out[6]`, 120.7 ps); the clean run's top and its sign-off were
+  still running when this was written. `power` and `ir` stop on the locked register-file power,
+  which the top holds only inside its partitions, so the IR split check cannot pass.
+- Flat timing across the hierarchy failed on the first make-built top (-58.5 ps setup through
+  a 390 um repeater part, -5.1 ps hold from the spine to the egress); the clean run's top has
+  not been read by it yet.
+- The ECO and the second revision have not started.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
 - The locked cell counts are twice the specification's estimates, and the project keeps the
   estimates as its own measure.
