@@ -134,8 +134,8 @@ global placement  +37.9, -1.2         +54.9, -4.4         +31.3, -32.8
 placement         +37.4, -0.8         +51.9, -4.2         +60.0, -32.8
 clock tree        +30.4, +3.8         +10.4, +4.7         +11.8, +5.0
 global route      +13.3, +3.5         +6.5, +1.9          +4.7, +1.2
-routed            +23.3, +3.1         -4.9, -2.7
-final             +23.5, +2.5         +2.0, +1.4
+routed            +23.3, +3.1         -4.9, -2.7          +46.4, -9.4
+final             +23.5, +2.5         +2.0, +1.4          +51.7, +7.3
 ================  ==================  ==================  ==================
 
 The leaf's figures repeat those of its signed-off pass in runs/11 stage for stage. Its clock
@@ -160,3 +160,14 @@ modes (fourth pass: 150.8 ps, 123). That leaf net of the tree carries 28.5 fF of
 the clock round's BUFx12 left the gate 93.8 ps of delay, and the registers behind it are the ones
 that miss the port skew. The spine's tree would need that net's loads rebuilt; no spine pass was
 started in this session.
+
+The top, on the fifth-pass spine's views: 755 crossing nets and 18 other long nets took 2,509
+repeaters at global placement. The tree stage's leaf-net balance ran its eight rounds and still
+had seven leaf nets over 15 ps early at the end (38 at the start). Detailed routing ended with no
+violation in 23 minutes. The finishing stage's routed balance found the south tap at 483.1 ps,
+the north at 522.3, strip 1 at 520.7 and strip 4 at 511.8; it took two buffers out of the north
+chain, two out of strip 1's and one out of strip 4's, and put a BUFx12 on two of strip 1's leaf
+nets (+51.7 ps, -2.9 ps once extracted). The clock round added four buffers on three leaf nets
+in the channels beside the spine (95 to 128 ps, BUFx12 drivers already), the hold round 248
+buffers, and the stage ended at +51.7 ps setup and +7.3 ps hold. runs/img/cre_top_final.png is
+this layout.

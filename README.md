@@ -10,17 +10,19 @@ under `cre_top`.
 
 ![Routed top level](runs/img/cre_top_final.png)
 
-The picture is the routed top (runs/13_top_corridors.rst): leaves 0 and 1, the spine and the
-mirrored leaves 2 and 3 in one row, the monitor keep-out under the spine in orange, and the
-top's wires in the bands and channels, where leaf 0's and leaf 3's forward buses run up their
-outer channels and along the north band.
+The picture is the routed top of the clean `make signoff` run (runs/14_clean_signoff.rst): leaves
+0 and 1, the spine and the mirrored leaves 2 and 3 in one row, the monitor keep-out under the
+spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
+forward buses run up their outer channels and along the north band.
 
 **Status: not signed off.** A `make signoff` run from a clean clone (runs/14_clean_signoff.rst)
 rebuilt every level from synthesis. `cre_leaf` gives SIGNOFF PASS again (runs/signoff/cre_leaf.txt).
 `cre_spine` (fifth pass) passes 25 checks and is open on `clocks` (77.3 ps of port skew at one
 register behind a clock gate on a detoured tree net) and `electrical` (17 data pins, worst
-167.1 ps) (runs/signoff/cre_spine.txt). The top of that run was in its finishing stage when these
-figures were written; a trial of the same top flow on the earlier partition views passed `slack`
+167.1 ps) (runs/signoff/cre_spine.txt). The top of that run is routed to GDS with no router
+violation, +51.7 ps setup and +7.3 ps hold in the flow's own extracted timing; its `signoff run`
+was still running when these figures were written. A trial of the same top flow on the earlier
+partition views passed `slack`
 (+58.0 ps setup, +9.6 ps hold) and left one pin over the slew limit (`scan_out[6]`, 120.7 ps) and
 one register over the port skew (53.9 ps), against 402 pins and 109.1 ps in the first routed
 top; `power` and `ir` still stop on a locked entry that the top cannot serve. RTL freeze is
