@@ -171,3 +171,21 @@ nets (+51.7 ps, -2.9 ps once extracted). The clock round added four buffers on t
 in the channels beside the spine (95 to 128 ps, BUFx12 drivers already), the hold round 248
 buffers, and the stage ended at +51.7 ps setup and +7.3 ps hold. runs/img/cre_top_final.png is
 this layout.
+
+``signoff run signoff/cre_top.toml`` on that top (runs/signoff/cre_top.txt), with the spine's
+fifth-pass report beside it: 23 checks pass, drc (1,109 s), lvs, equiv, rtl, gatesim, crossings,
+structure and routing among them, and ``slack`` with +51.7 ps setup and +7.3 ps hold. Open:
+
+- ``electrical``: two pins over 120 ps at SS, ``corridor_2476/A`` at 122.5 ps and the input
+  ``scan_in[3]`` at 120.2 ps (402 pins in the first make-built top).
+- ``clocks``: port skew 61.6 ps at SS and 52.5 ps at TT on 140 of 2,445 port registers, the
+  gated flit registers of port 1 at up to 544.2 ps against a mean of 482.6 ps. The net from the
+  south tree's leaf buffer ``clkbuf_leaf_3_clktap_core_clk_south_net`` to that port's clock gate
+  carries three buffers of the timing repair (``load_slew13832``, ``wire13830``,
+  ``wire13829``, BUFx12f) for its long wire; every other port register lies within 40 ps of
+  the mean.
+- ``levels``: the spine's report says OPEN.
+- ``power`` and ``ir``: stopped by the locked ``power.macro_mw`` entry, as before.
+- ``slack`` and ``record`` failed only because the pending list still held a row for the
+  first pass's slack and the record held its figures; the row was removed and the figures
+  renewed with ``--only placement,slack --record`` (cell area 2,469.4 um2, setup +51.7 ps).

@@ -16,32 +16,29 @@ spine in orange, and the top's wires in the bands and channels, where leaf 0's a
 forward buses run up their outer channels and along the north band.
 
 **Status: not signed off.** A `make signoff` run from a clean clone (runs/14_clean_signoff.rst)
-rebuilt every level from synthesis. `cre_leaf` gives SIGNOFF PASS again (runs/signoff/cre_leaf.txt).
-`cre_spine` (fifth pass) passes 25 checks and is open on `clocks` (77.3 ps of port skew at one
-register behind a clock gate on a detoured tree net) and `electrical` (17 data pins, worst
-167.1 ps) (runs/signoff/cre_spine.txt). The top of that run is routed to GDS with no router
-violation, +51.7 ps setup and +7.3 ps hold in the flow's own extracted timing; its `signoff run`
-was still running when these figures were written. A trial of the same top flow on the earlier
-partition views passed `slack`
-(+58.0 ps setup, +9.6 ps hold) and left one pin over the slew limit (`scan_out[6]`, 120.7 ps) and
-one register over the port skew (53.9 ps), against 402 pins and 109.1 ps in the first routed
-top; `power` and `ir` still stop on a locked entry that the top cannot serve. RTL freeze is
-declared at `665d0a5` (below). The partitions' figures come from the clean run of commits
-`ef82b2f` and `363f0bd` (runs/14_clean_signoff.rst says which stage ran at which), the top
-trial's from `363f0bd`'s scripts. A clean clone of `ac7904f` passed `bash .ci/run` (8 passed,
-0 failed); CI has not run on the commits since.
+rebuilt every level from synthesis to GDS and ran `signoff run` on each. `cre_leaf` gives SIGNOFF
+PASS again (runs/signoff/cre_leaf.txt). `cre_spine` (fifth pass) passes 25 checks and is open on
+`clocks` (77.3 ps of port skew at one register behind a clock gate on a detoured tree net) and
+`electrical` (17 data pins, worst 167.1 ps) (runs/signoff/cre_spine.txt). `cre_top` passes 23
+checks, among them `slack` (+51.7 ps setup, +7.3 ps hold), drc, lvs, equiv, gatesim and
+crossings, and is open on `electrical` (two pins at 122.5 and 120.2 ps), `clocks` (61.6 ps of
+port skew on the 140 gated registers of one port), `levels` (the spine is open), and `power` and
+`ir`, which stop on a locked entry that the top cannot serve (runs/signoff/cre_top.txt). RTL
+freeze is declared at `665d0a5` (below). The figures come from the clean run of commits
+`ef82b2f` (partitions) and `363f0bd` (top); runs/14_clean_signoff.rst says which stage ran at
+which. A clean clone of `690a24f` passed `bash .ci/run` (8 passed, 0 failed).
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +2.0 ps (clean run, signoff); top +58.0 ps (trial 3, signoff `--only slack`); first make-built top -0.126 ps | runs/signoff/*.txt, runs/14_clean_signoff.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +2.3 ps, spine +1.4 ps (clean run); top +9.6 ps (trial 3) (signoff, worst of SS, TT, FF) | same |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +2.0 ps, top +51.7 ps (clean run, signoff, extracted) | runs/signoff/*.txt, runs/14_clean_signoff.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +2.3 ps, spine +1.4 ps, top +7.3 ps (clean run, signoff, worst of SS, TT, FF) | same |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
-| Max transition, data | 120 ps | leaf passes (worst 118.7 ps); spine 17 pins over, worst 167.1 ps (merge unit); top 1 pin over, `scan_out[6]` 120.7 ps (trial 3; 402 pins in the first make-built top) | runs/signoff/*.txt, runs/14_clean_signoff.rst |
+| Max transition, data | 120 ps | leaf passes (worst 118.7 ps); spine 17 pins over, worst 167.1 ps (merge unit); top 2 pins over, worst 122.5 ps (402 pins in the first make-built top) | runs/signoff/*.txt, runs/14_clean_signoff.rst |
 | Max transition, clock | 70 ps at every corner and mode | leaf 68.2 ps worst (own script, SS, runs/11); spine 143.0 ps at SS on one net, 18 readings over (clean run); top not yet read on the clean run (63 readings over in the first make-built top) | runs/11_partition_signoff.rst, runs/14_clean_signoff.rst |
 | SLVT share of cells | at most 35% | leaf 24.9% (final, own script), spine 21.7%, top 10.6% at placement | scripts/check_layout.py, runs/06_placement.rst |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
@@ -87,10 +84,11 @@ Open (signoff/pending has each item with its figure):
   `electrical` (17 data pins in the merge unit, worst 167.1 ps); its own clock-slew check reads
   143.0 ps at two clock gates on one detoured tree net, which the finishing stage's BUFx12 did not
   cure. A spine pass that rebuilds that branch has not been run.
-- `cre_top`: in trial 3 one register over the port skew limit (53.9 ps against 50) and one output
-  over the slew limit (`scan_out[6]`, 120.7 ps); the clean run's top and its sign-off were
-  still running when this was written. `power` and `ir` stop on the locked register-file power,
-  which the top holds only inside its partitions, so the IR split check cannot pass.
+- `cre_top`: 140 gated registers of one ingress port 61.6 ps after the mean of the port registers
+  (three repair buffers on the net to that port's clock gate), two pins just over the data slew
+  limit, and the spine's open report. `power` and `ir` stop on the locked register-file power,
+  which the top holds only inside its partitions, so the IR split check cannot pass. No ECO
+  stage on the routed top has been written yet.
 - Flat timing across the hierarchy failed on the first make-built top (-58.5 ps setup through
   a 390 um repeater part, -5.1 ps hold from the spine to the egress); the clean run's top has
   not been read by it yet.
