@@ -189,3 +189,23 @@ structure and routing among them, and ``slack`` with +51.7 ps setup and +7.3 ps 
 - ``slack`` and ``record`` failed only because the pending list still held a row for the
   first pass's slack and the record held its figures; the row was removed and the figures
   renewed with ``--only placement,slack --record`` (cell area 2,469.4 um2, setup +51.7 ps).
+
+The project's own scripts in the same run (build/signoff-run of the clone):
+
+- scripts/scan_shift.py: every chain of every level shifts its pattern through (the top's 25
+  chains in 166 s).
+- scripts/check_clock_slew.py: the leaf passes; the top passes, worst 58.8 ps at SS (63
+  readings over 70 ps in the first make-built top); the spine fails, 143.0 ps at SS at two clock
+  gates (above).
+- scripts/check_layout.py: passes at every level (the top at 69.5% of its core with the
+  partitions counted as macros, the spine at 62.9% final from 51.9% at the start).
+- scripts/flat_timing.sh: func passes (setup +2.0 ps, hold +1.4 ps, against -58.5 and -5.1 ps on
+  the first make-built top), capture passes; shift fails with -2,651.3 ps setup at 88 endpoints
+  and -133.3 ps hold at 14, all from ``scan_en`` to clock gates. These come from the 0 ps input
+  delay that ``1ca24d1`` gave ``scan_en`` in shift: against fab_clk it falls under the
+  crossing's delay bound into core_clk gates, and against an ideal port it meets gates whose
+  clock arrives 450 ps later. Neither is a property of the layout, so the delay was taken out
+  after the run, and shift fails as before on the gates' 117 unconstrained SE pins.
+- scripts/check_ir_split.py: fails, since the top's report has no drop (``power`` and ``ir``
+  stop on the locked register-file power).
+- ``make xcheck``: passes.

@@ -239,13 +239,11 @@ if {$mode eq "shift"} {
   }
   set_case_analysis 1 $flop_enables
   note "shift scan_en held at [llength $flop_enables] flop SE pins"
-  # The gates' SE pins are then timed from scan_en as from any input, with no delay
-  # outside, rather than left as unconstrained endpoints (117 in the first routed top).
-  foreach clock_name {core_clk fab_clk} {
-    if {[llength [get_clocks -quiet $clock_name]]} {
-      set_input_delay 0 -clock [get_clocks $clock_name] -add_delay [get_ports scan_en]
-    }
-  }
+  # The gates' SE pins are then unconstrained endpoints, and scan_en an input without delay,
+  # and check_setup counts both. An input delay of 0 against each clock, tried in the clean
+  # run of runs/14_clean_signoff.rst, timed them against an ideal port and gave -2,651 ps of
+  # setup (through a fab_clk crossing bound) and -133 ps of clock-gating hold, which are no
+  # property of the layout, so it was taken out; shift stays failed on these counts.
 }
 
 # The top's own SDC has no register file, so the partitions' doubled derate for its

@@ -39,7 +39,7 @@ which. A clean clone of `690a24f` passed `bash .ci/run` (8 passed, 0 failed).
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
 | Max transition, data | 120 ps | leaf passes (worst 118.7 ps); spine 17 pins over, worst 167.1 ps (merge unit); top 2 pins over, worst 122.5 ps (402 pins in the first make-built top) | runs/signoff/*.txt, runs/14_clean_signoff.rst |
-| Max transition, clock | 70 ps at every corner and mode | leaf 68.2 ps worst (own script, SS, runs/11); spine 143.0 ps at SS on one net, 18 readings over (clean run); top not yet read on the clean run (63 readings over in the first make-built top) | runs/11_partition_signoff.rst, runs/14_clean_signoff.rst |
+| Max transition, clock | 70 ps at every corner and mode | own script on the clean run: leaf passes, spine 143.0 ps at SS on one net (18 readings over), top passes (worst 58.8 ps at SS; 63 readings over in the first make-built top) | runs/14_clean_signoff.rst |
 | SLVT share of cells | at most 35% | leaf 24.9% (final, own script), spine 21.7%, top 10.6% at placement | scripts/check_layout.py, runs/06_placement.rst |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
