@@ -40,7 +40,7 @@ which. A clean clone of `690a24f` passed `bash .ci/run` (8 passed, 0 failed).
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
 | Max transition, data | 120 ps | leaf passes (worst 118.7 ps); spine 17 pins over, worst 167.1 ps (merge unit); top 2 pins over, worst 122.5 ps (402 pins in the first make-built top) | runs/signoff/*.txt, runs/14_clean_signoff.rst |
 | Max transition, clock | 70 ps at every corner and mode | own script on the clean run: leaf passes, spine 143.0 ps at SS on one net (18 readings over), top passes (worst 58.8 ps at SS; 63 readings over in the first make-built top) | runs/14_clean_signoff.rst |
-| SLVT share of cells | at most 35% | leaf 24.9% (final, own script), spine 21.7%, top 10.6% at placement | scripts/check_layout.py, runs/06_placement.rst |
+| SLVT share of cells | at most 35% | leaf 24.9%, spine 18.9%, top 5.5% of standard cells (clean run, final layouts) | scripts/check_layout.py, runs/14_clean_signoff.rst |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level | runs/signoff/*.txt |
@@ -89,9 +89,11 @@ Open (signoff/pending has each item with its figure):
   limit, and the spine's open report. `power` and `ir` stop on the locked register-file power,
   which the top holds only inside its partitions, so the IR split check cannot pass. No ECO
   stage on the routed top has been written yet.
-- Flat timing across the hierarchy failed on the first make-built top (-58.5 ps setup through
-  a 390 um repeater part, -5.1 ps hold from the spine to the egress); the clean run's top has
-  not been read by it yet.
+- Flat timing across the hierarchy passes func (+2.0 ps setup, +1.4 ps hold) and capture on the
+  clean run, and fails shift: with scan_en's case analysis lifted there, the clock gates' 117 SE
+  pins are unconstrained endpoints.
+- `make signoff` ends failed on the open items above (signoff of the spine and the top, the
+  spine's clock slew, flat timing in shift, the IR split).
 - The ECO and the second revision have not started.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
 - The locked cell counts are twice the specification's estimates, and the project keeps the
