@@ -209,3 +209,45 @@ The project's own scripts in the same run (build/signoff-run of the clone):
 - scripts/check_ir_split.py: fails, since the top's report has no drop (``power`` and ``ir``
   stop on the locked register-file power).
 - ``make xcheck``: passes.
+
+The run's closing lines (the second ``make signoff`` invocation, 229 minutes of wall time on
+15 cores, the two partitions' finishing stages side by side, then the top from synthesis):
+
+.. code-block:: text
+
+    PASS layout-partitions
+    PASS layout-top
+    PASS signoff-cre_leaf
+    FAIL signoff-cre_spine
+    FAIL signoff-cre_top
+    PASS scan-cre_leaf
+    PASS clock-slew-cre_leaf
+    PASS layout-cre_leaf
+    PASS scan-cre_spine
+    FAIL clock-slew-cre_spine
+    PASS layout-cre_spine
+    PASS scan-cre_top
+    PASS clock-slew-cre_top
+    PASS layout-cre_top
+    FAIL flat-timing
+    FAIL ir-split
+    PASS xcheck
+    PASS self-test-scan
+    PASS self-test-clock-slew
+    PASS self-test-layout
+    PASS self-test-flat-timing
+    PASS self-test-ir-split
+    failed steps: signoff-cre_spine signoff-cre_top clock-slew-cre_spine flat-timing ir-split
+    17 passed, 5 failed
+
+Open after this run
+-------------------
+
+- The spine's gated branch ``g_buffer[1].u_buffer/g_entry[0..1]``: its clock gates sit on a
+  detoured leaf net of the tree, and a repair buffer stands in the gated tree; its port skew,
+  clock-pin slew and 17 merge-unit data pins need a spine pass that rebuilds that branch.
+- The top's port 1 flit clock gate: three repair buffers on its clock net make 140 gated
+  registers 60 ps late; the tree stage could take the gates' clock nets into its own tree, or a
+  routed ECO could drive the gate from a buffer of its own. Two pins at 120 to 123 ps need a
+  routed ECO stage, which the flow does not have yet.
+- ``power`` and ``ir`` at the top, and with them the IR split, wait on the tool.
