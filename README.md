@@ -26,7 +26,7 @@ port skew on the 140 gated registers of one port), `levels` (the spine is open),
 `ir`, which stop on a locked entry that the top cannot serve (runs/signoff/cre_top.txt). RTL
 freeze is declared at `665d0a5` (below). The figures come from the clean run of commits
 `ef82b2f` (partitions) and `363f0bd` (top); runs/14_clean_signoff.rst says which stage ran at
-which. A clean clone of `690a24f` passed `bash .ci/run` (8 passed, 0 failed).
+which. A clean clone of `8781597` passed `bash .ci/run` (8 passed, 0 failed); the commits after it change only runs/ and this file.
 
 ## Targets
 
