@@ -210,9 +210,14 @@ $(FLOW_BUILD)/$(1)/5_2_grt.odb: $(FLOW_BUILD)/$(1)/5_1_cts.odb $(call flow_src,$
 $(FLOW_BUILD)/$(1)/5_3_route.odb: $(FLOW_BUILD)/$(1)/5_2_grt.odb $(call flow_src,$(FLOW_STAGES)/route.tcl)
 	$$(call flow_stage,$(1),route.tcl,5_3_route)
 
-$(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/5_3_route.odb $(call flow_src,$(FLOW_STAGES)/finish.tcl) \
-		$(call flow_src,$(FLOW_STAGES)/extract.tcl)
-	$$(call flow_stage,$(1),finish.tcl,6_final)
+$(FLOW_BUILD)/$(1)/5_5_finish.odb: $(FLOW_BUILD)/$(1)/5_3_route.odb $(call flow_src,$(FLOW_STAGES)/finish.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/extract.tcl) $(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
+	$$(call flow_stage,$(1),finish.tcl,5_5_finish)
+
+# The last slew misses are mended by ECO on the routed layout.
+$(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/5_5_finish.odb $(call flow_src,$(FLOW_STAGES)/eco.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/extract.tcl) $(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
+	$$(call flow_stage,$(1),eco.tcl,6_final)
 
 # The register file has no layout, so the GDS merge is told to leave it empty.
 $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb
@@ -246,9 +251,14 @@ $(FLOW_BUILD)/cre_top/5_2_grt.odb: $(FLOW_BUILD)/cre_top/5_1_cts.odb $(call flow
 $(FLOW_BUILD)/cre_top/5_3_route.odb: $(FLOW_BUILD)/cre_top/5_2_grt.odb $(call flow_src,$(FLOW_STAGES)/route.tcl)
 	$(call flow_stage,cre_top,route.tcl,5_3_route)
 
-$(FLOW_BUILD)/cre_top/6_final.odb: $(FLOW_BUILD)/cre_top/5_3_route.odb $(call flow_src,$(FLOW_STAGES)/finish.tcl) \
-		$(call flow_src,$(FLOW_STAGES)/extract.tcl) $(call flow_src,$(FLOW_STAGES)/clock_groups.tcl)
-	$(call flow_stage,cre_top,finish.tcl,6_final)
+$(FLOW_BUILD)/cre_top/5_5_finish.odb: $(FLOW_BUILD)/cre_top/5_3_route.odb $(call flow_src,$(FLOW_STAGES)/finish.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/extract.tcl) $(call flow_src,$(FLOW_STAGES)/clock_groups.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
+	$(call flow_stage,cre_top,finish.tcl,5_5_finish)
+
+$(FLOW_BUILD)/cre_top/6_final.odb: $(FLOW_BUILD)/cre_top/5_5_finish.odb $(call flow_src,$(FLOW_STAGES)/eco.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/extract.tcl) $(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
+	$(call flow_stage,cre_top,eco.tcl,6_final)
 
 # The partitions' layouts are merged in by cell name, and their register files stay empty.
 FLOW_TOP_GDS_INPUTS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/6_final.gds)

@@ -228,22 +228,38 @@ set_propagated_clock [all_clocks]
 # condition names SE), and every register behind a gate loses its clock. In shift the
 # scan enable is therefore held at the flops' SE pins instead, and the gates' SE is left
 # free, which passes the clock as the cell does when SE is high.
+# scan_en is static in shift: the mode holds it at 1 (the case analysis of the SDC and of
+# sign-off), so the gates' SE arcs, the only loads left free, are disabled here as the
+# constant would. The port then gets an input delay of 0 against core_clk only so that
+# check_setup does not count it, and the script fails if any path is timed from it: the
+# clean run of runs/14_clean_signoff.rst, with that delay and the gates' SE left timed,
+# read -2,651 ps of setup and -133 ps of clock-gating hold on paths that the mode holds
+# constant.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set scan_enables [get_pins -hierarchical */SE]
   set flop_enables {}
+  set gate_enables {}
   foreach pin $scan_enables {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match SDF* $ref]} {
       lappend flop_enables $pin
+    } elseif {[string match ICG* $ref]} {
+      lappend gate_enables $pin
     }
   }
   set_case_analysis 1 $flop_enables
   note "shift scan_en held at [llength $flop_enables] flop SE pins"
-  # The gates' SE pins are then unconstrained endpoints, and scan_en an input without delay,
-  # and check_setup counts both. An input delay of 0 against each clock, tried in the clean
-  # run of runs/14_clean_signoff.rst, timed them against an ideal port and gave -2,651 ps of
-  # setup (through a fab_clk crossing bound) and -133 ps of clock-gating hold, which are no
-  # property of the layout, so it was taken out; shift stays failed on these counts.
+  if {[llength $gate_enables]} {
+    set_disable_timing -from CLK -to SE [get_cells -of_objects $gate_enables]
+  }
+  note "shift clock-gate SE pins disabled [llength $gate_enables]"
+  set_input_delay 0 -clock core_clk [get_ports scan_en]
+  set scan_en_paths [llength [find_timing_paths -from [get_ports scan_en] -path_delay min_max]]
+  note "shift paths timed from scan_en $scan_en_paths"
+  if {$scan_en_paths} {
+    fail "$scan_en_paths paths are timed from scan_en, which shift holds constant"
+  }
 }
 
 # The top's own SDC has no register file, so the partitions' doubled derate for its

@@ -139,6 +139,100 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -si
   -sink_clustering_max_diameter 40 -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -repair_clock_nets -dont_use_dummy_load
 
+# CLOCK GATES ON THEIR NEAREST LEAF
+# The builder hangs a tap's clock gates on leaf buffers of their own, but grouped them
+# without regard to place: in the clean run (runs/14_clean_signoff.rst) the south tap's
+# leaf buffer at x = 258 um drove the gates of ports 1, 10, 12 and 14, at 33 to 367 um,
+# and the net repair put three buffers on the 225 um wire to port 1's gate. That port's
+# 140 gated registers then came 61.6 ps after the mean of the port registers (limit 50).
+# Each gate moves to the nearest of its tap's gate leaf buffers, and the repair buffers
+# and leaf buffers that are left without loads go.
+proc gate_leaf {gate} {
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+      return [list $inst $tree $chain]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(clkbuf|clktap|clktrunk)_} [$inst getName]]} {
+      return {}
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+set gate_of {}
+set gate_leaves {}
+set gate_chains {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set found [gate_leaf $inst]
+  if {![llength $found]} {
+    continue
+  }
+  lassign $found leaf tree chain
+  dict set gate_of $inst [list $leaf $tree]
+  dict set gate_leaves $tree $leaf 1
+  lappend gate_chains {*}$chain
+}
+set moved 0
+dict for {gate entry} $gate_of {
+  lassign $entry leaf tree
+  lassign [$gate getLocation] gx gy
+  set best ""
+  foreach candidate [dict keys [dict get $gate_leaves $tree]] {
+    lassign [$candidate getLocation] lx ly
+    set distance [expr {abs($lx - $gx) + abs($ly - $gy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  set target [[$best findITerm Y] getNet]
+  if {[$clock_pin getNet] ne $target} {
+    $clock_pin disconnect
+    $clock_pin connect $target
+    incr moved
+    puts [format "CLOCK cre_top gate %s on %s, %.1f um away" [$gate getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+}
+# A leaf buffer that lost all its gates goes too.
+dict for {tree leaves} $gate_leaves {
+  lappend gate_chains {*}[dict keys $leaves]
+}
+set gate_chains [lsort -unique $gate_chains]
+set removed 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set left {}
+  foreach buffer $gate_chains {
+    set output [[$buffer findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] || [llength [$output getBTerms]]} {
+      lappend left $buffer
+      continue
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  if {[llength $left] == [llength $gate_chains]} {
+    break
+  }
+  set gate_chains $left
+}
+puts "CLOCK cre_top clock gates moved $moved, repair buffers removed $removed"
+
 # PARTITION BRANCH
 # Every partition's clock pin is on its north edge, under the north band. A second BUFx12
 # at the clock pin feeds three buffers in the band, one over each pair of leaves and one
