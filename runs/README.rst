@@ -59,6 +59,10 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 14_clean_signoff, cre_leaf (clean)     GDS, SIGNOFF PASS       +23.5     0         +2.3       0         0        4,258
 14_clean_signoff, cre_spine 5 (clean)  GDS, signoff OPEN       +2.0      0         +1.4       0         0        5,021
 14_clean_signoff, cre_top (clean)      global route            +4.7      0         +1.2       0
+15_eco_stage, cre_leaf                 GDS, SIGNOFF PASS       +23.5     0         +2.8       0         0        4,258
+15_eco_stage, cre_spine 6              GDS, signoff OPEN       +3.3      0         +2.0       0         0        5,032
+15_eco_stage, cre_top trial            final (ECO stage)       +54.4     0         +9.8       0
+15_eco_stage, cre_top                  global route            +5.0      0         +5.0       0                  2,481
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -91,6 +95,8 @@ The records:
   fourth pass.
 - ``14_clean_signoff.rst``: flat timing of the first routed top, repeater chains on long nets,
   the routed clock balance, and the ``make signoff`` run from a clean clone.
+- ``15_eco_stage.rst``: the ECO stage on the routed layouts, the top's clock gates on their
+  nearest leaf, shift-mode flat timing, and the spine's three ECO attempts.
 
 ``signoff.csv`` holds the figures of each level's last whole run, written by ``signoff run
 --record`` (the spine's from the clean run with ``--only placement`` and ``--only size,routing``), and ``signoff/`` the verdict of each level's last whole run.
