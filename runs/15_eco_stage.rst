@@ -140,3 +140,45 @@ attempt's spine, and its tree was balanced against the second's.
   the finishing stage ended at +59.4 ps setup and +10.0 ps hold.
 - ECO stage: read back, +59.4 ps and +5.8 ps; no slow clock net, one register over 35 ps late
   with no weak buffer above it, 77 data pins within 10 ps of the limit.
+  First round: kept nets opened where they held a slow pin, 12 slew buffers; the router stopped
+  once on a pin without access point (``gen_port[0].u_port/leaf_data[44]/SE``), whose net was
+  routed again, and then ended its iterations with 99 violations, 97 of them metal spacing
+  between the tree's double-spaced nets (``clktap_core_clk_south_net``,
+  ``clknet_0_clktap_core_clk_north_net`` and others) and the supply rails
+  (reports/5_4_slew_drc.rpt). Extracted: +59.4 ps, +9.6 ps, 5 pins within 10 ps of the limit.
+  Second round: the slew repair and 5 hold buffers; the router again ended with the same 99
+  violations (reports/5_4_eco_hold_drc.rpt). Final: +59.4 ps setup, +10.2 ps hold. The routed
+  ECO round does not stop on violations that the router leaves, so the stage wrote the layout;
+  the top trial's ECO stage, on the clean run's partition views, had routed clean in both rounds.
+
+``signoff run signoff/cre_top.toml`` on it (runs/signoff/cre_top.txt): ``clocks`` and
+``electrical`` pass in every item (each fails only because signoff/pending still held the clean
+run's row, now removed; worst data slew 117.0 ps at ``scan_out[20]``), slack passes (+59.4 ps
+setup, +10.1 ps hold), as do lvs, equiv, gatesim, crossings, routing and mutants; ``power`` and
+``ir`` stop on the locked register-file power as before, and ``levels`` is open on the spine's
+report. drc passes (989 s): the router's 99 violations are breaches of the tree nets' own
+double-spacing rule, not of the deck. SIGNOFF FAIL, 25 passed; ``clocks`` and ``electrical``
+fail only on the stale rows.
+
+The top's own checks on this layout: scripts/check_clock_slew.py passes (worst 54.7 ps at SS at
+``clkbuf_partitions_west_middle/A``), scripts/scan_shift.py passes all 25 chains,
+scripts/check_layout.py passes (SLVT 5.46% of standard cells).
+
+scripts/flat_timing.sh on the three levels' final netlists and SPEFs: func SS setup +3.3 ps
+(passes); func FF hold -1.4 ps at 16 endpoints, from ``gen_port[4..5].u_port/leaf_data`` to
+``u_leaf1/ing_data_q`` (fails); shift SS setup +272.1 ps with no path from scan_en (passes);
+shift FF hold -1.4 ps at 12 endpoints, the same paths (fails); capture SS +272.1 ps (passes); capture FF hold -1.4 ps at 16 endpoints (fails).
+The top's tree was balanced against the spine's second-attempt views and its hold margin of
+10 ps is read through the views, which flat timing reads a few ps worse inside a block.
+
+Open after this record
+----------------------
+
+- The spine's port skew (65.3 ps; 54.6 ps without the late-register rule): its tree stage's
+  weak repair buffers on long clock nets, which the ECO stage only patches.
+- The routed ECO round does not stop on violations that the router leaves (99 of the
+  double-spacing rule at the top, which sign-off's drc passes).
+- Flat timing's 1.4 ps hold at FF into leaf 1.
+- ``make signoff`` from a clean clone with the ECO stage. scripts/flat_timing.sh's own self-test
+  (``--self-test``) was not run again after this record's change to its shift mode; the new
+  scan_en check was seen to fail once, as above.

@@ -10,43 +10,42 @@ under `cre_top`.
 
 ![Routed top level](runs/img/cre_top_final.png)
 
-The picture is the routed top of the clean `make signoff` run (runs/14_clean_signoff.rst): leaves
+The picture is the routed top of runs/15_eco_stage.rst: leaves
 0 and 1, the spine and the mirrored leaves 2 and 3 in one row, the monitor keep-out under the
 spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
-**Status: not signed off.** A `make signoff` run from a clean clone (runs/14_clean_signoff.rst)
-rebuilt every level from synthesis to GDS and ran `signoff run` on each. `cre_leaf` gives SIGNOFF
-PASS again (runs/signoff/cre_leaf.txt). `cre_spine` (fifth pass) passes 25 checks and is open on
-`clocks` (77.3 ps of port skew at one register behind a clock gate on a detoured tree net) and
-`electrical` (17 data pins, worst 167.1 ps) (runs/signoff/cre_spine.txt). `cre_top` passes 23
-checks, among them `slack` (+51.7 ps setup, +7.3 ps hold), drc, lvs, equiv, gatesim and
-crossings, and is open on `electrical` (two pins at 122.5 and 120.2 ps), `clocks` (61.6 ps of
-port skew on the 140 gated registers of one port), `levels` (the spine is open), and `power` and
-`ir`, which stop on a locked entry that the top cannot serve (runs/signoff/cre_top.txt). RTL
-freeze is declared at `665d0a5` (below). The figures come from the clean run of commits
-`ef82b2f` (partitions) and `363f0bd` (top); runs/14_clean_signoff.rst says which stage ran at
-which. A clean clone of `8781597` passed `bash .ci/run` (8 passed, 0 failed); the commits after it change only runs/ and this file.
+**Status: not signed off.** runs/15_eco_stage.rst adds a scripted ECO stage on the routed
+layout (flow/scripts/eco.tcl) and runs it on every level in the project's build, stage by stage
+from the clean run's routed partitions (runs/14_clean_signoff.rst). `cre_leaf` gives SIGNOFF PASS
+again (+23.5 ps setup, +2.8 ps hold; runs/signoff/cre_leaf.txt). `cre_spine` (sixth pass) passes
+26 checks, `electrical` and `slack` among them, and stays open on `clocks`: 65.3 ps of port skew
+at SS on 3 of its 1,319 port registers (limit 50; 54.6 ps in the ECO stage's second attempt,
+77.3 ps in the clean run); its own clock-slew check passes (runs/signoff/cre_spine.txt). `cre_top`, rebuilt on this flow (its tree stage now moves each clock gate to its nearest leaf), passes `clocks` and `electrical` (the two items open in the clean run), slack, drc, lvs, equiv, gatesim and crossings (25 checks), and is open only on `levels` (the spine is open) and on `power` and `ir`, which stop on a locked entry that the top cannot serve (runs/signoff/cre_top.txt; `clocks` and `electrical` failed there only on the clean run's pending rows, since removed).
+RTL freeze is declared at `665d0a5` (below). The partitions' figures come from commit `d07d1e1`
+(the leaf's ECO stage ran at `7e184f7`, whose stage differs only by a rule that finds nothing in
+the leaf), the top's from `d07d1e1` as well (built on the spine views of `7e184f7` up to its finishing stage, runs/15 says which stage read which). No `make signoff` run from a clean clone has been made since
+runs/14; a clean clone of `7e184f7` passed `bash .ci/run` (8 passed, 0 failed); the commits after it change only the ECO stage, signoff/pending, runs/ and this file.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +2.0 ps, top +51.7 ps (clean run, signoff, extracted) | runs/signoff/*.txt, runs/14_clean_signoff.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +2.3 ps, spine +1.4 ps, top +7.3 ps (clean run, signoff, worst of SS, TT, FF) | same |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +3.3 ps (ECO stage, runs/15), top +59.4 ps (signoff, extracted) | runs/signoff/*.txt, runs/15_eco_stage.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +2.8 ps, spine +2.0 ps, top +10.1 ps (signoff, worst of SS, TT, FF) | same |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
-| Max transition, data | 120 ps | leaf passes (worst 118.7 ps); spine 17 pins over, worst 167.1 ps (merge unit); top 2 pins over, worst 122.5 ps (402 pins in the first make-built top) | runs/signoff/*.txt, runs/14_clean_signoff.rst |
-| Max transition, clock | 70 ps at every corner and mode | own script on the clean run: leaf passes, spine 143.0 ps at SS on one net (18 readings over), top passes (worst 58.8 ps at SS; 63 readings over in the first make-built top) | runs/14_clean_signoff.rst |
-| SLVT share of cells | at most 35% | leaf 24.9%, spine 18.9%, top 5.5% of standard cells (clean run, final layouts) | scripts/check_layout.py, runs/14_clean_signoff.rst |
+| Max transition, data | 120 ps | leaf passes (worst 107.2 ps), spine passes (worst 119.8 ps at `res_tag[6]`; 17 pins over, worst 167.1 ps, before the ECO stage), top passes (worst 117.0 ps at `scan_out[20]`; 2 pins over, worst 122.5 ps, in the clean run) | runs/signoff/*.txt, runs/15_eco_stage.rst |
+| Max transition, clock | 70 ps at every corner and mode | own script: leaf passes (worst 51.8 ps at SS), spine passes (worst 62.3 ps; 143.0 ps before the ECO stage), top passes (worst 54.7 ps at SS) | runs/15_eco_stage.rst |
+| SLVT share of cells | at most 35% | leaf 24.9%, spine 19.0%, top 5.5% of standard cells (final layouts) | scripts/check_layout.py, runs/15_eco_stage.rst |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level | runs/signoff/*.txt |
-| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.374% (clean run); top not measured (signoff stops on the locked register-file power) | runs/signoff/*.txt, signoff/pending |
+| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.373%; top not measured (signoff stops on the locked register-file power) | runs/signoff/*.txt, signoff/pending |
 | Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree, before any ECO: leaf 3.2%, spine 2.9% | runs/11_partition_signoff.rst |
-| ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances | | not started | open |
+| ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances | | not started (the routed ECO stage of runs/15 works to the first revision's limits) | open |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
 
 ## RTL freeze
@@ -68,9 +67,11 @@ Closed at the commit above:
 - The full RTL at four lanes, the testbench (eleven runs), mutants and coverage, in CI.
 - `cre_leaf` through every check of `signoff run`, with its own scan shift simulation, clock-pin
   slew and layout scripts passing, and its figures recorded in runs/signoff.csv.
+- `cre_spine`'s data slew and clock-pin slew, which the ECO stage on its routed layout closed
+  (runs/15_eco_stage.rst).
 - Constraints by mode for every level, with the forward-bus hold budget split between leaf and
   spine (doc/plan.rst), and the flow from synthesis to GDS and hand-off views for the
-  partitions, including hold repair and SLVT swap on the routed layout.
+  partitions, including hold repair, SLVT swap and a scripted ECO stage on the routed layout.
 - `make signoff` from a clean clone built every level to GDS (runs/14_clean_signoff.rst).
 - The project's own checks, each with a self-test that fails on a bad input: scan shift
   simulation (scripts/scan_shift.py), clock-pin slew at every corner and mode
@@ -80,20 +81,18 @@ Closed at the commit above:
 
 Open (signoff/pending has each item with its figure):
 
-- `cre_spine`: its fifth pass is open on `clocks` (77.3 ps of port skew at one register) and
-  `electrical` (17 data pins in the merge unit, worst 167.1 ps); its own clock-slew check reads
-  143.0 ps at two clock gates on one detoured tree net, which the finishing stage's BUFx12 did not
-  cure. A spine pass that rebuilds that branch has not been run.
-- `cre_top`: 140 gated registers of one ingress port 61.6 ps after the mean of the port registers
-  (three repair buffers on the net to that port's clock gate), two pins just over the data slew
-  limit, and the spine's open report. `power` and `ir` stop on the locked register-file power,
-  which the top holds only inside its partitions, so the IR split check cannot pass. No ECO
-  stage on the routed top has been written yet.
-- Flat timing across the hierarchy passes func (+2.0 ps setup, +1.4 ps hold) and capture on the
-  clean run, and fails shift: with scan_en's case analysis lifted there, the clock gates' 117 SE
-  pins are unconstrained endpoints.
-- `make signoff` ends failed on the open items above (signoff of the spine and the top, the
-  spine's clock slew, flat timing in shift, the IR split).
+- `cre_spine`: port skew, 65.3 ps at SS on 3 of 1,319 port registers behind two tree buffers
+  that the ECO stage's late-register rule upsized and routed again; without that rule the stage
+  left 54.6 ps on 4 registers behind a weak repair buffer of the tree. The spine's tree stage
+  puts BUFx3 to BUFx6f repair buffers on its long clock nets, which the ECO stage only patches.
+- `cre_top`: the spine's open report; its ECO stage's router ended with 99 violations of the
+  tree's double-spacing rule against the supply rails, which sign-off's drc passes, and the
+  routed ECO round does not stop on violations that the router leaves; `power` and `ir` stop on the locked register-file power, which the top
+  holds only inside its partitions, so the IR split check cannot pass.
+- Flat timing across the hierarchy passes setup in every mode and shift's scan-enable handling,
+  and misses hold at FF by 1.4 ps at 16 endpoints from the top's ingress registers into leaf 1.
+- No `make signoff` run from a clean clone has been made with the ECO stage; the last one
+  (runs/14) ended failed on items that runs/15 has since closed or changed.
 - The ECO and the second revision have not started.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
 - The locked cell counts are twice the specification's estimates, and the project keeps the
