@@ -138,65 +138,6 @@ proc sibling_buffers {slow_clock_loads} {
   global_connect
 }
 
-# LATE REGISTERS
-# Sign-off judges port skew against the mean arrival of the port registers (50 ps at SS).
-# After the spine's first full ECO stage (runs/15_eco_stage.rst) 4 of its 1,319 port registers
-# still came up to 54.6 ps late (fwd_data_q[387] at 358.7 ps against 304.0), behind a BUFx3
-# repair buffer of the tree (wire9125, 50.8 ps of output slew) ahead of their leaf buffer, which
-# then took 54.6 ps. For each core_clk register more than 35 ps after the mean of all at SS,
-# the buffers weaker than BUFx8 among the first three buffers above its clock pin are swapped
-# for the BUFx12 of their threshold, which makes their loads earlier.
-proc late_register_buffers {lateness} {
-  set arrivals [lindex [clock_arrival::measure core_clk] 1]
-  set sum 0.0
-  dict for {pin corners} $arrivals {
-    set sum [expr {$sum + [sta::time_sta_ui [dict get $corners slow]]}]
-  }
-  set mean [expr {$sum / max(1, [dict size $arrivals])}]
-  set buffers {}
-  set late 0
-  dict for {pin corners} $arrivals {
-    if {[sta::time_sta_ui [dict get $corners slow]] <= $mean + $lateness} {
-      continue
-    }
-    incr late
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match BUF* $master]} {
-        break
-      }
-      if {[regexp {^BUFx(2|3|4|4f|5|6f)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
-        dict set buffers [$inst getName] BUFx12_ASAP7_75t_$vt
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  puts [format "REPAIR %s eco: %d registers over %.0f ps after the mean of %.1f ps at SS, %d weak buffers above them" \
-    $::level $late $lateness $mean [dict size $buffers]]
-  return $buffers
-}
-
-proc swap_buffers {buffers} {
-  set block [ord::get_db_block]
-  dict for {name master} $buffers {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    puts "REPAIR $::level late registers: $name [[$inst getMaster] getName] to $master"
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    lappend ::eco_resized $name
-  }
-}
-
-set late_buffers [late_register_buffers 35.0]
-
 # Clock nets over 65 ps at SS (the project's limit is 70 ps at every corner); the finishing
 # stage's round triggers at 60 ps.
 set slow_clock_loads [slow_clock_nets 65.0]
@@ -266,12 +207,11 @@ proc repair_slew {{slow_pins {}}} {
 # Two routed rounds at most: the clock siblings and the slew repair, then, once extracted,
 # the SLVT swap and one round for what is left of the slew misses together with the hold
 # repair, so that the hold repair sees the new buffers.
-if {[dict size $slow_clock_loads] || [llength $slow_data] || [dict size $late_buffers]} {
+if {[dict size $slow_clock_loads] || [llength $slow_data]} {
   remove_fillers
   open_kept_nets $slow_data
   routed_eco slew {
     sibling_buffers $::slow_clock_loads
-    swap_buffers $::late_buffers
     repair_slew
   }
   write_db $level_dir/5_6_eco.odb

@@ -149,9 +149,13 @@ proc routed_eco {name edits} {
 # The last hold misses show only after extraction. The top reads its partitions through
 # their timing views, and flat timing of its first routed pass (scripts/flat_timing.sh) found
 # the spine-to-egress paths 7 ps worse than the top's own analysis (-5.1 ps against +2.1),
-# so the top keeps 10 ps of hold margin here.
+# so the top kept 10 ps of hold margin here. On the layouts of runs/15_eco_stage.rst flat timing
+# read the top's ports-to-leaf paths at -1.4 ps where the top read +10.1 ps through the views
+# (11.5 ps apart). The likeliest cause, which was not measured: the views hold the partition's own clock latency inside their check arcs,
+# which the constraints' 5% late derate does not reach, while flat timing derates it. The top
+# keeps 20 ps.
 proc hold_round {name {edits {}}} {
-  set ::hold_margin [dict get {cre_leaf 2 cre_spine 2 cre_top 10} $::level]
+  set ::hold_margin [dict get {cre_leaf 2 cre_spine 2 cre_top 20} $::level]
   # Other edits given go into the same routed round, ahead of the hold repair.
   if {$edits ne "" || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::hold_margin} {
     routed_eco $name "$edits
