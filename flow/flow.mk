@@ -214,10 +214,17 @@ $(FLOW_BUILD)/$(1)/5_5_finish.odb: $(FLOW_BUILD)/$(1)/5_3_route.odb $(call flow_
 		$(call flow_src,$(FLOW_STAGES)/extract.tcl) $(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
 	$$(call flow_stage,$(1),finish.tcl,5_5_finish)
 
-# The last slew misses are mended by ECO on the routed layout.
-$(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/5_5_finish.odb $(call flow_src,$(FLOW_STAGES)/eco.tcl) \
-		$(call flow_src,$(FLOW_STAGES)/extract.tcl) $(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
-	$$(call flow_stage,$(1),eco.tcl,6_final)
+# The last slew misses and late port registers are mended by ECO on the routed layout, in
+# two parts with a database each: the first round, then the SLVT swap and the hold round.
+$(FLOW_BUILD)/$(1)/5_6_eco.odb: $(FLOW_BUILD)/$(1)/5_5_finish.odb $(call flow_src,$(FLOW_STAGES)/eco.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/eco_procs.tcl) $(call flow_src,$(FLOW_STAGES)/extract.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
+	$$(call flow_stage,$(1),eco.tcl,5_6_eco)
+
+$(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/5_6_eco.odb $(call flow_src,$(FLOW_STAGES)/eco_final.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/eco_procs.tcl) $(call flow_src,$(FLOW_STAGES)/extract.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
+	$$(call flow_stage,$(1),eco_final.tcl,6_final)
 
 # The register file has no layout, so the GDS merge is told to leave it empty.
 $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb
@@ -256,9 +263,15 @@ $(FLOW_BUILD)/cre_top/5_5_finish.odb: $(FLOW_BUILD)/cre_top/5_3_route.odb $(call
 		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
 	$(call flow_stage,cre_top,finish.tcl,5_5_finish)
 
-$(FLOW_BUILD)/cre_top/6_final.odb: $(FLOW_BUILD)/cre_top/5_5_finish.odb $(call flow_src,$(FLOW_STAGES)/eco.tcl) \
-		$(call flow_src,$(FLOW_STAGES)/extract.tcl) $(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
-	$(call flow_stage,cre_top,eco.tcl,6_final)
+$(FLOW_BUILD)/cre_top/5_6_eco.odb: $(FLOW_BUILD)/cre_top/5_5_finish.odb $(call flow_src,$(FLOW_STAGES)/eco.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/eco_procs.tcl) $(call flow_src,$(FLOW_STAGES)/extract.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
+	$(call flow_stage,cre_top,eco.tcl,5_6_eco)
+
+$(FLOW_BUILD)/cre_top/6_final.odb: $(FLOW_BUILD)/cre_top/5_6_eco.odb $(call flow_src,$(FLOW_STAGES)/eco_final.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/eco_procs.tcl) $(call flow_src,$(FLOW_STAGES)/extract.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
+	$(call flow_stage,cre_top,eco_final.tcl,6_final)
 
 # The partitions' layouts are merged in by cell name, and their register files stay empty.
 FLOW_TOP_GDS_INPUTS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/6_final.gds)

@@ -137,12 +137,66 @@ proc routed_eco {name edits} {
       puts "REPAIR $level no access point at $pin, net [$net getName] routed again"
     }
   }
+  # Violations that the router leaves. The signal nets named in them lose their wires and are
+  # routed again, twice at most, and the round fails if any violation is left. In the top's
+  # ECO stage of runs/15_eco_stage.rst the router left 99 in both rounds (97 spacings of the
+  # tree's double-spaced nets to the rails, a short between a clock net and a data net, and a
+  # recheck), and the stage wrote the layout regardless.
+  for {set pass 1} {1} {incr pass} {
+    set drc_file $report/5_4_${name}_drc.rpt
+    lassign [drc_report $drc_file] count nets
+    if {$count == 0} {
+      break
+    }
+    if {$pass > 2 || ![llength $nets]} {
+      error "detailed route after the $name repair left $count violations ($drc_file)"
+    }
+    puts "REPAIR $level $name: the router left $count violations, [llength $nets] nets routed again"
+    file rename -force $drc_file $report/5_4_${name}_drc_pass$pass.rpt
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted [$net getName] 1
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_file -verbose 1
+  }
   if {![design_is_routed]} {
     error "nets are left unrouted after the $name repair"
   }
   puts "REPAIR $level $name buffers [expr {[llength [$block getInsts]] - [dict size $placed]}] resized [dict size $resized] nets rerouted [dict size $rerouted]"
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   read_constraints
+}
+
+# The router's violation report: the number of violations and the signal nets named in them.
+proc drc_report {file} {
+  if {![file exists $file]} {
+    error "the router wrote no violation report $file"
+  }
+  set block [ord::get_db_block]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set count [regexp -all -line {^violation type:} $text]
+  set nets {}
+  foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {token name} [regexp -all -inline {net:(\S+)} $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "violation report $file names net $name, which the database does not hold"
+      }
+      if {![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return [list $count $nets]
 }
 
 # HOLD ROUND
@@ -154,8 +208,9 @@ proc routed_eco {name edits} {
 # (11.5 ps apart). The likeliest cause, which was not measured: the views hold the partition's own clock latency inside their check arcs,
 # which the constraints' 5% late derate does not reach, while flat timing derates it. The top
 # keeps 20 ps.
-proc hold_round {name {edits {}}} {
-  set ::hold_margin [dict get {cre_leaf 2 cre_spine 2 cre_top 20} $::level]
+# The ECO stage gives the partitions a margin of their own (flow/scripts/eco.tcl).
+proc hold_round {name {edits {}} {margins {cre_leaf 2 cre_spine 2 cre_top 20}}} {
+  set ::hold_margin [dict get $margins $::level]
   # Other edits given go into the same routed round, ahead of the hold repair.
   if {$edits ne "" || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::hold_margin} {
     routed_eco $name "$edits
@@ -205,4 +260,286 @@ proc slvt_swap {} {
   }
   puts [format "REPAIR %s swapped %d cells to SLVT, setup_wns_ps %.1f" $level $swapped \
     [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+# LATE PORT REGISTERS
+# Sign-off holds the registers on port paths within 50 ps of their mean clock arrival at
+# every corner. On the spine's finished layout (5_5_finish of runs/14_clean_signoff.rst) the
+# late ones hang below repair buffers that the tree stage's repair_clock_nets put at the
+# start of long clock nets, most of them within 2 um of the buffer that drives them
+# (max_length9124, 9128 and 9130, 19 to 23 ps each), and one 15 um from it (max_length9126).
+# The tree cell below such a buffer, on the late register's path, moves to the buffer's input
+# net, so that its branch arrives one buffer earlier; a buffer left without loads is removed.
+# Registers below the moved cell whose setup would not bear that keep it where it was. A late
+# register with no such buffer above it joins a nearby leaf net of its clock domain that
+# arrives nearer the mean. The hold repair of the stage's last round then sees the registers
+# that launch earlier.
+
+# The clock pins of the registers on port paths: the endpoints of paths from data inputs and
+# the startpoints of paths to outputs, as sign-off counts them.
+proc port_register_clock_pins {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set inputs [lmap port [all_inputs] {expr {[dict exists $clock_ports [get_full_name $port]] ? [continue] : $port}}]
+  set pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [$pin instance]
+    set clock_pin [get_pins -quiet "[get_full_name $inst]/CLK"]
+    if {$clock_pin ne "" && ![string match ICG* [get_name [$inst cell]]]} {
+      dict set pins [get_full_name $clock_pin] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# The registers that a clock net feeds, through buffers and clock gates.
+proc clock_net_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[clock_net_registers [$output getNet]]
+        }
+      }
+    } elseif {[$inst findITerm D] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc pin_latency_ps {name corner} {
+  set pin [get_pins $name]
+  set times [clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+# The first cell above a clock net that is not a buffer (a clock gate), or the root net.
+proc clock_domain {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "net:[$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} {
+      return "inst:[$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# A late register with no such buffer above it joins another leaf net of its clock domain:
+# one whose loads are all registers (16 at most), one of them within 15 um, arriving within
+# 25 ps of the mean, the nearest such. Its own setup must bear the earlier clock with 10 ps
+# to spare. After the spine's first ECO round fwd_data_q[387] still arrived 49.7 ps after the
+# mean of 292.4 ps with no such buffer above it, and the leaf nets of its domain within 15 um
+# arrived at 275.4 to 325.7 ps. Returns {net reason}.
+proc register_leaf {register time mean net_times {window 25.0} {reach 15.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set own [[$register findITerm CLK] getNet]
+  set domain [clock_domain $own]
+  lassign [$register getLocation] rx ry
+  set best ""
+  set best_distance 1e9
+  set best_time 0.0
+  dict for {net_name times} $net_times {
+    if {$net_name eq [$own getName]} {
+      continue
+    }
+    set net_time [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    if {abs($net_time - $mean) > $window} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 16 || [llength $loads] != [llength $times]} {
+      continue
+    }
+    set distance 1e9
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {min($distance, (abs($x - $rx) + abs($y - $ry)) / double($dbu))}]
+    }
+    if {$distance > $reach || $distance >= $best_distance || [clock_domain $net] ne $domain} {
+      continue
+    }
+    set best $net_name
+    set best_distance $distance
+    set best_time $net_time
+  }
+  if {$best eq ""} {
+    return [list "" [format "and no leaf net of its domain within %.0f um arrives within %.0f ps of the mean" $reach $window]]
+  }
+  set slack [get_property [get_pins "[$register getName]/D"] slack_max]
+  if {$slack < $time - $best_time + 10.0} {
+    return [list "" [format "and its setup slack of %.1f ps would not bear leaf net %s" $slack $best]]
+  }
+  return [list $best ""]
+}
+
+# Port registers more than lateness ps after their mean at SS. Climbing from each, up to four
+# levels, the first buffer that stands within reach um of its own driver and is not the
+# register's own leaf buffer gives up the tree cell below it on the register's path, unless a
+# register below that cell has less setup slack than the time saved and 10 ps, or a net of
+# the move is among skip_nets. A register with no such buffer above it may join another leaf
+# net (register_leaf). Returns {cell {from_net to_net}}.
+proc late_port_moves {lateness reach {skip_nets {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ports {}
+  foreach name [port_register_clock_pins] {
+    dict set ports $name 1
+  }
+  set arrivals {}
+  set sum 0.0
+  set net_times {}
+  foreach {pin corners} [lindex [clock_arrival::measure core_clk] 1] {
+    set name [get_full_name $pin]
+    dict lappend net_times [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] \
+      [sta::time_sta_ui [dict get $corners slow]]
+    if {[dict exists $ports $name]} {
+      set time [sta::time_sta_ui [dict get $corners slow]]
+      dict set arrivals $name [list $pin $time]
+      set sum [expr {$sum + $time}]
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "no port register has a clock arrival"
+  }
+  set mean [expr {$sum / [dict size $arrivals]}]
+  set moves {}
+  set late 0
+  dict for {name entry} $arrivals {
+    lassign $entry pin time
+    if {$time <= $mean + $lateness} {
+      continue
+    }
+    incr late
+    set child [sta::sta_to_db_inst [$pin instance]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set found {}
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set buffer [$driver getInst]
+      set input [[$buffer findITerm A] getNet]
+      if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+        break
+      }
+      lassign [$buffer getLocation] x y
+      lassign [[[$input getFirstOutput] getInst] getLocation] px py
+      if {$depth > 0 && abs($x - $px) + abs($y - $py) <= $reach * $dbu} {
+        set found [list $child $net $input]
+        break
+      }
+      set child $buffer
+      set net $input
+    }
+    set reason [format "no buffer above it within %.0f um of its driver" $reach]
+    if {[llength $found]} {
+      lassign $found cell from to
+      set cell_name [$cell getName]
+      if {[dict exists $moves $cell_name]} {
+        continue
+      }
+      set input_pin [expr {[$cell findITerm A] ne "NULL" ? "A" : "CLK"}]
+      set saved [expr {[pin_latency_ps $cell_name/$input_pin slow] - \
+        [pin_latency_ps [[[$from getFirstOutput] getInst] getName]/A slow]}]
+      set worst 1e9
+      set below {}
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend below {*}[clock_net_registers [$output getNet]]
+        }
+      }
+      foreach register $below {
+        set d [get_pins -quiet "[$register getName]/D"]
+        if {$d eq ""} {
+          error "no D pin found for [$register getName]"
+        }
+        set worst [expr {min($worst, [get_property $d slack_max])}]
+      }
+      if {[lsearch -exact $skip_nets [$from getName]] >= 0 || [lsearch -exact $skip_nets [$to getName]] >= 0} {
+        set reason "$cell_name stays on [$from getName], a net of the move is repaired for slew in this round"
+      } elseif {$worst < $saved + 10.0} {
+        set reason [format "%s stays on %s, a register below it has %.1f ps of setup slack" $cell_name [$from getName] $worst]
+      } else {
+        dict set moves $cell_name [list [$from getName] [$to getName]]
+        puts [format "REPAIR %s late port register %s %.1f ps (mean %.1f): %s from %s to %s (%.1f ps earlier), worst setup below %.1f ps" \
+          $::level $name $time $mean $cell_name [$from getName] [$to getName] $saved $worst]
+        continue
+      }
+    }
+    # Otherwise the register itself may join another leaf net.
+    set register [sta::sta_to_db_inst [$pin instance]]
+    set from [[$register findITerm CLK] getNet]
+    lassign [register_leaf $register $time $mean $net_times] target leaf_reason
+    if {$target ne "" && ([lsearch -exact $skip_nets [$from getName]] >= 0 || [lsearch -exact $skip_nets $target] >= 0)} {
+      set target ""
+      set leaf_reason "and its leaf nets are repaired for slew in this round"
+    }
+    if {$target eq "" || [dict exists $moves [$register getName]]} {
+      puts [format "REPAIR %s late port register %s %.1f ps (mean %.1f): %s, %s" $::level $name $time $mean $reason $leaf_reason]
+      continue
+    }
+    dict set moves [$register getName] [list [$from getName] $target]
+    puts [format "REPAIR %s late port register %s %.1f ps (mean %.1f): %s, to leaf net %s" $::level $name $time $mean $reason $target]
+  }
+  puts [format "REPAIR %s eco: %d port registers over %.0f ps after their mean of %.1f ps at SS, %d cells to move" \
+    $::level $late $lateness $mean [dict size $moves]]
+  return $moves
+}
+
+proc move_tree_cells {moves} {
+  set block [ord::get_db_block]
+  dict for {name nets} $moves {
+    lassign $nets from_name to_name
+    set cell [$block findInst $name]
+    set from [$block findNet $from_name]
+    set to [$block findNet $to_name]
+    if {$cell eq "NULL" || $from eq "NULL" || $to eq "NULL"} {
+      error "move of $name from $from_name to $to_name: a cell or net is gone"
+    }
+    set pin [expr {[$cell findITerm A] ne "NULL" ? [$cell findITerm A] : [$cell findITerm CLK]}]
+    $pin disconnect
+    $pin connect $to
+    lappend ::eco_nets $to_name
+    puts "REPAIR $::level $name moved from $from_name to $to_name"
+    # A buffer left without loads goes.
+    if {![llength [lmap iterm [$from getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+      set buffer [[$from getFirstOutput] getInst]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      puts "REPAIR $::level [$buffer getName] left without loads, removed"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $from
+    } else {
+      lappend ::eco_nets $from_name
+    }
+  }
 }
