@@ -138,21 +138,16 @@ proc routed_eco {name edits} {
     }
   }
   # Violations that the router leaves. The signal nets named in them lose their wires and are
-  # routed again, twice at most, and the round fails if any violation is left. In the top's
-  # ECO stage of runs/15_eco_stage.rst the router left 99 in both rounds (97 spacings of the
-  # tree's double-spaced nets to the rails, a short between a clock net and a data net, and a
-  # recheck), and the stage wrote the layout regardless.
-  for {set pass 1} {1} {incr pass} {
-    set drc_file $report/5_4_${name}_drc.rpt
-    lassign [drc_report $drc_file] count nets
-    if {$count == 0} {
-      break
-    }
-    if {$pass > 2 || ![llength $nets]} {
-      error "detailed route after the $name repair left $count violations ($drc_file)"
-    }
+  # routed again once. In the top's ECO stage of runs/15_eco_stage.rst the router left 99
+  # (97 spacings of nets with the tree's double-spacing rule, a short between a clock net and
+  # a data net, and a recheck), and the same 99 came back after each of two such passes in
+  # runs/16_port_skew_moves.rst. What is left is written to reports/route_violations.rpt,
+  # which each routed round replaces, and scripts/check_layout.py fails on it.
+  set drc_file $report/5_4_${name}_drc.rpt
+  lassign [drc_report $drc_file] count nets
+  if {$count > 0 && [llength $nets]} {
     puts "REPAIR $level $name: the router left $count violations, [llength $nets] nets routed again"
-    file rename -force $drc_file $report/5_4_${name}_drc_pass$pass.rpt
+    file rename -force $drc_file $report/5_4_${name}_drc_first.rpt
     global_route -start_incremental
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
@@ -162,6 +157,11 @@ proc routed_eco {name edits} {
     }
     global_route -end_incremental
     detailed_route -output_drc $drc_file -verbose 1
+    lassign [drc_report $drc_file] count nets
+  }
+  file copy -force $drc_file $report/route_violations.rpt
+  if {$count > 0} {
+    puts "REPAIR $level $name: the router left $count violations (reports/route_violations.rpt)"
   }
   if {![design_is_routed]} {
     error "nets are left unrouted after the $name repair"
