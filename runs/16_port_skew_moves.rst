@@ -110,3 +110,21 @@ the clean run's spine; the LEF is the same byte for byte).
 37.9 ps (limit 50; 54.6 ps in the clean run below), clock slew 42.7 ps; slack +3.1 ps setup,
 +0.2 ps hold; 27 checks pass, and the run fails only because signoff/pending still held the
 row ``cre_spine:clocks``, which is now removed.
+
+``make signoff`` from a clean clone of 59e3965
+----------------------------------------------
+
+A clean clone of ``59e3965`` with ``build`` linked to an empty folder, ``make signoff``
+(scripts/signoff.sh: 4 threads a stage, the two partitions side by side), started at 20:38.
+Every stage that this commit shares with the project's build gave the same figures to the
+tenth of a picosecond, as the flow runs at a fixed thread count:
+
+- ``cre_leaf``: its final database is byte for byte the project build's (runs/15), and so are
+  its views. ``signoff run``: SIGNOFF PASS, 28 checks, +23.5 ps setup, +2.8 ps hold.
+- ``cre_spine``: the ECO stage of ``7e184f7`` again (the second attempt of runs/15).
+  ``signoff run``: SIGNOFF OPEN, 27 checks pass, ``clocks`` open on port skew, 54.6 ps at SS on
+  4 of 1,319 port registers (``fwd_data_q[387]`` at 358.7 ps against 304.0 ps); +2.2 ps setup,
+  +2.1 ps hold. Its views give a mean clock arrival of 291.6 ps at SS.
+- ``cre_top``: from synthesis on these views. The tree stage, global route, detailed route
+  and the finishing stage's routed balance and clock round gave the figures of runs/15's top
+  (+23.1 ps and +4.8 ps after the tree, +76.3 ps and -23.9 ps routed and extracted).

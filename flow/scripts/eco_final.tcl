@@ -25,7 +25,7 @@ set left_moves [late_port_moves 35.0 20.0 [sibling_nets $left_clock]]
 open_kept_nets $left_data
 # The hold margin is 5 ps in the partitions: in the spine's first stage with the moves, the
 # round repaired 27 endpoints to 2 ps on the estimates, and extracted they read -0.1 ps.
-set margins {cre_leaf 5 cre_spine 5 cre_top 20}
+set margins {cre_leaf 5 cre_spine 5 cre_top 10}
 remove_fillers
 if {[dict size $left_clock] || [dict size $left_moves] || [llength $left_data]} {
   hold_round eco_hold {

@@ -203,13 +203,13 @@ proc drc_report {file} {
 # The last hold misses show only after extraction. The top reads its partitions through
 # their timing views, and flat timing of its first routed pass (scripts/flat_timing.sh) found
 # the spine-to-egress paths 7 ps worse than the top's own analysis (-5.1 ps against +2.1),
-# so the top kept 10 ps of hold margin here. On the layouts of runs/15_eco_stage.rst flat timing
+# so the top keeps 10 ps of hold margin here. On the layouts of runs/15_eco_stage.rst flat timing
 # read the top's ports-to-leaf paths at -1.4 ps where the top read +10.1 ps through the views
-# (11.5 ps apart). The likeliest cause, which was not measured: the views hold the partition's own clock latency inside their check arcs,
-# which the constraints' 5% late derate does not reach, while flat timing derates it. The top
-# keeps 20 ps.
-# The ECO stage gives the partitions a margin of their own (flow/scripts/eco.tcl).
-proc hold_round {name {edits {}} {margins {cre_leaf 2 cre_spine 2 cre_top 20}}} {
+# (11.5 ps apart). A margin of 20 ps (commit 59e3965) stopped the top's finishing stage in the
+# clean run of runs/16_port_skew_moves.rst: 2,499 endpoints lay within it, and the repair ended
+# at its limit of 250 buffers (RSZ-0060). The ECO stage gives the partitions a margin of their
+# own (flow/scripts/eco_final.tcl).
+proc hold_round {name {edits {}} {margins {cre_leaf 2 cre_spine 2 cre_top 10}}} {
   set ::hold_margin [dict get $margins $::level]
   # Other edits given go into the same routed round, ahead of the hold repair.
   if {$edits ne "" || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::hold_margin} {

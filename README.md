@@ -15,31 +15,36 @@ The picture is the routed top of runs/15_eco_stage.rst: leaves
 spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
-**Status: not signed off.** runs/15_eco_stage.rst adds a scripted ECO stage on the routed
-layout (flow/scripts/eco.tcl) and runs it on every level in the project's build, stage by stage
-from the clean run's routed partitions (runs/14_clean_signoff.rst). `cre_leaf` gives SIGNOFF PASS
-again (+23.5 ps setup, +2.8 ps hold; runs/signoff/cre_leaf.txt). `cre_spine` (sixth pass) passes
-26 checks, `electrical` and `slack` among them, and stays open on `clocks`: 65.3 ps of port skew
-at SS on 3 of its 1,319 port registers (limit 50; 54.6 ps in the ECO stage's second attempt,
-77.3 ps in the clean run); its own clock-slew check passes (runs/signoff/cre_spine.txt). `cre_top`, rebuilt on this flow (its tree stage now moves each clock gate to its nearest leaf), passes `clocks` and `electrical` (the two items open in the clean run), slack, drc, lvs, equiv, gatesim and crossings (25 checks), and is open only on `levels` (the spine is open) and on `power` and `ir`, which stop on a locked entry that the top cannot serve (runs/signoff/cre_top.txt; `clocks` and `electrical` failed there only on the clean run's pending rows, since removed).
-RTL freeze is declared at `665d0a5` (below). The partitions' figures come from commit `d07d1e1`
-(the leaf's ECO stage ran at `7e184f7`, whose stage differs only by a rule that finds nothing in
-the leaf), the top's from `d07d1e1` as well (built on the spine views of `7e184f7` up to its finishing stage, runs/15 says which stage read which). No `make signoff` run from a clean clone has been made since
-runs/14; a clean clone of `7e184f7` passed `bash .ci/run` (8 passed, 0 failed); the commits after it change only the ECO stage, signoff/pending, runs/ and this file.
+**Status: not signed off.** runs/16_port_skew_moves.rst splits the ECO stage on the routed
+layout into two parts (flow/scripts/eco.tcl, flow/scripts/eco_final.tcl) and adds a rule for
+late port registers: the tree cell above one moves up past a repair buffer that stands beside
+its driver, or the register joins a nearby leaf net of its clock domain. Routed ECO rounds now
+route again the nets of any violation that the router leaves, and fail if any is left.
+`cre_spine` gives SIGNOFF PASS for the first time (28 checks, port skew 37.9 ps against 50,
++3.1 ps setup, +0.2 ps hold; runs/signoff/cre_spine.txt), on the clean run's finished layout
+through the new ECO stage. `cre_leaf` gives SIGNOFF PASS (+23.5 ps, +2.8 ps) on the ECO stage of
+`7e184f7`; the new stage on it is recorded in runs/16. `cre_top`'s last sign-off run (runs/15,
+commit `d07d1e1`, on earlier spine views) is open on `levels`, `power` and `ir`; its ECO stage
+on the new spine views is recorded in runs/16. `make signoff` from a clean clone of `59e3965`
+(the ECO stage before the new rule) is recorded in runs/16 as far as it ran.
+RTL freeze is declared at `665d0a5` (below). The spine's figures come from commit `87b220c`, the
+leaf's from `7e184f7`, the top's from `d07d1e1`; runs/16 says which stage of which level ran at
+which commit. A clean clone of `7e184f7` passed `bash .ci/run` (8 passed, 0 failed); runs/16
+gives the CI run of this record.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +3.3 ps (ECO stage, runs/15), top +59.4 ps (signoff, extracted) | runs/signoff/*.txt, runs/15_eco_stage.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +2.8 ps, spine +2.0 ps, top +10.1 ps (signoff, worst of SS, TT, FF) | same |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +3.1 ps (runs/16), top +59.4 ps (runs/15) (signoff, extracted) | runs/signoff/*.txt, runs/16_port_skew_moves.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +2.8 ps, spine +0.2 ps, top +10.1 ps (signoff, worst of SS, TT, FF) | same |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
 | Max transition, data | 120 ps | leaf passes (worst 107.2 ps), spine passes (worst 119.8 ps at `res_tag[6]`; 17 pins over, worst 167.1 ps, before the ECO stage), top passes (worst 117.0 ps at `scan_out[20]`; 2 pins over, worst 122.5 ps, in the clean run) | runs/signoff/*.txt, runs/15_eco_stage.rst |
-| Max transition, clock | 70 ps at every corner and mode | own script: leaf passes (worst 51.8 ps at SS), spine passes (worst 62.3 ps; 143.0 ps before the ECO stage), top passes (worst 54.7 ps at SS) | runs/15_eco_stage.rst |
-| SLVT share of cells | at most 35% | leaf 24.9%, spine 19.0%, top 5.5% of standard cells (final layouts) | scripts/check_layout.py, runs/15_eco_stage.rst |
+| Max transition, clock | 70 ps at every corner and mode | own script: leaf passes (worst 51.8 ps at SS), spine passes (worst 62.3 ps, runs/16; 143.0 ps before the ECO stage), top passes (worst 54.7 ps at SS) | runs/15_eco_stage.rst |
+| SLVT share of cells | at most 35% | leaf 24.9%, spine 19.0% (runs/16), top 5.5% of standard cells (final layouts) | scripts/check_layout.py, runs/15 and runs/16 |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level | runs/signoff/*.txt |
@@ -67,8 +72,8 @@ Closed at the commit above:
 - The full RTL at four lanes, the testbench (eleven runs), mutants and coverage, in CI.
 - `cre_leaf` through every check of `signoff run`, with its own scan shift simulation, clock-pin
   slew and layout scripts passing, and its figures recorded in runs/signoff.csv.
-- `cre_spine`'s data slew and clock-pin slew, which the ECO stage on its routed layout closed
-  (runs/15_eco_stage.rst).
+- `cre_spine` through every check of `signoff run` (runs/16_port_skew_moves.rst), with its own
+  scan shift, clock-pin slew and layout scripts passing.
 - Constraints by mode for every level, with the forward-bus hold budget split between leaf and
   spine (doc/plan.rst), and the flow from synthesis to GDS and hand-off views for the
   partitions, including hold repair, SLVT swap and a scripted ECO stage on the routed layout.
@@ -81,10 +86,6 @@ Closed at the commit above:
 
 Open (signoff/pending has each item with its figure):
 
-- `cre_spine`: port skew, 65.3 ps at SS on 3 of 1,319 port registers behind two tree buffers
-  that the ECO stage's late-register rule upsized and routed again; without that rule the stage
-  left 54.6 ps on 4 registers behind a weak repair buffer of the tree. The spine's tree stage
-  puts BUFx3 to BUFx6f repair buffers on its long clock nets, which the ECO stage only patches.
 - `cre_top`: the spine's open report; its ECO stage's router ended with 99 violations of the
   tree's double-spacing rule against the supply rails, which sign-off's drc passes, and the
   routed ECO round does not stop on violations that the router leaves; `power` and `ir` stop on the locked register-file power, which the top
