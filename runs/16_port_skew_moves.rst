@@ -128,3 +128,122 @@ tenth of a picosecond, as the flow runs at a fixed thread count:
 - ``cre_top``: from synthesis on these views. The tree stage, global route, detailed route
   and the finishing stage's routed balance and clock round gave the figures of runs/15's top
   (+23.1 ps and +4.8 ps after the tree, +76.3 ps and -23.9 ps routed and extracted).
+- The top's finishing stage then stopped in its hold round, with this commit's 20 ps margin
+  for the top:
+
+  .. code-block:: text
+
+      [INFO RSZ-0046] Found 2499 endpoints with hold violations.
+          final |       5 |     250 |            0 |    +0.1% |   9.575 |   0.000 | gen_port[14].u_port/leaf_data[127]$_DFF_P_/SI
+      [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+      [ERROR RSZ-0060] Max buffer count reached.
+      cre_top: 5_5_finish failed
+
+  2,499 of the top's endpoints lay within 20 ps, and the round's limit of 1% of the instances
+  (250 buffers) ended the repair at +9.6 ps. The margin is 10 ps again (commit ``ae28c72``),
+  as in the layouts of runs/15, and flat timing's hold miss at FF stays open.
+
+The run's closing lines (00:47:55, 249 minutes of wall time):
+
+.. code-block:: text
+
+    PASS layout-partitions
+    FAIL layout-top
+    PASS signoff-cre_leaf
+    FAIL signoff-cre_spine
+    FAIL signoff-cre_top
+    PASS scan-cre_leaf
+    PASS clock-slew-cre_leaf
+    PASS layout-cre_leaf
+    PASS scan-cre_spine
+    PASS clock-slew-cre_spine
+    PASS layout-cre_spine
+    FAIL scan-cre_top
+    FAIL clock-slew-cre_top
+    FAIL layout-cre_top
+    FAIL flat-timing
+    FAIL ir-split
+    PASS xcheck
+    PASS self-test-scan
+    PASS self-test-clock-slew
+    PASS self-test-layout
+    FAIL self-test-flat-timing
+    PASS self-test-ir-split
+    failed steps: layout-top signoff-cre_spine signoff-cre_top scan-cre_top clock-slew-cre_top layout-cre_top flat-timing ir-split self-test-flat-timing
+    13 passed, 9 failed
+
+``signoff-cre_spine`` fails there because its verdict is OPEN, not PASS. Every top step failed
+for want of the top's layout (``missing netlist .../cre_top/6_final.v``; sign-off's run on the
+top failed in every check that reads it). The flat-timing self-test builds its bad inputs from
+the real top's netlist and SPEF, so two of its three cases could not run (``short_period`` and
+``partial_spef``: no failure line found); ``missing_spef`` passed.
+
+Routed ECO rounds and the router's violations
+---------------------------------------------
+
+Commit ``87b220c`` made each routed ECO round route again, twice at most, the nets named in the
+violations that the router leaves, and stop if any were left. On the top's layout of runs/15
+(``5_5_finish``, on the new spine views), the first round's router left 99 violations, the
+first pass took the 72 nets named in them through global and detailed routing again, and the
+router left the same 99 (38 minutes); the second pass was under way with the same count when the
+trial was stopped, since the stage would then have failed. By the database's rules the 99 are:
+
+.. code-block:: text
+
+    67 Metal Spacing   a net with the tree's double-spacing rule against a supply rail
+    24 Metal Spacing   a signal net against a net with that rule
+     5 Metal Spacing   between two shapes of one net with that rule
+     1 Metal Spacing   a signal net against a supply rail
+     1 Short           clknet_4_6_0_gen_port[3].u_port/flit_clk and net18296 (an ECO buffer's
+                       net to the scan enables of port 3), M2 at (62.446, 14.076)
+     1 Recheck         net18292
+
+runs/15's top, with the same 99 in its last round, passed sign-off's drc and lvs; sign-off's drc
+reads a sample of the die's windows (36 of 108 at the spine), and whether the short stands in
+the GDS was not looked at. In the spine's second part above, the router left no violation.
+
+So from commit ``b288bcb`` a round routes those nets again once, writes what is left to
+reports/route_violations.rpt (each routed round replaces it), and goes on; scripts/check_layout.py
+fails on any violation in that report or on its absence, and its self-test plants a report with
+one short (``SELF-TEST PASSED: slvt, utilization, router reported`` on the spine). On the spine's
+layout above it reads 0 (the report of the second part's last round, copied under the new name
+in the project's build, since that part ran before the copy was written).
+
+The leaf on the new stage
+-------------------------
+
+The two-part ECO stage of ``87b220c`` on the leaf's ``5_5_finish`` (the clean run's, 4 threads,
+54 minutes): read back +23.5 ps setup and -0.5 ps hold; no slow clock net, 3 data pins within
+10 ps of the limit, no port register over 35 ps after the mean of 266.4 ps; first round, then
+the second part's hold round at the 5 ps margin (the router left 111 violations in its first
+iterations and none at the end); final +23.5 ps setup, +2.7 ps hold. Its layout is not in the
+project's build: the top's ECO stage below reads the leaf's views of runs/15 (the same stage,
+``7e184f7``, whose leaf passed sign-off again in the clean run above), and the leaf stays at
+that layout until the top is built again.
+
+Flat timing and the own checks
+------------------------------
+
+scripts/flat_timing.sh on the project's build (the top of runs/15 with the leaf above and the
+spine that now passes), 15 minutes:
+
+.. code-block:: text
+
+    FLAT func slow setup_wns_ps 3.1 setup_tns_ps 0.0 violations 0 crossing_wns_ps 142.0 ...
+    FLAT func fast hold_wns_ps -1.6 hold_tns_ps -20.4 violations 33 crossing_wns_ps -1.4 ...
+    FLAT shift slow setup_wns_ps 272.1 setup_tns_ps 0.0 violations 0 crossing_wns_ps 6144.7 ...
+    FLAT shift fast hold_wns_ps -1.4 hold_tns_ps -7.7 violations 12 crossing_wns_ps -1.4 ...
+    FLAT capture slow setup_wns_ps 272.1 setup_tns_ps 0.0 violations 0 crossing_wns_ps 6138.2 ...
+    FLAT capture fast hold_wns_ps -1.6 hold_tns_ps -20.4 violations 33 crossing_wns_ps -1.4 ...
+
+The worst hold in func and capture is now the top's ``u_egress/pin_data[83]`` to ``res_data[83]``
+(-1.6 ps), which runs/15 did not list; the ports-to-leaf-1 paths stay at -1.4 ps. The top was
+repaired against the spine's earlier views, and the cause of the new output misses was not
+traced further. Unannotated nets, SDC misses, unconstrained and unclocked endpoints: none.
+
+The spine's own checks on its new layout: scripts/scan_shift.py passes its 4 chains,
+scripts/check_clock_slew.py passes (worst 62.3 ps at SS, ``u_sum3/u_macro/wclk``),
+scripts/check_layout.py passes (SLVT 18.97% of standard cells, utilization 51.86% at the start
+and 62.96% final, no router violation).
+
+``bash .ci/run`` on a clean clone of ``b288bcb`` with an empty ``HOME``: 8 passed, 0 failed.

@@ -42,9 +42,9 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 11_partition_signoff, cre_spine 4      clock tree              +10.4     0         +4.7                          4,871
 11_partition_signoff, cre_spine 4      global route            +4.8      0         -0.5       0                  5,015
 11_partition_signoff, cre_spine 4      GDS, signoff FAIL       +1.8      0         +2.2       0         0        5,017
-13_top_corridors, cre_top A            clock tree                                                     51,186
-13_top_corridors, cre_top B            clock tree                                                     133
-13_top_corridors, cre_top C            clock tree                                                     11,087
+13_top_corridors, cre_top A            clock tree                                             51,186
+13_top_corridors, cre_top B            clock tree                                             133
+13_top_corridors, cre_top C            clock tree                                             11,087
 13_top_corridors, cre_top D            placement               +74.5     0         -54.6                         1,815
 13_top_corridors, cre_top D            clock tree              +30.5     0         +5.0                          2,303
 13_top_corridors, cre_top D            global route            +12.9     0         +2.3       0                  2,305
@@ -63,6 +63,12 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 15_eco_stage, cre_spine 6              GDS, signoff OPEN       +3.3      0         +2.0       0         0        5,032
 15_eco_stage, cre_top trial            final (ECO stage)       +54.4     0         +9.8       0
 15_eco_stage, cre_top                  global route            +5.0      0         +5.0       0                  2,481
+16_port_skew_moves, cre_leaf (clean)   GDS, SIGNOFF PASS       +23.5     0         +2.8       0         0        4,258
+16_port_skew_moves, cre_spine (clean)  GDS, signoff OPEN       +2.2      0         +2.1       0         0        5,025
+16_port_skew_moves, cre_top (clean)    stopped, finishing      +59.4     0         -30.6      0
+16_port_skew_moves, cre_spine trial 1  final, extracted        +3.9      0         -0.1       0         0
+16_port_skew_moves, cre_spine 7        GDS, SIGNOFF PASS       +3.1      0         +0.2       0         0        5,032
+16_port_skew_moves, cre_leaf trial     final, extracted        +23.5     0         +2.7       0         0
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -97,6 +103,9 @@ The records:
   the routed clock balance, and the ``make signoff`` run from a clean clone.
 - ``15_eco_stage.rst``: the ECO stage on the routed layouts, the top's clock gates on their
   nearest leaf, shift-mode flat timing, and the spine's three ECO attempts.
+- ``16_port_skew_moves.rst``: the late port registers' moves that sign the spine off, the ECO
+  stage in two parts, the router's violations in ECO rounds, and ``make signoff`` from a clean
+  clone of ``59e3965``.
 
 ``signoff.csv`` holds the figures of each level's last whole run, written by ``signoff run
 --record`` (the spine's from the clean run with ``--only placement`` and ``--only size,routing``), and ``signoff/`` the verdict of each level's last whole run.

@@ -18,19 +18,20 @@ forward buses run up their outer channels and along the north band.
 **Status: not signed off.** runs/16_port_skew_moves.rst splits the ECO stage on the routed
 layout into two parts (flow/scripts/eco.tcl, flow/scripts/eco_final.tcl) and adds a rule for
 late port registers: the tree cell above one moves up past a repair buffer that stands beside
-its driver, or the register joins a nearby leaf net of its clock domain. Routed ECO rounds now
-route again the nets of any violation that the router leaves, and fail if any is left.
-`cre_spine` gives SIGNOFF PASS for the first time (28 checks, port skew 37.9 ps against 50,
-+3.1 ps setup, +0.2 ps hold; runs/signoff/cre_spine.txt), on the clean run's finished layout
-through the new ECO stage. `cre_leaf` gives SIGNOFF PASS (+23.5 ps, +2.8 ps) on the ECO stage of
-`7e184f7`; the new stage on it is recorded in runs/16. `cre_top`'s last sign-off run (runs/15,
-commit `d07d1e1`, on earlier spine views) is open on `levels`, `power` and `ir`; its ECO stage
-on the new spine views is recorded in runs/16. `make signoff` from a clean clone of `59e3965`
-(the ECO stage before the new rule) is recorded in runs/16 as far as it ran.
+its driver, or the register joins a nearby leaf net of its clock domain. `cre_spine` gives
+SIGNOFF PASS for the first time (28 checks, port skew 37.9 ps against 50, +3.1 ps setup, +0.2 ps
+hold; runs/signoff/cre_spine.txt), on the clean run's finished layout through the new ECO stage.
+`cre_leaf` gives SIGNOFF PASS (+23.5 ps, +2.8 ps) on the ECO stage of `7e184f7`, again in the
+clean run below. `cre_top`'s last sign-off run (runs/15, commit `d07d1e1`, on the spine's
+earlier views) is open on `levels`, `power` and `ir`; its routed ECO rounds leave 99 router
+violations, on which scripts/check_layout.py now fails it. `make signoff` from a clean clone of
+`59e3965` signed off the leaf, left the spine open (54.6 ps, before the new rule) and stopped in
+the top's finishing stage on a 20 ps hold margin that has since gone back to 10 ps (runs/16).
 RTL freeze is declared at `665d0a5` (below). The spine's figures come from commit `87b220c`, the
-leaf's from `7e184f7`, the top's from `d07d1e1`; runs/16 says which stage of which level ran at
-which commit. A clean clone of `7e184f7` passed `bash .ci/run` (8 passed, 0 failed); runs/16
-gives the CI run of this record.
+leaf's from `7e184f7` (and the clean run of `59e3965`), the top's from `d07d1e1`; runs/16 says
+which stage of which level ran at which commit. A clean clone of `b288bcb` passed `bash .ci/run`
+(8 passed, 0 failed); the commits after it change the flow's hold margin at the top, runs/,
+signoff/pending and this file.
 
 ## Targets
 
@@ -42,13 +43,13 @@ gives the CI run of this record.
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
-| Max transition, data | 120 ps | leaf passes (worst 107.2 ps), spine passes (worst 119.8 ps at `res_tag[6]`; 17 pins over, worst 167.1 ps, before the ECO stage), top passes (worst 117.0 ps at `scan_out[20]`; 2 pins over, worst 122.5 ps, in the clean run) | runs/signoff/*.txt, runs/15_eco_stage.rst |
+| Max transition, data | 120 ps | leaf passes (worst 107.2 ps), spine passes (worst 119.8 ps at `res_tag[6]`, runs/16; 17 pins over, worst 167.1 ps, before the ECO stage), top passes (worst 117.0 ps at `scan_out[20]`; 2 pins over, worst 122.5 ps, in the clean run) | runs/signoff/*.txt, runs/15_eco_stage.rst |
 | Max transition, clock | 70 ps at every corner and mode | own script: leaf passes (worst 51.8 ps at SS), spine passes (worst 62.3 ps, runs/16; 143.0 ps before the ECO stage), top passes (worst 54.7 ps at SS) | runs/15_eco_stage.rst |
 | SLVT share of cells | at most 35% | leaf 24.9%, spine 19.0% (runs/16), top 5.5% of standard cells (final layouts) | scripts/check_layout.py, runs/15 and runs/16 |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level | runs/signoff/*.txt |
-| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.373%; top not measured (signoff stops on the locked register-file power) | runs/signoff/*.txt, signoff/pending |
+| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.374% (runs/16); top not measured (signoff stops on the locked register-file power) | runs/signoff/*.txt, signoff/pending |
 | Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree, before any ECO: leaf 3.2%, spine 2.9% | runs/11_partition_signoff.rst |
 | ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances | | not started (the routed ECO stage of runs/15 works to the first revision's limits) | open |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
@@ -77,7 +78,8 @@ Closed at the commit above:
 - Constraints by mode for every level, with the forward-bus hold budget split between leaf and
   spine (doc/plan.rst), and the flow from synthesis to GDS and hand-off views for the
   partitions, including hold repair, SLVT swap and a scripted ECO stage on the routed layout.
-- `make signoff` from a clean clone built every level to GDS (runs/14_clean_signoff.rst).
+- `make signoff` from a clean clone built every level to GDS (runs/14_clean_signoff.rst), and
+  the partitions again in runs/16.
 - The project's own checks, each with a self-test that fails on a bad input: scan shift
   simulation (scripts/scan_shift.py), clock-pin slew at every corner and mode
   (scripts/check_clock_slew.py), SLVT share, utilization and channels (scripts/check_layout.py),
@@ -86,14 +88,19 @@ Closed at the commit above:
 
 Open (signoff/pending has each item with its figure):
 
-- `cre_top`: the spine's open report; its ECO stage's router ended with 99 violations of the
-  tree's double-spacing rule against the supply rails, which sign-off's drc passes, and the
-  routed ECO round does not stop on violations that the router leaves; `power` and `ir` stop on the locked register-file power, which the top
-  holds only inside its partitions, so the IR split check cannot pass.
+- `cre_top`: its last sign-off run (runs/15) read the spine's report when it was open, and the
+  top has not been signed off on the spine's new views; its ECO stage on them was running when
+  runs/16 was written. Its routed ECO rounds leave 99 router violations (97 spacings at the
+  tree's double-spaced nets, one short between a clock net and an ECO net, one recheck), the
+  same after routing their nets again; sign-off's drc and lvs passed that layout, and
+  scripts/check_layout.py fails it. `power` and `ir` stop on the locked register-file power,
+  which the top holds only inside its partitions, so the IR split check cannot pass.
 - Flat timing across the hierarchy passes setup in every mode and shift's scan-enable handling,
-  and misses hold at FF by 1.4 ps at 16 endpoints from the top's ingress registers into leaf 1.
-- No `make signoff` run from a clean clone has been made with the ECO stage; the last one
-  (runs/14) ended failed on items that runs/15 has since closed or changed.
+  and misses hold at FF by 1.6 ps at 33 endpoints (the top's `res_data` outputs and its ingress
+  registers into leaf 1); a 20 ps hold margin at the top, meant for the second, stopped its
+  finishing stage.
+- `make signoff` from a clean clone has not run with the two-part ECO stage; the last run (of
+  `59e3965`, runs/16) stopped in the top's finishing stage.
 - The ECO and the second revision have not started.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
 - The locked cell counts are twice the specification's estimates, and the project keeps the
