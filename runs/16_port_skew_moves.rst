@@ -241,6 +241,10 @@ The worst hold in func and capture is now the top's ``u_egress/pin_data[83]`` to
 repaired against the spine's earlier views, and the cause of the new output misses was not
 traced further. Unannotated nets, SDC misses, unconstrained and unclocked endpoints: none.
 
+Its self-test on the same build (``--self-test``, the first run since runs/15 changed shift
+mode): ``SELF-TEST 3 passed, 0 failed`` (``short_period``: -496.9 ps at 7,263 endpoints;
+``partial_spef``: 58,748 unannotated and 3,480 partially annotated drivers; ``missing_spef``).
+
 The spine's own checks on its new layout: scripts/scan_shift.py passes its 4 chains,
 scripts/check_clock_slew.py passes (worst 62.3 ps at SS, ``u_sum3/u_macro/wclk``),
 scripts/check_layout.py passes (SLVT 18.97% of standard cells, utilization 51.86% at the start
