@@ -236,6 +236,12 @@ spine that now passes), 15 minutes:
     FLAT capture slow setup_wns_ps 272.1 setup_tns_ps 0.0 violations 0 crossing_wns_ps 6138.2 ...
     FLAT capture fast hold_wns_ps -1.6 hold_tns_ps -20.4 violations 33 crossing_wns_ps -1.4 ...
 
+In the path to ``u_leaf1/ing_data_q[238]`` (-1.4 ps) the capture clock runs 171.2 ps inside the
+leaf at FF (from ``u_leaf1/clkbuf_port_core_clk/A`` at 167.3 ps to the register at 338.5 ps),
+with the constraints' late derate on every stage; 5% of it is 8.6 ps of the 11.5 ps by which the
+top's own analysis, through the leaf's view, reads these paths better. The view was not opened
+to confirm that its check arcs carry no derate.
+
 The worst hold in func and capture is now the top's ``u_egress/pin_data[83]`` to ``res_data[83]``
 (-1.6 ps), which runs/15 did not list; the ports-to-leaf-1 paths stay at -1.4 ps. The top was
 repaired against the spine's earlier views, and the cause of the new output misses was not
