@@ -257,3 +257,16 @@ scripts/check_layout.py passes (SLVT 18.97% of standard cells, utilization 51.86
 and 62.96% final, no router violation).
 
 ``bash .ci/run`` on a clean clone of ``b288bcb`` with an empty ``HOME``: 8 passed, 0 failed.
+
+Open after this record
+----------------------
+
+- The top on the spine's new views: its two-part ECO stage, sign-off run, own checks and flat
+  timing (below, where they ended in time).
+- The router's 99 violations in the top's ECO rounds (signoff/pending ``route_violations``),
+  among them one short, which routing the nets again does not remove.
+- Flat timing's hold at FF: -1.6 ps at 33 endpoints on the build above; a 20 ps margin at the
+  top stopped its finishing stage, and the partitions' views read the ports-to-leaf paths
+  11.5 ps better than flat timing.
+- ``make signoff`` from a clean clone with the two-part ECO stage, and the leaf on that stage in
+  the project's build.
