@@ -258,15 +258,56 @@ and 62.96% final, no router violation).
 
 ``bash .ci/run`` on a clean clone of ``b288bcb`` with an empty ``HOME``: 8 passed, 0 failed.
 
+The top on the spine's new views
+--------------------------------
+
+The two-part ECO stage of ``ae28c72`` on the top's ``5_5_finish`` of runs/15 (built at
+``d07d1e1`` with the 10 ps hold margin that the flow has again), with the leaf's views of runs/15
+and the spine's new ones, 4 threads, 82 minutes. First part: read back +59.4 ps setup and +5.8 ps
+hold; no slow clock net, no port register over 35 ps after the mean of 446.0 ps, 77 data pins
+within 10 ps of the limit; one corridor net opened, 12 slew buffers; the router's access-point
+retry as in runs/15, then 99 violations, the 72 nets routed again, and the same 99 written to
+reports/route_violations.rpt. Extracted: +59.3 ps, +9.1 ps in that session. Second part, read
+back: +59.3 ps and +5.2 ps (the same database and extraction read 3.9 ps less hold in a fresh
+session; not traced), 5 data pins within the margin, no SLVT swap, the slew repair and 12 hold
+buffers; the router ended without violation, so reports/route_violations.rpt is empty. Final:
++59.4 ps setup, +8.6 ps hold.
+
+``signoff run signoff/cre_top.toml`` on it (runs/signoff/cre_top.txt): ``levels`` passes in
+every item now that the spine's report passes, as do slack (+59.4 ps, +8.8 ps), clocks,
+electrical, drc, lvs, equiv, gatesim, crossings and routing; ``power`` and ``ir`` stop on the
+locked register-file power as before. The first run failed only on the stale pending row
+``cre_top:levels``, which is removed; the run after it ended ``SIGNOFF OPEN cre_top (not signed
+off): 28 passed; open: power, ir`` (runs/signoff/cre_top.txt).
+
+The top's own checks: scripts/scan_shift.py passes all 25 chains, scripts/check_clock_slew.py
+passes (worst 54.7 ps at SS at ``clkbuf_partitions_west_middle/A``), scripts/check_layout.py
+passes (SLVT 5.46% of standard cells, no router violation left). The picture
+runs/img/cre_top_final.png is of this layout.
+
+scripts/flat_timing.sh on the three levels' final netlists and SPEFs:
+
+.. code-block:: text
+
+    FLAT func slow setup_wns_ps 3.1 setup_tns_ps 0.0 violations 0 ...
+    FLAT func fast hold_wns_ps -1.3 hold_tns_ps -9.6 violations 22 crossing_wns_ps -1.3 ...
+    FLAT shift slow setup_wns_ps 272.1 setup_tns_ps 0.0 violations 0 ...
+    FLAT shift fast hold_wns_ps -1.3 hold_tns_ps -5.4 violations 10 crossing_wns_ps -1.3 ...
+    FLAT capture slow setup_wns_ps 272.1 setup_tns_ps 0.0 violations 0 ...
+    FLAT capture fast hold_wns_ps -1.3 hold_tns_ps -9.6 violations 22 crossing_wns_ps -1.3 ...
+    FLAT 6 sessions, 3 failed
+
+The misses are the ports-to-leaf-1 paths (``u_leaf1/ing_data_q[238]``, -1.3 ps) and the top's
+``res_data[83]`` and ``res_data[25]`` outputs.
+
 Open after this record
 ----------------------
 
-- The top on the spine's new views: its two-part ECO stage, sign-off run, own checks and flat
-  timing (below, where they ended in time).
-- The router's 99 violations in the top's ECO rounds (signoff/pending ``route_violations``),
-  among them one short, which routing the nets again does not remove.
-- Flat timing's hold at FF: -1.6 ps at 33 endpoints on the build above; a 20 ps margin at the
-  top stopped its finishing stage, and the partitions' views read the ports-to-leaf paths
-  11.5 ps better than flat timing.
+- The top: ``power`` and ``ir`` stop on the locked register-file power (``tool:`` rows), so the
+  top is open, not signed off; its first ECO round leaves 99 router violations, one of them a
+  short, which routing the nets again does not remove and the second round's route does.
+- Flat timing's hold at FF: -1.3 ps at 22 endpoints; a 20 ps margin at the top stopped its
+  finishing stage, and the partitions' views read the ports-to-leaf paths 11.5 ps better than
+  flat timing.
 - ``make signoff`` from a clean clone with the two-part ECO stage, and the leaf on that stage in
   the project's build.

@@ -10,7 +10,7 @@ under `cre_top`.
 
 ![Routed top level](runs/img/cre_top_final.png)
 
-The picture is the routed top of runs/15_eco_stage.rst: leaves
+The picture is the routed top of runs/16_port_skew_moves.rst: leaves
 0 and 1, the spine and the mirrored leaves 2 and 3 in one row, the monitor keep-out under the
 spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
@@ -20,25 +20,26 @@ layout into two parts (flow/scripts/eco.tcl, flow/scripts/eco_final.tcl) and add
 late port registers: the tree cell above one moves up past a repair buffer that stands beside
 its driver, or the register joins a nearby leaf net of its clock domain. `cre_spine` gives
 SIGNOFF PASS for the first time (28 checks, port skew 37.9 ps against 50, +3.1 ps setup, +0.2 ps
-hold; runs/signoff/cre_spine.txt), on the clean run's finished layout through the new ECO stage.
-`cre_leaf` gives SIGNOFF PASS (+23.5 ps, +2.8 ps) on the ECO stage of `7e184f7`, again in the
-clean run below. `cre_top`'s last sign-off run (runs/15, commit `d07d1e1`, on the spine's
-earlier views) is open on `levels`, `power` and `ir`; its routed ECO rounds leave 99 router
-violations, on which scripts/check_layout.py now fails it. `make signoff` from a clean clone of
-`59e3965` signed off the leaf, left the spine open (54.6 ps, before the new rule) and stopped in
-the top's finishing stage on a 20 ps hold margin that has since gone back to 10 ps (runs/16).
+hold; runs/signoff/cre_spine.txt), and `cre_leaf` gives SIGNOFF PASS (+23.5 ps, +2.8 ps, the ECO
+stage of `7e184f7`, again in the clean run of runs/16). `cre_top`, through the new ECO stage on
+the spine's new views, passes every check it can run, `levels`, `slack` (+59.4 ps, +8.8 ps),
+`clocks`, `drc` and `lvs` among them, and is open only on `power` and `ir`, which stop on a
+locked entry that the top cannot serve (`tool:` rows; runs/signoff/cre_top.txt). Flat timing
+across the levels misses hold at FF by 1.3 ps at 22 endpoints. `make signoff` from a clean
+clone of `59e3965` signed off the leaf, left the spine open (54.6 ps, before the new rule) and
+stopped in the top's finishing stage on a 20 ps hold margin that has since gone back to 10 ps.
 RTL freeze is declared at `665d0a5` (below). The spine's figures come from commit `87b220c`, the
-leaf's from `7e184f7` (and the clean run of `59e3965`), the top's from `d07d1e1`; runs/16 says
-which stage of which level ran at which commit. A clean clone of `b288bcb` passed `bash .ci/run`
-(8 passed, 0 failed); the commits after it change the flow's hold margin at the top, runs/,
-signoff/pending and this file.
+top's ECO stage and sign-off from `ae28c72` (its earlier stages from `d07d1e1`, the same code
+for them), the leaf's from `7e184f7`; runs/16 says which stage of which level ran at which
+commit. A clean clone of `b288bcb` passed `bash .ci/run` (8 passed, 0 failed); the commits after
+it change the flow's hold margin at the top, runs/, signoff/pending and this file.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +3.1 ps (runs/16), top +59.4 ps (runs/15) (signoff, extracted) | runs/signoff/*.txt, runs/16_port_skew_moves.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +2.8 ps, spine +0.2 ps, top +10.1 ps (signoff, worst of SS, TT, FF) | same |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +3.1 ps, top +59.4 ps (signoff, extracted, runs/16) | runs/signoff/*.txt, runs/16_port_skew_moves.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +2.8 ps, spine +0.2 ps, top +8.8 ps (signoff, worst of SS, TT, FF); flat timing -1.3 ps at 22 endpoints | same |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
@@ -88,17 +89,13 @@ Closed at the commit above:
 
 Open (signoff/pending has each item with its figure):
 
-- `cre_top`: its last sign-off run (runs/15) read the spine's report when it was open, and the
-  top has not been signed off on the spine's new views; its ECO stage on them was running when
-  runs/16 was written. Its routed ECO rounds leave 99 router violations (97 spacings at the
-  tree's double-spaced nets, one short between a clock net and an ECO net, one recheck), the
-  same after routing their nets again; sign-off's drc and lvs passed that layout, and
-  scripts/check_layout.py fails it. `power` and `ir` stop on the locked register-file power,
-  which the top holds only inside its partitions, so the IR split check cannot pass.
+- `cre_top`: `power` and `ir` stop on the locked register-file power, which the top holds only
+  inside its partitions, so the top is open and the IR split check cannot pass. Its first ECO
+  round leaves 99 router violations, among them a short, which routing their nets again does
+  not remove and the second round's route did (scripts/check_layout.py reads the last round).
 - Flat timing across the hierarchy passes setup in every mode and shift's scan-enable handling,
-  and misses hold at FF by 1.6 ps at 33 endpoints (the top's `res_data` outputs and its ingress
-  registers into leaf 1); a 20 ps hold margin at the top, meant for the second, stopped its
-  finishing stage.
+  and misses hold at FF by 1.3 ps at 22 endpoints (the top's ingress registers into leaf 1 and
+  its `res_data` outputs); a 20 ps hold margin at the top stopped its finishing stage.
 - `make signoff` from a clean clone has not run with the two-part ECO stage; the last run (of
   `59e3965`, runs/16) stopped in the top's finishing stage.
 - The ECO and the second revision have not started.
