@@ -112,6 +112,16 @@ if [ "$self_test" -eq 1 ]; then
     --top "$top" --leaf "$dir/missing_leaf" --spine "$spine" --modes func --corners slow
   result missing_spef $? "$reason"
 
+  # the clock-arrival helper sourced twice, so the reference is not narrowed once
+  awk '{ print } /^source .*\/sdc\.tcl$/ { print }' "$sdc" > "$dir/helper_twice.sdc"
+  if [ "$(grep -c '^source .*/sdc\.tcl$' "$dir/helper_twice.sdc")" -ne 2 ]; then
+    result helper_twice 1 "no line sourcing the clock-arrival helper in $sdc"
+  else
+    fails_with helper_twice "FAIL the SDC sourced the clock-arrival helper 2 times" --top "$top" --leaf "$leaf" \
+      --spine "$spine" "${development[@]}" --sdc "$dir/helper_twice.sdc" --modes func --corners fast
+    result helper_twice $? "$reason"
+  fi
+
   echo "SELF-TEST $passed passed, $failed failed"
   [ "$failed" -eq 0 ]
   exit

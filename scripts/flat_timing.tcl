@@ -211,9 +211,44 @@ if {[llength $unannotated] || [llength $partial]} {
 }
 
 # CONSTRAINTS
+# The top's port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival of the SDC helper). In the top's own layout the partitions are
+# hardened blocks, whose registers the helper leaves out; here their cells are the top's
+# own, and the mean of all 180,000 registers fell on a leaf register 30 to 50 ps later
+# than the top's port registers at FF (runs/17_clean_signoff.rst). So, once the SDC has
+# sourced the helper, its register list is narrowed to the registers outside the
+# partitions, and the budgets count from the same registers as at sign-off.
+set ::flat_reference_narrowed 0
+proc narrow_reference {command_line code result operation} {
+  if {[lindex $command_line 0] ne "source" || [file tail [lindex $command_line end]] ne "sdc.tcl"
+      || [info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  catch {rename ::clock_arrival::latencies_of_all {}}
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_of_all
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set pattern "^([join [dict keys $::partitions] |])/"
+    set found {}
+    dict for {clock pins} [latencies_of_all $skip] {
+      dict for {pin corners} $pins {
+        if {![regexp $pattern [sta::get_full_name $pin]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+  incr ::flat_reference_narrowed
+}
+trace add execution source leave narrow_reference
 set ::mode $mode
 set ::clock_tree_built 1
 set sdc_messages [captured {read_sdc $sdc_file}]
+trace remove execution source leave narrow_reference
+note "port budget reference narrowed to the top's registers $::flat_reference_narrowed"
+if {$::flat_reference_narrowed != 1} {
+  fail "the SDC sourced the clock-arrival helper $::flat_reference_narrowed times, so the port budgets' reference was not narrowed to the top's registers once"
+}
 set sdc_misses [regexp -all -line -inline {^Warning.*not found.*$} $sdc_messages]
 note "sdc objects_not_found [llength $sdc_misses]"
 foreach line $sdc_misses {
@@ -270,6 +305,9 @@ set_timing_derate -late -cell_delay 1.10 $register_file
 
 foreach name [array names ::clock_arrival::chosen] {
   note "port budget reference $name"
+  if {[regexp "^\\S+,([join [dict keys $partitions] |])/" $name]} {
+    fail "the port budgets count from a partition's register ($name), not from the top's"
+  }
 }
 
 # CHECK_SETUP
