@@ -209,12 +209,48 @@ proc drc_report {file} {
 # clean run of runs/16_port_skew_moves.rst: 2,499 endpoints lay within it, and the repair ended
 # at its limit of 250 buffers (RSZ-0060). The ECO stage gives the partitions a margin of their
 # own (flow/scripts/eco_final.tcl).
+# The gap is the views' own: a partition's hold arc holds its clock tree and input path
+# undivided, where the constraints' 5% derates reach neither, while flat timing derates both
+# (5% of the leaf's 171.2 ps tree at FF and of its 55 ps input path to ing_data_q: 11.3 ps of
+# the 11.5). So the top's hold repair counts that much more uncertainty, 12 ps, at the
+# partitions' clock pins only, which hold paths that a partition captures see and no other
+# (about 370 endpoints within 20 ps on the top of runs/16), and may add up to 4% of the
+# instances in hold buffers. The extra uncertainty is taken off after the repair, so the
+# figures that the stage prints are those of the constraints.
+# A pin's uncertainty replaces the clock's (OpenSTA), so the pins get the constraints' 5 ps
+# and the 12 ps; the stage stops if the constraints' figure has changed.
+set ::partition_hold_extra 12.0
+proc partition_hold_uncertainty {on} {
+  set pins [get_pins -quiet {u_leaf*/core_clk u_spine/core_clk}]
+  if {![llength $pins]} {
+    error "hold_round: no partition clock pin at the top"
+  }
+  set sdc [open $::env(PROJECT_DIR)/constraints/cre_top.sdc]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp {\nset_clock_uncertainty -hold 5 \[get_clocks \{core_clk fab_clk\}\]\n} $text]} {
+    error "hold_round: constraints/cre_top.sdc no longer sets 5 ps of hold uncertainty on core_clk"
+  }
+  if {$on} {
+    set_clock_uncertainty -hold [expr {5.0 + $::partition_hold_extra}] $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
 proc hold_round {name {edits {}} {margins {cre_leaf 2 cre_spine 2 cre_top 10}}} {
   set ::hold_margin [dict get $margins $::level]
+  set ::hold_buffers [expr {$::level eq "cre_top" ? 4 : 1}]
+  if {$::level eq "cre_top"} {
+    partition_hold_uncertainty 1
+  }
   # Other edits given go into the same routed round, ahead of the hold repair.
   if {$edits ne "" || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::hold_margin} {
     routed_eco $name "$edits
-      repair_timing -hold -hold_margin \$::hold_margin -max_buffer_percent 1"
+      repair_timing -hold -hold_margin \$::hold_margin -max_buffer_percent \$::hold_buffers"
+  }
+  if {$::level eq "cre_top"} {
+    partition_hold_uncertainty 0
   }
 }
 
