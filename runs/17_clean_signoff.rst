@@ -1,0 +1,132 @@
+Flat timing's hold at FF, the tool rows again, and make signoff of 830516b
+=========================================================================
+
+This record follows runs/16_port_skew_moves.rst, whose open items were flat timing's hold
+miss at FF (-1.3 ps at 22 endpoints), the top's ``power`` and ``ir`` (``tool:`` rows), and
+``make signoff`` from a clean clone with the two-part ECO stage.
+
+Tool items tried again
+----------------------
+
+``signoff run signoff/cre_top.toml --only power,ir`` (``signoff`` 1.6d) on the top of runs/16
+stopped as before, in 68 s::
+
+    error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+
+so the rows ``cre_top:power`` and ``cre_top:ir`` stay.
+
+Flat timing: the port budgets' reference (commit 9cb1e7e)
+--------------------------------------------------------
+
+Of the 22 endpoints that flat timing failed at FF in runs/16, two were the top's
+``res_data[83]`` and ``res_data[25]`` outputs (-1.1 and -0.7 ps), launched by
+``u_egress/pin_data`` at 235.8 ps. The top's constraints time its ports against the register
+nearest the mean clock arrival (``at_mean_arrival`` of the SDC helper that ``signoff``
+installs). In the top's own layout the partitions are hardened blocks, whose registers the
+helper leaves out, so the budgets count from one of the top's own port registers; in flat
+timing the partitions' cells are the top's, the mean of all 180,000 registers fell on a leaf
+register (``u_leaf2/u_tag_loop/g_lane[1].u_add/sum[6]``, 283.1 ps late at FF), and the outputs'
+hold requirement moved with it.
+
+scripts/flat_timing.tcl now narrows the helper's register list to the registers outside the
+partitions, once the SDC has sourced it, and fails if that did not happen exactly once or if a
+budget still counts from a partition's register. Its report names the reference. On the
+project's build (the top of runs/16), func at FF::
+
+    port budget reference narrowed to the top's registers 1
+    port budget reference core_clk,gen_port[13].u_port/leaf_data[94]$_DFF_P_/CLK
+    FLAT func fast hold_wns_ps -1.3 hold_tns_ps -5.4 violations 10 crossing_wns_ps -1.3 ...
+
+so the outputs pass, and the 10 misses left are all ports-to-leaf-1 paths
+(``u_leaf1/ing_data_q[238]`` -1.3 ps, ``ing_data_q[58]``, ``ing_data_q[68]`` -0.7 ps,
+``ing_tag_q[2]`` -0.6 ps). The self-test gained a case, the helper sourced twice, which fails as
+meant; ``scripts/flat_timing.sh --self-test`` passed 4 of 4 cases.
+
+The top's hold repair at the partitions' clock pins (commit 5f71aba)
+------------------------------------------------------------------
+
+The ports-to-leaf paths are the views' own gap. A partition's hold arc holds its clock tree and
+its input path undivided, where the constraints' 5% derates reach neither; flat timing derates
+both. At FF the leaf's tree to ``ing_data_q[238]`` is 171.2 ps and its input path 55 ps, whose
+5% make 11.3 ps of the 11.7 ps by which the top's own analysis (``u_leaf1/ing_data[238]``
++10.4 ps through the views, a fresh read of the top of runs/16) and flat timing (-1.3 ps) part.
+
+A fresh read of that top counted the endpoints within reach of a larger margin, at FF:
+
+.. code-block:: text
+
+    within       10 ps   15 ps   20 ps   25 ps
+    partitions     2      83     370     930   (leaf data, tag, count, config and scan pins)
+    top's own    263     558   2,018   2,792
+
+so a global margin of 20 ps (the attempt of runs/16, which stopped the top's finishing stage
+at its 250-buffer limit) spends most of its buffers on the top's own paths, which flat timing
+reads as the top does. In the same session, ``set_clock_uncertainty -hold 17`` on the
+partitions' ``core_clk`` pins took ``u_leaf1/ing_data[238]`` from +10.4 to -1.6 ps: a pin's
+uncertainty replaces the clock's 5 ps, and it reaches the views' check arcs.
+
+The rule (flow/scripts/routed_eco.tcl, ``hold_round``): at the top, each routed hold round
+sets the hold uncertainty of the partitions' clock pins to the constraints' 5 ps and 12 ps more,
+repairs to the top's 10 ps margin with up to 4% of the instances in hold buffers (1% before),
+and takes the pins' uncertainty off again, so that every figure the stages print is the
+constraints'. The stage stops if the constraints' 5 ps has changed. The partitions' rounds are
+unchanged.
+
+The trial: the top's finishing stage and both parts of the ECO stage again, on the
+``5_3_route`` of the project's build (the top of runs/16, built at ``d07d1e1`` on the spine's
+new views), 4 threads, 03:25 to 05:10 (a snapshot of the working tree equal to 5f71aba in
+every flow script):
+
+.. code-block:: text
+
+    TIMING cre_top routed setup_wns_ps 76.3 hold_wns_ps -23.9
+    TIMING cre_top clock_round setup_wns_ps 59.4 hold_wns_ps -30.6
+    [INFO RSZ-0046] Found 678 endpoints with hold violations.
+    final |  6 resized | 58 buffers | WNS 10.002 (margin 10)
+    TIMING cre_top finish setup_wns_ps 59.4 setup_tns_ps 0.0 hold_wns_ps 9.5
+    TIMING cre_top 5_5_finish setup_wns_ps 59.4 hold_wns_ps 5.9      (read back, ECO part 1)
+    TIMING cre_top 5_6_eco setup_wns_ps 59.4 hold_wns_ps 9.2
+    TIMING cre_top 5_6_eco setup_wns_ps 59.4 hold_wns_ps 4.6         (read back, ECO part 2)
+    [INFO RSZ-0046] Found 35 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 33 hold buffers.
+    TIMING cre_top final setup_wns_ps 58.8 setup_tns_ps 0.0 hold_wns_ps 9.5
+
+Every routed round ended with no violation from the router. The standard cells' area went from
+2,469.4 to 2,553 um2 (+3.4%); the final netlist holds 4,947 hold cells (HB*), 552 more than
+before, among 9,985 instances. The figures that a database read back gives are 3.6 to 4.6 ps
+below those that the stage prints after its extraction in the same session; the cause is not
+known, and the top's 10 ps margin covers it.
+
+The layout was copied into the project's build (``5_4_balance`` to ``6_final``) and its GDS
+made again. Then, on it:
+
+- ``signoff run signoff/cre_top.toml``: 27 checks pass, ``slack`` among them (+58.8 ps setup,
+  +9.0 ps hold), ``levels``, ``clocks``, ``drc``, ``lvs``; ``power`` and ``ir`` open (``tool:``
+  rows); ``record`` failed on the cell area (2,553 um2 against the recorded 2,469.4, 2% allowed),
+  which this change moved. ``signoff run signoff/cre_top.toml --record`` then renewed
+  runs/signoff.csv and ended SIGNOFF OPEN (runs/signoff/cre_top.txt).
+- scripts/scan_shift.py: 25 of 25 chains pass. scripts/check_clock_slew.py: passes, worst
+  54.7 ps at SS (``clkbuf_partitions_west_middle/A``). scripts/check_layout.py: passes, SLVT
+  5.29% of standard cells, no router violation left.
+- scripts/flat_timing.sh on the three levels' final netlists and SPEFs, every mode and corner:
+
+.. code-block:: text
+
+    FLAT func slow setup_wns_ps 3.1 setup_tns_ps 0.0 violations 0 crossing_wns_ps 141.2 ...
+    FLAT func fast hold_wns_ps 0.2 hold_tns_ps 0.0 violations 0 crossing_wns_ps 9.2 ...
+    FLAT shift slow setup_wns_ps 272.6 setup_tns_ps 0.0 violations 0 crossing_wns_ps 6161.8 ...
+    FLAT shift fast hold_wns_ps 0.2 hold_tns_ps 0.0 violations 0 crossing_wns_ps 9.2 ...
+    FLAT capture slow setup_wns_ps 272.6 setup_tns_ps 0.0 violations 0 crossing_wns_ps 6169.5 ...
+    FLAT capture fast hold_wns_ps 0.2 hold_tns_ps 0.0 violations 0 crossing_wns_ps 9.2 ...
+    FLAT 6 sessions, 0 failed
+
+  The crossings into the leaves read +9.2 to +12.3 ps at FF and into the spine +34.0 ps; the
+  worst hold path, +0.2 ps, lies inside the spine (the spine's own +0.2 ps). The
+  ``flat_timing`` row leaves signoff/pending.
+
+The partitions in the project's build are those of runs/16: the leaf from the ECO stage of
+``7e184f7`` (one part; the two-part stage gave the leaf +23.5 ps and +2.7 ps in a trial of
+runs/16 that was not copied in), the spine from the two-part stage at ``87b220c``. So the
+project's build holds layouts of several commits, and ``make`` there would run the leaf's
+finishing and ECO stages again and every stage of the top after the leaf's views. The clean
+run below is the run of one commit.
