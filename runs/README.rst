@@ -106,9 +106,13 @@ The records:
 - ``16_port_skew_moves.rst``: the late port registers' moves that sign the spine off, the ECO
   stage in two parts, the router's violations in ECO rounds, and ``make signoff`` from a clean
   clone of ``59e3965``.
+- ``17_clean_signoff.rst``: flat timing's port-budget reference, the top's hold repair at the
+  partitions' clock pins that closes flat timing, and ``make signoff`` from a clean clone of
+  ``830516b``.
 
 ``signoff.csv`` holds the figures of each level's last whole run, written by ``signoff run
---record`` (the spine's from the clean run with ``--only placement`` and ``--only size,routing``), and ``signoff/`` the verdict of each level's last whole run.
+--record`` (the spine's from the clean run with ``--only placement`` and ``--only size,routing``;
+the top's from its run of runs/17), and ``signoff/`` the verdict of each level's last whole run.
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange.

@@ -16,6 +16,9 @@ import check_floorplan  # noqa: E402
 ROOT = check_floorplan.ROOT
 LEVELS = check_floorplan.PARTITIONS + ("cre_top",)
 MAX_SLVT_PERCENT = 35.0
+# Hold buffers after the ECO, per partition, against the standard cells' area. The top has no
+# such cap and its share is only reported.
+MAX_HOLD_PERCENT = 8.0
 # The kit's decaps are CORE SPACER, like its fillers.
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP")
 
@@ -54,6 +57,21 @@ def check_slvt(block, violations):
           f"limit {MAX_SLVT_PERCENT:.0f}%")
     if share > MAX_SLVT_PERCENT:
         violations.append(("slvt", f"SLVT share {share:.2f}% is over {MAX_SLVT_PERCENT:.0f}%"))
+
+
+def check_hold_buffers(block, level, violations):
+    """Hold repair names its cells hold* (OpenROAD's repair_timing), at every stage."""
+    cells = standard_cells(block)
+    if not cells:
+        violations.append(("hold", "no standard cells in the final database"))
+        return
+    hold = [inst for inst in cells if inst.getName().startswith("hold")]
+    share = 100.0 * area(hold) / area(cells)
+    limit = f"limit {MAX_HOLD_PERCENT:.0f}%" if level in check_floorplan.PARTITIONS else "no limit at the top"
+    print(f"hold_buffers {len(hold)} of {len(cells)} standard cells, {share:.2f}% of their area, {limit}")
+    if level in check_floorplan.PARTITIONS and share > MAX_HOLD_PERCENT:
+        violations.append(("hold", f"hold buffers take {share:.2f}% of the standard cells' area, over "
+                                   f"{MAX_HOLD_PERCENT:.0f}%"))
 
 
 def report_utilization(block, dbu, name):
@@ -109,6 +127,7 @@ def run(level, final_path, floorplan_path, router_path=None):
     if os.path.exists(final_path):
         block, dbu = check_floorplan.read_design(final_path, level)
         check_slvt(block, violations)
+        check_hold_buffers(block, level, violations)
         report_utilization(block, dbu, os.path.basename(final_path))
         if level in check_floorplan.PARTITIONS:
             check_start_utilization(level, floorplan_path, violations)
@@ -122,8 +141,8 @@ def run(level, final_path, floorplan_path, router_path=None):
 
 
 def self_test(args, final_path, floorplan_path):
-    """Turn the final cells SLVT, thin the floorplan, shift a partition or give the router a
-    violation: each must be reported."""
+    """Turn the final cells SLVT, name one cell in eight a hold buffer, thin the floorplan, shift a
+    partition or give the router a violation: each must be reported."""
     folder = os.path.join(ROOT, "build", "layoutcheck", "selftest", "layout", args.level)
     os.makedirs(folder, exist_ok=True)
     expected = ["slvt"]
@@ -143,6 +162,14 @@ def self_test(args, final_path, floorplan_path):
             inst.swapMaster(faster)
             swapped += 1
     print(f"self-test: {swapped} final cells swapped for their SLVT twins")
+    if args.level in check_floorplan.PARTITIONS:
+        cells = [inst for inst in standard_cells(block) if not inst.getName().startswith("hold")]
+        renamed = 0
+        for inst in cells[::8]:
+            if inst.rename(f"hold_selftest_{renamed}"):
+                renamed += 1
+        print(f"self-test: {renamed} of {len(cells)} other cells named as hold buffers")
+        expected.append("hold")
     if args.level == "cre_top":
         spine = block.findInst("u_spine")
         x, y = spine.getLocation()
