@@ -1,5 +1,5 @@
 Flat timing's hold at FF, the tool rows again, and make signoff of 830516b
-=========================================================================
+==========================================================================
 
 This record follows runs/16_port_skew_moves.rst, whose open items were flat timing's hold
 miss at FF (-1.3 ps at 22 endpoints), the top's ``power`` and ``ir`` (``tool:`` rows), and
@@ -16,7 +16,7 @@ stopped as before, in 68 s::
 so the rows ``cre_top:power`` and ``cre_top:ir`` stay.
 
 Flat timing: the port budgets' reference (commit 9cb1e7e)
---------------------------------------------------------
+---------------------------------------------------------
 
 Of the 22 endpoints that flat timing failed at FF in runs/16, two were the top's
 ``res_data[83]`` and ``res_data[25]`` outputs (-1.1 and -0.7 ps), launched by
@@ -43,7 +43,7 @@ so the outputs pass, and the 10 misses left are all ports-to-leaf-1 paths
 meant; ``scripts/flat_timing.sh --self-test`` passed 4 of 4 cases.
 
 The top's hold repair at the partitions' clock pins (commit 5f71aba)
-------------------------------------------------------------------
+--------------------------------------------------------------------
 
 The ports-to-leaf paths are the views' own gap. A partition's hold arc holds its clock tree and
 its input path undivided, where the constraints' 5% derates reach neither; flat timing derates
@@ -56,7 +56,7 @@ A fresh read of that top counted the endpoints within reach of a larger margin, 
 .. code-block:: text
 
     within       10 ps   15 ps   20 ps   25 ps
-    partitions     2      83     370     930   (leaf data, tag, count, config and scan pins)
+    partitions     2      82     365     909   (leaf data, tag, count, config and scan pins)
     top's own    263     558   2,018   2,792
 
 so a global margin of 20 ps (the attempt of runs/16, which stopped the top's finishing stage
@@ -130,3 +130,42 @@ runs/16 that was not copied in), the spine from the two-part stage at ``87b220c`
 project's build holds layouts of several commits, and ``make`` there would run the leaf's
 finishing and ECO stages again and every stage of the top after the leaf's views. The clean
 run below is the run of one commit.
+
+Hold buffers on the final layouts (commit 1e7ff26)
+--------------------------------------------------
+
+scripts/check_layout.py now reports the share of the standard cells' area that hold repair's
+cells (named ``hold*``) take, and fails a partition over 8%, the cap that applies after the
+ECO; the top has no cap and its share is only reported. Its self-test names one cell in eight
+of the leaf a hold buffer and sees the check fail (15.42%), with the other three cases. On the
+project's build:
+
+.. code-block:: text
+
+    hold_buffers 1416 of 31241 standard cells, 3.39% of their area, limit 8%      (cre_leaf)
+    hold_buffers 2577 of 37586 standard cells, 5.21% of their area, limit 8%      (cre_spine)
+    hold_buffers 4391 of 17608 standard cells, 17.55% of their area, no limit at the top
+
+The leaf of the project's build fails the same script for want of
+``reports/route_violations.rpt``, which its ECO stage (``7e184f7``) predates; the clean run
+below writes it.
+
+
+``make signoff`` from a clean clone of 830516b
+----------------------------------------------
+
+A clean clone of ``830516b`` (the two-part ECO stage, the top's hold rounds before 5f71aba,
+flat timing before 9cb1e7e) with ``build`` linked to an empty folder, ``make signoff``
+(scripts/signoff.sh: 4 threads a stage, the two partitions side by side), started at 03:11.
+
+- ``cre_spine``: final database at 06:03, views at 06:06; the final database and every view
+  are the project build's byte for byte (runs/16), as the flow runs at a fixed thread count.
+  ``signoff run``: SIGNOFF PASS, 28 checks, +3.1 ps setup, +0.2 ps hold, every item of
+  ``clocks`` passing.
+- ``cre_leaf``: for the first time through the two-part ECO stage in a clean run; final
+  database at 06:55 (``TIMING cre_leaf final setup_wns_ps 23.0 setup_tns_ps 0.0 hold_wns_ps
+  2.9``), views at 06:57. Its LEF is the project build's; its Liberty views and mean clock
+  arrival differ (254.7 ps at SS against 254.2 ps). ``signoff run``: SIGNOFF PASS, 28 checks,
+  +23.0 ps setup, +2.9 ps hold.
+- ``cre_top``: on those views, floorplan at 06:58, routed at 07:35 (``TIMING cre_top routed
+  setup_wns_ps 59.2 hold_wns_ps -15.0``), then its finishing and ECO stages.

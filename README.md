@@ -10,48 +10,48 @@ under `cre_top`.
 
 ![Routed top level](runs/img/cre_top_final.png)
 
-The picture is the routed top of runs/16_port_skew_moves.rst: leaves
+The picture is the routed top of runs/17_clean_signoff.rst: leaves
 0 and 1, the spine and the mirrored leaves 2 and 3 in one row, the monitor keep-out under the
 spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
-**Status: not signed off.** runs/16_port_skew_moves.rst splits the ECO stage on the routed
-layout into two parts (flow/scripts/eco.tcl, flow/scripts/eco_final.tcl) and adds a rule for
-late port registers: the tree cell above one moves up past a repair buffer that stands beside
-its driver, or the register joins a nearby leaf net of its clock domain. `cre_spine` gives
-SIGNOFF PASS for the first time (28 checks, port skew 37.9 ps against 50, +3.1 ps setup, +0.2 ps
-hold; runs/signoff/cre_spine.txt), and `cre_leaf` gives SIGNOFF PASS (+23.5 ps, +2.8 ps, the ECO
-stage of `7e184f7`, again in the clean run of runs/16). `cre_top`, through the new ECO stage on
-the spine's new views, passes every check it can run, `levels`, `slack` (+59.4 ps, +8.8 ps),
+**Status: not signed off.** `cre_leaf` and `cre_spine` give SIGNOFF PASS (leaf +23.5 ps setup,
++2.8 ps hold; spine +3.1 ps, +0.2 ps, port skew 37.9 ps against 50; runs/signoff/*.txt).
+`cre_top` passes every check it can run, 27 of them, `levels`, `slack` (+58.8 ps, +9.0 ps),
 `clocks`, `drc` and `lvs` among them, and is open only on `power` and `ir`, which stop on a
-locked entry that the top cannot serve (`tool:` rows; runs/signoff/cre_top.txt). Flat timing
-across the levels misses hold at FF by 1.3 ps at 22 endpoints. `make signoff` from a clean
-clone of `59e3965` signed off the leaf, left the spine open (54.6 ps, before the new rule) and
-stopped in the top's finishing stage on a 20 ps hold margin that has since gone back to 10 ps.
-RTL freeze is declared at `665d0a5` (below). The spine's figures come from commit `87b220c`, the
-top's ECO stage and sign-off from `ae28c72` (its earlier stages from `d07d1e1`, the same code
-for them), the leaf's from `7e184f7`; runs/16 says which stage of which level ran at which
-commit. A clean clone of `b288bcb` passed `bash .ci/run` (8 passed, 0 failed); the commits after
-it change the flow's hold margin at the top, runs/, signoff/pending and this file.
+locked entry that the top cannot serve (`tool:` rows; runs/signoff/cre_top.txt, tried again in
+runs/17). Flat timing across the three levels now passes in every mode and corner (setup
++3.1 ps, hold +0.2 ps, crossings into the partitions +9.2 ps at FF; runs/17): its port budgets
+count from the top's own registers, as at sign-off, and the top's hold repair counts the 12 ps
+that the partitions' views leave out at their clock pins. `make signoff`
+from a clean clone of `830516b` (runs/17) signed off both partitions, the leaf for the first
+time through the two-part ECO stage, and was in the top's finishing stage when this file was
+written; that commit predates the top's hold change and flat timing's reference.
+RTL freeze is declared at `665d0a5` (below). The figures above come from the project's build:
+the top's finishing and ECO stages at `5f71aba` on its earlier stages of `d07d1e1` (the same
+code for them), the spine from `87b220c`, the leaf from `7e184f7`; runs/16 and runs/17 say
+which stage of which level ran at which commit. A clean clone of `af8e66f` passed
+`bash .ci/run` (8 passed, 0 failed); the commits after it add
+records under runs/, signoff/pending and this file.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +3.1 ps, top +59.4 ps (signoff, extracted, runs/16) | runs/signoff/*.txt, runs/16_port_skew_moves.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +2.8 ps, spine +0.2 ps, top +8.8 ps (signoff, worst of SS, TT, FF); flat timing -1.3 ps at 22 endpoints | same |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +3.1 ps (runs/16), top +58.8 ps (runs/17; signoff, extracted); flat timing +3.1 ps | runs/signoff/*.txt, runs/16_port_skew_moves.rst, runs/17_clean_signoff.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +2.8 ps, spine +0.2 ps, top +9.0 ps (signoff, worst of SS, TT, FF); flat timing +0.2 ps in every mode (runs/17) | same |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
 | Max transition, data | 120 ps | leaf passes (worst 107.2 ps), spine passes (worst 119.8 ps at `res_tag[6]`, runs/16; 17 pins over, worst 167.1 ps, before the ECO stage), top passes (worst 117.0 ps at `scan_out[20]`; 2 pins over, worst 122.5 ps, in the clean run) | runs/signoff/*.txt, runs/15_eco_stage.rst |
-| Max transition, clock | 70 ps at every corner and mode | own script: leaf passes (worst 51.8 ps at SS), spine passes (worst 62.3 ps, runs/16; 143.0 ps before the ECO stage), top passes (worst 54.7 ps at SS) | runs/15_eco_stage.rst |
-| SLVT share of cells | at most 35% | leaf 24.9%, spine 19.0% (runs/16), top 5.5% of standard cells (final layouts) | scripts/check_layout.py, runs/15 and runs/16 |
+| Max transition, clock | 70 ps at every corner and mode | own script: leaf passes (worst 51.8 ps at SS), spine passes (worst 62.3 ps, runs/16; 143.0 ps before the ECO stage), top passes (worst 54.7 ps at SS, runs/17) | runs/15_eco_stage.rst, runs/17_clean_signoff.rst |
+| SLVT share of cells | at most 35% | leaf 24.9%, spine 19.0% (runs/16), top 5.3% of standard cells (final layouts, runs/17) | scripts/check_layout.py, runs/15 to runs/17 |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level | runs/signoff/*.txt |
 | Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.374% (runs/16); top not measured (signoff stops on the locked register-file power) | runs/signoff/*.txt, signoff/pending |
-| Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree, before any ECO: leaf 3.2%, spine 2.9% | runs/11_partition_signoff.rst |
+| Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree: leaf 3.2%, spine 2.9% (runs/11); final layouts, scripts/check_layout.py: leaf 3.39%, spine 5.21% (top 17.55%, no cap) | runs/11_partition_signoff.rst, runs/17_clean_signoff.rst |
 | ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances | | not started (the routed ECO stage of runs/15 works to the first revision's limits) | open |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
 
@@ -80,7 +80,9 @@ Closed at the commit above:
   spine (doc/plan.rst), and the flow from synthesis to GDS and hand-off views for the
   partitions, including hold repair, SLVT swap and a scripted ECO stage on the routed layout.
 - `make signoff` from a clean clone built every level to GDS (runs/14_clean_signoff.rst), and
-  the partitions again in runs/16.
+  the partitions again in runs/16. The run of `830516b`
+  (runs/17) signed off both partitions (SIGNOFF PASS).
+- Flat timing across the hierarchy, every mode and corner, on the layouts of runs/17.
 - The project's own checks, each with a self-test that fails on a bad input: scan shift
   simulation (scripts/scan_shift.py), clock-pin slew at every corner and mode
   (scripts/check_clock_slew.py), SLVT share, utilization and channels (scripts/check_layout.py),
@@ -90,14 +92,13 @@ Closed at the commit above:
 Open (signoff/pending has each item with its figure):
 
 - `cre_top`: `power` and `ir` stop on the locked register-file power, which the top holds only
-  inside its partitions, so the top is open and the IR split check cannot pass. Its first ECO
-  round leaves 99 router violations, among them a short, which routing their nets again does
-  not remove and the second round's route did (scripts/check_layout.py reads the last round).
-- Flat timing across the hierarchy passes setup in every mode and shift's scan-enable handling,
-  and misses hold at FF by 1.3 ps at 22 endpoints (the top's ingress registers into leaf 1 and
-  its `res_data` outputs); a 20 ps hold margin at the top stopped its finishing stage.
-- `make signoff` from a clean clone has not run with the two-part ECO stage; the last run (of
-  `59e3965`, runs/16) stopped in the top's finishing stage.
+  inside its partitions, so the top is open and the IR split check cannot pass.
+- `make signoff` from a clean clone: the run of `830516b` (runs/17) had not reached the top's
+  sign-off when this file was written, and the top's hold change (`5f71aba`) and flat timing's
+  reference (`9cb1e7e`) came after it, so they have run only in the project's build.
+- A database read back reads the top's hold 3.6 to 4.6 ps below the figure that the stage
+  printed after its extraction in the same session (runs/17); the cause is not known, and the
+  top's 10 ps margin covers it (`signoff` reads +9.0 ps).
 - The ECO and the second revision have not started.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
 - The locked cell counts are twice the specification's estimates, and the project keeps the
