@@ -30,9 +30,8 @@ written; that commit predates the top's hold change and flat timing's reference.
 RTL freeze is declared at `665d0a5` (below). The figures above come from the project's build:
 the top's finishing and ECO stages at `5f71aba` on its earlier stages of `d07d1e1` (the same
 code for them), the spine from `87b220c`, the leaf from `7e184f7`; runs/16 and runs/17 say
-which stage of which level ran at which commit. A clean clone of `af8e66f` passed
-`bash .ci/run` (8 passed, 0 failed); the commits after it add
-records under runs/, signoff/pending and this file.
+which stage of which level ran at which commit. A clean clone of `2592612` passed
+`bash .ci/run` (8 passed, 0 failed); the commits after it change runs/ and this file only.
 
 ## Targets
 
@@ -73,7 +72,9 @@ Closed at the commit above:
   (doc/design_review.rst) and the protocol models (doc/protocol_model.rst, `make model`).
 - The full RTL at four lanes, the testbench (eleven runs), mutants and coverage, in CI.
 - `cre_leaf` through every check of `signoff run`, with its own scan shift simulation, clock-pin
-  slew and layout scripts passing, and its figures recorded in runs/signoff.csv.
+  slew and layout scripts passing in the clean run of runs/16 (the project build's leaf predates
+  the router report that scripts/check_layout.py reads, and fails it for want of that file), and
+  its figures recorded in runs/signoff.csv.
 - `cre_spine` through every check of `signoff run` (runs/16_port_skew_moves.rst), with its own
   scan shift, clock-pin slew and layout scripts passing.
 - Constraints by mode for every level, with the forward-bus hold budget split between leaf and
@@ -85,7 +86,7 @@ Closed at the commit above:
 - Flat timing across the hierarchy, every mode and corner, on the layouts of runs/17.
 - The project's own checks, each with a self-test that fails on a bad input: scan shift
   simulation (scripts/scan_shift.py), clock-pin slew at every corner and mode
-  (scripts/check_clock_slew.py), SLVT share, utilization and channels (scripts/check_layout.py),
+  (scripts/check_clock_slew.py), SLVT share, hold-buffer share, utilization and channels (scripts/check_layout.py),
   flat timing across the hierarchy (scripts/flat_timing.sh), the IR split between the levels
   (scripts/check_ir_split.py) and the four-state reset check (`make xcheck`).
 
