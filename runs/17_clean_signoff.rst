@@ -94,8 +94,13 @@ every flow script):
 Every routed round ended with no violation from the router. The standard cells' area went from
 2,469.4 to 2,553 um2 (+3.4%); the final netlist holds 4,947 hold cells (HB*), 552 more than
 before, among 9,985 instances. The figures that a database read back gives are 3.6 to 4.6 ps
-below those that the stage prints after its extraction in the same session; the cause is not
-known, and the top's 10 ps margin covers it.
+below those that the stage prints after its extraction in the same session. A read-back of
+the final top (project's build, func, both corners) gave +3.5 ps, its eight worst paths all from
+``ing_data``/``ing_tag`` ports into ``gen_port[10..14]`` registers (+3.5 to +3.8 ps), whose
+budgets count from the register that the constraints pick when they are read: on read-back
+that is before the SPEF is read, and it picked ``gen_port[0].u_port/pin_credit``; flat timing
+reads the SPEF first and picked ``gen_port[4].u_port/leaf_data[18]``. That is the likely cause;
+it was not shown by reading both ways. ``signoff`` reads the top's hold at +9.0 ps.
 
 The layout was copied into the project's build (``5_4_balance`` to ``6_final``) and its GDS
 made again. Then, on it:

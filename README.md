@@ -98,8 +98,11 @@ Open (signoff/pending has each item with its figure):
   sign-off when this file was written, and the top's hold change (`5f71aba`) and flat timing's
   reference (`9cb1e7e`) came after it, so they have run only in the project's build.
 - A database read back reads the top's hold 3.6 to 4.6 ps below the figure that the stage
-  printed after its extraction in the same session (runs/17); the cause is not known, and the
-  top's 10 ps margin covers it (`signoff` reads +9.0 ps).
+  printed after its extraction in the same session (runs/17). Its eight worst paths all run from
+  ingress ports into the ports' registers, whose budgets count from the register that the
+  constraints pick when they are read, before the SPEF is (`gen_port[0].u_port/pin_credit` on
+  read-back, `gen_port[4].u_port/leaf_data[18]` in flat timing, which reads the SPEF first);
+  that is the likely cause, not shown. `signoff` reads +9.0 ps.
 - The ECO and the second revision have not started.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
 - The locked cell counts are twice the specification's estimates, and the project keeps the
