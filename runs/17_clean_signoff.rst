@@ -173,4 +173,36 @@ flat timing before 9cb1e7e) with ``build`` linked to an empty folder, ``make sig
   arrival differ (254.7 ps at SS against 254.2 ps). ``signoff run``: SIGNOFF PASS, 28 checks,
   +23.0 ps setup, +2.9 ps hold.
 - ``cre_top``: on those views, floorplan at 06:58, routed at 07:35 (``TIMING cre_top routed
-  setup_wns_ps 59.2 hold_wns_ps -15.0``), then its finishing and ECO stages.
+  setup_wns_ps 59.2 hold_wns_ps -15.0``), finished (``setup_wns_ps 54.8 ... hold_wns_ps 9.4``),
+  and through both parts of the ECO stage at 09:40 (``TIMING cre_top final setup_wns_ps 54.6
+  setup_tns_ps 0.0 hold_wns_ps 9.5``), every routed round without a router violation; GDS.
+  ``signoff run``: 27 checks pass, ``slack`` (+54.5 ps setup, +9.5 ps hold), ``levels``,
+  ``clocks``, ``drc`` and ``lvs`` among them; ``power`` and ``ir`` open (``tool:`` rows);
+  ``record`` failed on the cell area (2,526.7 um2 against the 2,469.4 um2 that the clone's
+  runs/signoff.csv held; 2% allowed): on the leaf's new views the top's repair added 2.3% of
+  its cell area. So SIGNOFF FAIL at that commit; the project's runs/signoff.csv now holds the
+  top of 5f71aba (2,553 um2), 1.0% from this run's figure.
+
+The project's own steps of that run:
+
+.. code-block:: text
+
+    PASS scan-cre_leaf, clock-slew-cre_leaf, layout-cre_leaf      (SLVT 24.81%, router 0)
+    PASS scan-cre_spine, clock-slew-cre_spine, layout-cre_spine   (SLVT 18.97%, router 0)
+    PASS scan-cre_top (25 of 25 chains), clock-slew-cre_top (worst 52.8 ps at SS),
+         layout-cre_top (SLVT 5.29%, router 0)
+    PASS flat-timing
+    FAIL ir-split: no VDD drop in .../cre_top/report.json (the tool rows)
+    PASS xcheck, self-test-scan, self-test-clock-slew, self-test-layout,
+         self-test-flat-timing, self-test-ir-split
+    failed steps: signoff-cre_top ir-split
+    20 passed, 2 failed
+
+The run ended at 10:06 (415 minutes).
+
+Flat timing in that run (the script of 830516b, whose budgets count from the mean of all
+registers, and the top's hold rounds without the partitions' extra uncertainty) passed every
+session: func SS setup +3.1 ps, hold +0.2 ps at FF in every mode, crossings into the
+partitions +6.2 ps. The top there stands on the leaf's new views and its own placement and
+tree; its crossings read 3 ps below those of 5f71aba's top (+9.2 ps), and the -1.3 ps of runs/16
+did not come back.

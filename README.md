@@ -24,14 +24,16 @@ runs/17). Flat timing across the three levels now passes in every mode and corne
 +3.1 ps, hold +0.2 ps, crossings into the partitions +9.2 ps at FF; runs/17): its port budgets
 count from the top's own registers, as at sign-off, and the top's hold repair counts the 12 ps
 that the partitions' views leave out at their clock pins. `make signoff`
-from a clean clone of `830516b` (runs/17) signed off both partitions, the leaf for the first
-time through the two-part ECO stage, and was in the top's finishing stage when this file was
-written; that commit predates the top's hold change and flat timing's reference.
+from a clean clone of `830516b` (runs/17) built all three levels to GDS and signed off both
+partitions, the leaf for the first time through the two-part ECO stage; its top passed 27
+checks (+54.5 ps, +9.5 ps) and failed `record` (2.3% more cell area than that commit's
+runs/signoff.csv held), flat timing passed there too, and only the IR split failed among the
+project's own steps. That commit predates the top's hold change and flat timing's reference.
 RTL freeze is declared at `665d0a5` (below). The figures above come from the project's build:
 the top's finishing and ECO stages at `5f71aba` on its earlier stages of `d07d1e1` (the same
 code for them), the spine from `87b220c`, the leaf from `7e184f7`; runs/16 and runs/17 say
 which stage of which level ran at which commit. A clean clone of `2592612` passed
-`bash .ci/run` (8 passed, 0 failed); the commits after it change runs/ and this file only.
+`bash .ci/run` (8 passed, 0 failed); the commits after it change runs/, signoff/pending and this file only.
 
 ## Targets
 
@@ -82,7 +84,7 @@ Closed at the commit above:
   partitions, including hold repair, SLVT swap and a scripted ECO stage on the routed layout.
 - `make signoff` from a clean clone built every level to GDS (runs/14_clean_signoff.rst), and
   the partitions again in runs/16. The run of `830516b`
-  (runs/17) signed off both partitions (SIGNOFF PASS).
+  (runs/17) built all three levels to GDS and signed off both partitions (SIGNOFF PASS).
 - Flat timing across the hierarchy, every mode and corner, on the layouts of runs/17.
 - The project's own checks, each with a self-test that fails on a bad input: scan shift
   simulation (scripts/scan_shift.py), clock-pin slew at every corner and mode
@@ -94,9 +96,10 @@ Open (signoff/pending has each item with its figure):
 
 - `cre_top`: `power` and `ir` stop on the locked register-file power, which the top holds only
   inside its partitions, so the top is open and the IR split check cannot pass.
-- `make signoff` from a clean clone: the run of `830516b` (runs/17) had not reached the top's
-  sign-off when this file was written, and the top's hold change (`5f71aba`) and flat timing's
-  reference (`9cb1e7e`) came after it, so they have run only in the project's build.
+- `make signoff` from a clean clone: the run of `830516b` (runs/17) ended with the top's
+  `record` failed and its `power` and `ir` open, and the IR split failed; the top's hold change
+  (`5f71aba`) and flat timing's reference (`9cb1e7e`) came after it and have run only in the
+  project's build.
 - A database read back reads the top's hold 3.6 to 4.6 ps below the figure that the stage
   printed after its extraction in the same session (runs/17). Its eight worst paths all run from
   ingress ports into the ports' registers, whose budgets count from the register that the
