@@ -7,10 +7,12 @@
 # the script stops if any of them changed master, place or connection. At most 4% of the
 # first revision's instances may be added or resized, and setup must still be met.
 #
-# Two routed rounds, as in the first revision's ECO stage (flow/scripts/eco.tcl and
+# Three routed rounds, as in the first revision's ECO stage (flow/scripts/eco.tcl and
 # eco_final.tcl), whose procedures it calls unchanged: the data pins over the new slew limit
 # and the hold misses under the new uncertainty in the first, extraction, and what is left in
-# the second. Each writes a database: eco_1, and 6_final with its SPEF, DEF and netlist.
+# the second; after a second extraction, a third round puts repeaters on the long nets whose
+# pins still read near the limit (split_slow_nets). Each writes a database: eco_1, eco_2,
+# and 6_final with its SPEF, DEF and netlist.
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/checks.tcl
 source $::env(PROJECT_DIR)/flow/scripts/routed_eco.tcl
@@ -182,6 +184,76 @@ proc production_slvt_swap {frozen} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 
+# SLEW ON LONG WIRES
+# A data pin still over the limit once extracted sits at the far end of a long wire: in the
+# spine's second production run, six pins from 91.2 to 92.7 ps hung on two BUFx8 whose own
+# outputs read 42 and 45 ps, 25 and 61 um away (runs/18_top_ir_stand_in.rst), and
+# repair_design, which judges the estimate, left them (a trial third round inserted 4 buffers
+# on other nets). Each such net gets a repeater half-way between its driver and the slow pins,
+# driving those pins and every other load nearer to them than to the driver, so that each
+# half of the wire carries about a quarter of the slew that the whole did.
+proc split_slow_nets {pins} {
+  set block [ord::get_db_block]
+  set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set nets {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "ECO $::level slow port $name: no repeater, left to the last check"
+      continue
+    }
+    dict lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $name
+  }
+  set count 0
+  dict for {net_name names} $nets {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "ECO $::level net $net_name has no driving cell: no repeater, left to the last check"
+      continue
+    }
+    lassign [center [$driver getInst]] driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $names {
+      lassign [center [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set far_x [expr {$sum_x / [llength $names]}]
+    set far_y [expr {$sum_y / [llength $names]}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [center [$iterm getInst]] x y
+      if {hypot($x - $far_x, $y - $far_y) < hypot($x - $driver_x, $y - $driver_y)} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> vt]} {
+      set vt L
+    }
+    set x [expr {($driver_x + $far_x) / 2.0 / $micron}]
+    set y [expr {($driver_y + $far_y) / 2.0 / $micron}]
+    incr count
+    set buffer_name eco_slew_$count
+    while {[$block findInst $buffer_name] ne "NULL"} {
+      append buffer_name _
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -load_pins $loads -location [list $x $y] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    lappend ::eco_nets $net_name
+    puts [format "ECO %s net %s: repeater %s (BUFx4_ASAP7_75t_%s) at %.2f %.2f um for %d of its loads, %d of them slow" \
+      $::level $net_name $buffer_name $vt $x $y [llength $loads] [llength $names]]
+  }
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 # ROUND 1
 set slow [slow_pins $slew_trigger]
 puts "ECO $level round 1: [llength $slow] data pins over $slew_trigger ps"
@@ -214,6 +286,27 @@ hold_round eco_production_2 {
 } {cre_leaf 2 cre_spine 2 cre_top 5}
 filler_placement $::env(FILL_CELLS)
 global_connect
+write_stage eco_2
+set ::env(EXTRACT_STAGE) eco_2
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+read_production eco_2
+report_limits "after round 2, extracted"
+
+# ROUND 3
+# Repeaters on the nets whose pins still read within 3 ps of the limit once extracted; the
+# round runs only where there are some.
+set slow [slow_pins [expr {$slew_limit - 3.0}]]
+puts "ECO $level round 3: [llength $slow] data pins over [expr {$slew_limit - 3.0}] ps"
+if {[llength $slow]} {
+  open_kept_nets $slow
+  remove_fillers
+  hold_round eco_production_3 {
+    split_slow_nets $::slow
+  } {cre_leaf 2 cre_spine 2 cre_top 5}
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
 check_placement -verbose
 
 # CHANGE COUNT AND FROZEN CELLS
