@@ -112,6 +112,8 @@ The records:
 - ``18_top_ir_stand_in.rst``: the top's static IR drop measured by the project where
   ``signoff`` stops, the cause of the read-back hold gap, the first revision against the
   production limits, and the production ECO: the leaf signed off, the spine's first runs.
+- ``19_partition_mutants.rst``: directed cases for four of the partitions' surviving mutants,
+  and why the other three cannot be seen at the pins.
 
 ``signoff.csv`` holds the figures of each level's last whole run, written by ``signoff run
 --record`` (the spine's from the clean run with ``--only placement`` and ``--only size,routing``;

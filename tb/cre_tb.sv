@@ -44,6 +44,7 @@ module cre_tb;
   localparam int FLIT_SUMMED = 1;
   localparam int FLIT_DROPPED = 2;
   localparam int FLIT_CANCELLED = 3;
+  localparam int FLIT_HELD = 4;      // open, but for the round after its tag's next result
 
   // DATA STYLES
   localparam int STYLE_NORMAL = 0;
@@ -2347,9 +2348,11 @@ module cre_tb;
       end
       wait_quiet(300);
 
+      infinity_pairs();
       merge_sticky_rounds();
       left_shift_rounds();
       spine_cancel_rounds();
+      spine_subnormal_tails();
 
       // Every counter read back, then cleared
       check_counters("before the clears");
@@ -2401,6 +2404,40 @@ module cre_tb;
       $display("clear of OUTSIDE_MASK: address phase at core cycle %0d, done at %0d, %0d stream events",
                ahb_cmd_addr_core[clear_id], ahb_cmd_done_core[clear_id], last_stream - first_stream);
       check_counters("after a clear during events");
+    endtask
+
+    // Two infinities meet in a leaf's adder. Each lane gets one pair of equal signs (infinity) and
+    // one of opposite signs (NaN) over its two chunks, on every leaf.
+    task automatic infinity_pairs();
+      logic [7:0]   first_signs;
+      logic [7:0]   second_signs;
+      logic [127:0] first;
+      logic [127:0] second;
+      logic [15:0]  mask;
+      int           ports [4][2];
+
+      first_signs = 8'b1010_1010;
+      second_signs = 8'b1001_0110;
+      for (int k = 0; k < VALUES; k++) begin
+        first[16 * k +: 16] = {first_signs[k], 15'h7F80};
+        second[16 * k +: 16] = {second_signs[k], 15'h7F80};
+      end
+      for (int leaf = 0; leaf < 4; leaf++) begin
+        ports[leaf][0] = 4 * leaf + leaf;
+        ports[leaf][1] = 4 * leaf + (leaf + 2) % 4;
+        mask = (16'h0001 << ports[leaf][0]) | (16'h0001 << ports[leaf][1]);
+        tag_mask[64 + leaf] = mask;
+        void'(queue_write(12'(4 * (64 + leaf)), {16'd0, mask}, RESP_OKAY));
+      end
+      ahb_wait_all();
+
+      for (int leaf = 0; leaf < 4; leaf++) begin
+        send_data(ports[leaf][0], 64 + leaf, FATE_SUM, NO_COUNTER, first, 5'($urandom));
+        send_data(ports[leaf][1], 64 + leaf, FATE_SUM, NO_COUNTER, second, 5'($urandom));
+      end
+      for (int leaf = 0; leaf < 4; leaf++) begin
+        wait_result(64 + leaf, 1, 300);
+      end
     endtask
 
     // The spine merges a large partial with one 16 to 24 places below it. The smaller one has a bit
@@ -2597,6 +2634,52 @@ module cre_tb;
         end
         for (int i = 0; i < 4; i++) begin
           wait_result(104 + i, batch + 1, 300);
+        end
+      end
+    endtask
+
+    // A leaf adds a tiny value to x and another leaf sends -x, with x below exponent 15. The spine's
+    // near path then leaves only the tiny value, a subnormal whose leading bit lies 13 or 14 places
+    // under the significand's top, so the normalize shift must stop at the subnormal limit.
+    task automatic spine_subnormal_tails();
+      logic [127:0] data [4][3];
+      logic [15:0]  mask [4];
+      int           first [4];
+      int           second [4];
+      int           exponent;
+      int           place;
+      logic         sign;
+      logic [6:0]   mantissa;
+
+      for (int batch = 0; batch < 2; batch++) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int k = 0; k < VALUES; k++) begin
+            exponent = 8 + (4 * batch + i + k) % 7;
+            place = exponent - 141 - (batch + i + k) % 2;
+            if (place < -133) begin
+              place = -133;
+            end
+            sign = 1'($urandom);
+            mantissa = 7'($urandom_range(0, 126));
+            data[i][0][16 * k +: 16] = {sign, 8'(exponent), mantissa};
+            data[i][1][16 * k +: 16] = (place < -126) ? {sign, 8'd0, 7'd1 << (place + 133)} : {sign, 8'(place + 127), 7'd0};
+            data[i][2][16 * k +: 16] = {!sign, 8'(exponent), mantissa};
+          end
+          first[i] = i;
+          second[i] = (i + 1 + batch) % 4;
+          mask[i] = (16'h0003 << (4 * first[i])) | (16'h0004 << (4 * second[i]));
+          tag_mask[84 + i] = mask[i];
+          void'(queue_write(12'(4 * (84 + i)), {16'd0, mask[i]}, RESP_OKAY));
+        end
+        ahb_wait_all();
+
+        for (int i = 0; i < 4; i++) begin
+          send_data(4 * first[i], 84 + i, FATE_SUM, NO_COUNTER, data[i][0], 5'($urandom));
+          send_data(4 * first[i] + 1, 84 + i, FATE_SUM, NO_COUNTER, data[i][1], 5'($urandom));
+          send_data(4 * second[i] + 2, 84 + i, FATE_SUM, NO_COUNTER, data[i][2], 5'($urandom));
+        end
+        for (int i = 0; i < 4; i++) begin
+          wait_result(84 + i, batch + 1, 300);
         end
       end
     endtask
@@ -3294,9 +3377,80 @@ module cre_tb;
       wait_quiet(200);
     endtask
 
+    // Late partials meet a stream of results, which takes every done slot, so the drops' done
+    // messages queue up and the spine must stop taking partials at four. The late tags' results are
+    // held back until every partial has been dropped, and their next rounds then show that leaf 1
+    // got each done message.
+    task automatic late_partials_against_results();
+      int stream;
+      int results_before;
+      int spent;
+
+      stream = 16;
+      fill_consumer(4);
+      for (int t = 100; t < 100 + stream; t++) begin
+        tag_mask[t] = 16'h0001 << (8 + t % 8);
+        void'(queue_write(12'(4 * t), {16'd0, tag_mask[t]}, RESP_OKAY));
+      end
+      for (int t = 80; t < 88; t++) begin
+        tag_mask[t] = 16'h0001;
+        void'(queue_write(12'(4 * t), {16'd0, tag_mask[t]}, RESP_OKAY));
+      end
+      ahb_wait_all();
+      for (int t = 100; t < 100 + stream; t++) begin
+        send_round(t, tag_mask[t]);
+      end
+      wait_sent(400);
+      wait_cycles(40);
+      for (int t = 80; t < 88; t++) begin
+        send(0, t, FATE_SUM, NO_COUNTER);
+      end
+      wait_sent(200);
+      wait_cycles(40);
+
+      // Port 4 joins the late tags while their results wait
+      for (int t = 80; t < 88; t++) begin
+        tag_mask[t] = 16'h0011;
+        void'(queue_write(12'(4 * t), {16'd0, tag_mask[t]}, RESP_OKAY));
+      end
+      ahb_wait_all();
+
+      // The four held results and all but four of the stream return credits, so the whole stream
+      // leaves and the late tags' results stay
+      results_before = results_checked;
+      for (int t = 80; t < 88; t++) begin
+        send(4, t, FATE_DROP, CNT_DUPLICATE);
+      end
+      consumer_stall = 1'b0;
+      spent = 0;
+      while (results_checked < results_before + stream - CONSUMER_DEPTH && spent < 300) begin
+        @(core_tick);
+        spent++;
+      end
+      consumer_stall = 1'b1;
+      wait_sent(300);
+      wait_cycles(60);
+      if (results_checked != results_before + stream) begin
+        fail($sformatf("%0d results in the stream, %0d planned", results_checked - results_before, stream));
+      end
+
+      consumer_stall = 1'b0;
+      for (int t = 80; t < 88; t++) begin
+        wait_result(t, 1, 300);
+      end
+      for (int t = 80; t < 88; t++) begin
+        send_round(t, 16'h0011);
+      end
+      for (int t = 80; t < 88; t++) begin
+        wait_result(t, 2, 300);
+      end
+      wait_quiet(200);
+    endtask
+
     task automatic run_model_cases();
       int results_before;
       int held;
+      int held_id;
 
       power_on();
       consumer_drain_percent = 100;
@@ -3447,6 +3601,32 @@ module cre_tb;
       results_before = result_count[95];
       send(0, 95, FATE_SUM, NO_COUNTER);
       wait_result(95, results_before + 1, 300);
+
+      // A port of another leaf added while the result waits, and that leaf's round still open when
+      // the result leaves. The done message goes only to the merged leaf, so the open round keeps
+      // its first contribution and closes with the second.
+      fill_consumer(4);
+      write_mask(97, 16'h0001);
+      send(0, 97, FATE_SUM, NO_COUNTER);
+      wait_sent(200);
+      wait_cycles(40);
+      write_mask(97, 16'h3000);
+      send(12, 97, FATE_SUM, NO_COUNTER);
+      wait_sent(200);
+      held_id = last_sent_id[12];
+      flit_state[held_id] = FLIT_HELD;
+      live_sum--;
+      wait_cycles(20);
+      consumer_stall = 1'b0;
+      wait_result(97, 1, 300);
+      flit_state[held_id] = FLIT_LIVE;
+      live_sum++;
+      wait_cycles(10);
+      send(13, 97, FATE_SUM, NO_COUNTER);
+      wait_result(97, 2, 300);
+      wait_quiet(200);
+
+      late_partials_against_results();
 
       wait_quiet(300);
       wait_consumer_empty(200);
