@@ -26,10 +26,12 @@ set ::partition_hold_extra [expr {12.0 + 10.0 - 5.0}]
 set block_limit_percent 4.0
 set slew_limit 90.0
 # repair_design aims data_margin / 1.2 percent under the slew limit (eco_procs.tcl): 10% in
-# the leaf and the top. In the spine's first production run that margin gave 439 buffers and
+# the leaf. In the spine's first production run that margin gave 439 buffers and
 # 105 resized cells in its first round, most of them in the merge unit, took setup from +3.1
 # to -25.6 ps, and the router left 253 violations around them; the spine aims 3.3% under.
-set ::data_margin [dict get {cre_leaf 12.0 cre_spine 4.0 cre_top 12.0} $level]
+# So does the top: at 10% its first round inserted 660 buffers on 437 nets, and its trial
+# ended at 4.31% of its instances changed, over the 4% allowed (runs/20_production_revision.rst).
+set ::data_margin [dict get {cre_leaf 12.0 cre_spine 4.0 cre_top 4.0} $level]
 set slew_trigger [expr {$slew_limit - 5.0}]
 
 # The constraints are read again once the SPEF is in, so that the port budgets count from
@@ -191,45 +193,59 @@ proc production_slvt_swap {frozen} {
 # repair_design, which judges the estimate, left them (a trial third round inserted 4 buffers
 # on other nets). Each such net gets a repeater half-way between its driver and the slow pins,
 # driving those pins and every other load nearer to them than to the driver, so that each
-# half of the wire carries about a quarter of the slew that the whole did.
+# half of the wire carries about a quarter of the slew that the whole did. An output port
+# counts as a load, and its net keeps the port's name.
 proc split_slow_nets {pins} {
   set block [ord::get_db_block]
   set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   set nets {}
   foreach name $pins {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      puts "ECO $::level slow port $name: no repeater, left to the last check"
-      continue
+    if {$pin ne ""} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set place [center [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]]
+    } else {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+        puts "ECO $::level slow pin $name is no output port or cell pin: no repeater, left to the last check"
+        continue
+      }
+      set net [$bterm getNet]
+      set place [center [$bterm getBBox]]
     }
-    dict lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $name
+    dict lappend nets [$net getName] $place
   }
   set count 0
-  dict for {net_name names} $nets {
+  dict for {net_name places} $nets {
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       puts "ECO $::level net $net_name has no driving cell: no repeater, left to the last check"
       continue
     }
-    lassign [center [$driver getInst]] driver_x driver_y
+    lassign [center [[$driver getInst] getBBox]] driver_x driver_y
     set sum_x 0.0
     set sum_y 0.0
-    foreach name $names {
-      lassign [center [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    foreach place $places {
+      set sum_x [expr {$sum_x + [lindex $place 0]}]
+      set sum_y [expr {$sum_y + [lindex $place 1]}]
     }
-    set far_x [expr {$sum_x / [llength $names]}]
-    set far_y [expr {$sum_y / [llength $names]}]
+    set far_x [expr {$sum_x / [llength $places]}]
+    set far_y [expr {$sum_y / [llength $places]}]
     set loads {}
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver} {
         continue
       }
-      lassign [center [$iterm getInst]] x y
+      lassign [center [[$iterm getInst] getBBox]] x y
       if {hypot($x - $far_x, $y - $far_y) < hypot($x - $driver_x, $y - $driver_y)} {
         lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [center [$bterm getBBox]] x y
+      if {[$bterm getIoType] eq "OUTPUT" && hypot($x - $far_x, $y - $far_y) < hypot($x - $driver_x, $y - $driver_y)} {
+        lappend loads [get_ports [$bterm getName]]
       }
     }
     if {![regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> vt]} {
@@ -239,18 +255,14 @@ proc split_slow_nets {pins} {
     set y [expr {($driver_y + $far_y) / 2.0 / $micron}]
     incr count
     set buffer_name eco_slew_$count
-    while {[$block findInst $buffer_name] ne "NULL"} {
-      append buffer_name _
-    }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -load_pins $loads -location [list $x $y] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -load_pins $loads -location [list $x $y] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
     lappend ::eco_nets $net_name
     puts [format "ECO %s net %s: repeater %s (BUFx4_ASAP7_75t_%s) at %.2f %.2f um for %d of its loads, %d of them slow" \
-      $::level $net_name $buffer_name $vt $x $y [llength $loads] [llength $names]]
+      $::level $net_name [get_full_name $buffer] $vt $x $y [llength $loads] [llength $places]]
   }
 }
-proc center {inst} {
-  set box [$inst getBBox]
+proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
