@@ -987,10 +987,14 @@ build/production/LEVEL (``make production-LEVEL``, eco/eco.mk):
   uncertainty and a data transition limit of 90 ps; the clock limit stays 70 ps.
 - eco/production.tcl works on a copy of the first revision's routed database and extraction
   (5_9_start in the production folder). It marks the clock nets dont_touch and bars register
-  cells from resizing, then runs two routed rounds with the first revision's ECO procedures
-  (flow/scripts/routed_eco.tcl): data pins over 85 ps get the slew repair, and hold misses
-  under the new uncertainty the hold repair, both in the first round; after extraction, what is
-  left, with an SLVT swap where setup misses, in the second. At the top the partitions' clock
+  cells from resizing, then runs three routed rounds with the first revision's ECO procedures
+  (flow/scripts/routed_eco.tcl). In the first, data pins over 85 ps get the slew repair and
+  hold misses under the new uncertainty the hold repair. After extraction, the second repairs
+  what is left, with an SLVT swap where setup misses. After a second extraction, each net with
+  a pin still over 87 ps gets a repeater half-way between its driver and its slow pins, since
+  the slew repair judges the router's estimate and leaves long extracted wires as they are.
+  The slew repair aims 10% under the limit in the leaf and 3.3% in the spine and the top, where
+  10% added too many buffers for the 4%. At the top the partitions' clock
   pins carry the views' 12 ps on top of the 10 ps. The script counts added and resized
   instances against the 4% and stops if a register, macro or clock cell changed master, place
   or clock connection.

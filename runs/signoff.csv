@@ -48,6 +48,23 @@ cre_spine,setup_slack_ns,0.000297
 cre_spine,synth_cells,30703
 cre_spine,timed_endpoints,35256
 cre_spine,wire_length_um,262865
+cre_spine_production,bench_idle_latency_cycles,22
+cre_spine_production,bench_ingress_flits_per_kcycle,2000
+cre_spine_production,bench_workload_end_ns,3321
+cre_spine_production,bench_workload_start_ns,1321
+cre_spine_production,cell_area_um2,5074.79
+cre_spine_production,core_area_um2,10221.9
+cre_spine_production,die_area_um2,10418.3
+cre_spine_production,eco_changed_percent,1.68414
+cre_spine_production,excepted_endpoints,0
+cre_spine_production,exceptions,1
+cre_spine_production,hold_slack_ns,0.00204
+cre_spine_production,period_ns,1
+cre_spine_production,power_mw,46.6175
+cre_spine_production,setup_slack_ns,0.00273
+cre_spine_production,synth_cells,30703
+cre_spine_production,timed_endpoints,35256
+cre_spine_production,wire_length_um,262372
 cre_top,bench_idle_latency_cycles,22
 cre_top,bench_ingress_flits_per_kcycle,2000
 cre_top,bench_workload_end_ns,3321
