@@ -88,3 +88,16 @@ $(ECO_BUILD)/cre_top/6_final.gds: $(ECO_BUILD)/cre_top/6_final.odb $(ECO_TOP_GDS
 		ADDITIONAL_LEFS="$(ECO_TOP_LEFS)" do-gds > $(ECO_BUILD)/cre_top/logs/6_gds.log 2>&1 || \
 		{ tail -20 $(ECO_BUILD)/cre_top/logs/6_gds.log ; false ; }
 	cp $(ECO_BUILD)/cre_top/orfs/results/asap7/cre_top/base/6_final.gds $@
+
+# The routed production level, with its wires: runs/img/LEVEL_production.png.
+ECO_IMAGE_LEFS_cre_leaf := $(FLOW_KIT_LEFS)
+ECO_IMAGE_LEFS_cre_spine := $(FLOW_KIT_LEFS)
+ECO_IMAGE_LEFS_cre_top := $(FLOW_KIT_LEFS) $(foreach level,$(FLOW_PARTITIONS),$(ECO_BUILD)/$(level)/views/$(level).lef)
+
+image-production-%: $(ECO_BUILD)/%/6_final.odb
+	mkdir -p $(FLOW_ROOT)/runs/img
+	klayout -zz -rd src=$(ECO_BUILD)/$*/6_final.def -rd out=$(FLOW_ROOT)/runs/img/$*_production.png -rd routed=1 \
+		-rd lefs=$(subst $(flow_space),$(flow_comma),$(strip $(ECO_IMAGE_LEFS_$*))) \
+		-rd width=$(word 1,$(FLOW_IMAGE_SIZE_$*)) -rd height=$(word 2,$(FLOW_IMAGE_SIZE_$*)) \
+		-r $(FLOW_STAGES)/image.py
+	test -f $(FLOW_ROOT)/runs/img/$*_production.png

@@ -114,10 +114,16 @@ The records:
   production limits, and the production ECO: the leaf signed off, the spine's first runs.
 - ``19_partition_mutants.rst``: directed cases for four of the partitions' surviving mutants,
   and why the other three cannot be seen at the pins.
+- ``20_production_revision.rst``: the production ECO's third round on long wires, the top's
+  change count, and the production revision of every level: both partitions signed off, the
+  top open only on the tool items.
 
 ``signoff.csv`` holds the figures of each level's last whole run, written by ``signoff run
 --record`` (the spine's from the clean run with ``--only placement`` and ``--only size,routing``;
-the top's from its run of runs/17), and ``signoff/`` the verdict of each level's last whole run.
+the top's from its run of runs/17; the production levels' from runs/20), and ``signoff/`` the
+verdict of each level's last whole run.
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
-files and partitions blue, pins red and the monitor keep-out orange.
+files and partitions blue, pins red and the monitor keep-out orange; ``cre_top_final.png``
+and ``cre_top_production.png`` show the routed top of each revision, with its wires
+(``make image-final-cre_top``, ``make image-production-cre_top``).

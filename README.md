@@ -8,45 +8,45 @@ participation masks and reads the error counters. The block is built for ASAP7 a
 clock: four `cre_leaf` copies and one `cre_spine`, each with five `fakeregfile_128x64` macros,
 under `cre_top`.
 
-![Routed top level](runs/img/cre_top_final.png)
+![Routed production top level](runs/img/cre_top_production.png)
 
-The picture is the routed top of runs/17_clean_signoff.rst: leaves
+The picture is the routed top of the production revision (runs/20_production_revision.rst): leaves
 0 and 1, the spine and the mirrored leaves 2 and 3 in one row, the monitor keep-out under the
 spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
-**Status: not signed off.** `cre_leaf` and `cre_spine` give SIGNOFF PASS (leaf +23.5 ps setup,
-+2.8 ps hold; spine +3.1 ps, +0.2 ps, port skew 37.9 ps against 50; runs/signoff/*.txt).
-The production revision (eco/, doc/plan.rst): `cre_leaf_production` gives SIGNOFF PASS
-(runs/signoff/cre_leaf_production.txt); the spine's fails only on six data pins over 90 ps
-(up to 92.65 ps), and the top's has not run (runs/18).
-`cre_top` passes every check it can run, 27 of them, `levels`, `slack` (+58.8 ps, +9.0 ps),
-`clocks`, `drc` and `lvs` among them, and is open only on `power` and `ir`, which stop on a
-locked entry that the top cannot serve (`tool:` rows; runs/signoff/cre_top.txt, tried again in
-runs/18). In their place the project measures the top's static IR drop itself
-(scripts/check_top_ir.py, openroad's analyze_power_grid with the partitions at their signed-off
-power): 2.39% at worst against 2.5%, so the IR split between the levels passes (2.76% of 3%);
-that is the project's figure, not a sign-off one (runs/18). Flat timing across the three
-levels now passes in every mode and corner (setup
-+3.1 ps, hold +0.2 ps, crossings into the partitions +9.2 ps at FF; runs/17): its port budgets
-count from the top's own registers, as at sign-off, and the top's hold repair counts the 12 ps
-that the partitions' views leave out at their clock pins. `make signoff`
-from a clean clone of `830516b` (runs/17) built all three levels to GDS and signed off both
-partitions, the leaf for the first time through the two-part ECO stage; its top passed 27
-checks (+54.5 ps, +9.5 ps) and failed `record` (2.3% more cell area than that commit's
-runs/signoff.csv held), flat timing passed there too, and only the IR split failed among the
-project's own steps. That commit predates the top's hold change and flat timing's reference.
-A clean clone of `5c985d1` (runs/18) signed the leaf off again, but its spine, whose layout
-came out different from the repair after global route on, missed hold by 0.024 ps at one
-scan-shift endpoint, and its top did not end within the session.
+**Status: not signed off.** Both revisions of both partitions give SIGNOFF PASS: the first
+revision's `cre_leaf` (+23.5 ps setup, +2.8 ps hold) and `cre_spine` (+3.1 ps, +0.2 ps, port
+skew 37.9 ps against 50), and the production revision's `cre_leaf_production` (+6.9 ps,
++1.5 ps at 10 ps of hold uncertainty, 2.25% of instances changed) and `cre_spine_production`
+(+2.7 ps, +2.0 ps, 1.68%, no data pin over 90 ps; runs/signoff/*.txt, runs/20). Both tops,
+`cre_top` and `cre_top_production`, pass every check that they can run (`levels`, `slack`,
+`clocks`, `frozen`, `drc` and `lvs` among them) and are open only on `power` and `ir`, which
+stop on a locked entry that a top cannot serve (`tool:` rows; runs/signoff/cre_top.txt,
+runs/signoff/cre_top_production.txt, tried again with `signoff` 1.6d in runs/20). In their
+place the project measures the top's static IR drop itself (scripts/check_top_ir.py,
+openroad's analyze_power_grid with the partitions at their signed-off power): 2.39% at worst
+against 2.5%, so the IR split between the levels passes (2.76% of 3%); that is the project's
+figure, not a sign-off one (runs/18, runs/20). Flat timing across the three levels passes in
+every mode and corner, in the first revision (setup +3.1 ps, hold +0.2 ps; runs/17) and in the
+production revision (+2.7 ps, +1.5 ps at 10 ps; runs/20).
+
+`make signoff` from a clean clone of `830516b` (runs/17) built all three levels to GDS and
+signed off both partitions; its top passed 27 checks and failed `record`, and only the IR
+split failed among the project's own steps. That commit predates the top's hold change and
+flat timing's reference. A clean clone of `5c985d1` (runs/18) signed the leaf off again, but
+its spine, whose layout came out different from the repair after global route on, missed hold
+by 0.024 ps at one scan-shift endpoint, and its top did not end within the session.
+`make signoff-production` has not run as a whole: the production revision of every level ran
+by hand with its commands (runs/20).
+
 RTL freeze is declared at `665d0a5` (below). The figures above come from the project's build:
-the top's finishing and ECO stages at `5f71aba` on its earlier stages of `d07d1e1` (the same
-code for them), the spine from `87b220c`, the leaf from `7e184f7`; runs/16 and runs/17 say
-which stage of which level ran at which commit. A clean clone of `174c6da` passed
-`bash .ci/run` (9 passed, 0 failed, with an empty HOME); the commits after it change runs/,
-signoff/pending and this file only. The production revision's leaf and spine come from the
-leaf of `7e184f7` and the spine of `87b220c` in the project's build, by the script of
-`174c6da` (runs/18).
+the first revision's top at `5f71aba` on its earlier stages of `d07d1e1` (the same code for
+them), the spine from `87b220c`, the leaf from `7e184f7` (runs/16 and runs/17 say which stage
+ran at which commit); the production revision from those by the script of `8d3069f` (the
+spine's by that of `aa488de`, whose rounds act the same on it), signed off at `59b4cb4` and
+after with the testbench of runs/19. A clean clone of `59b4cb4` passed `bash .ci/run` (9
+passed, 0 failed) with an empty HOME and a bare PATH.
 
 ## Targets
 
@@ -64,9 +64,9 @@ leaf of `7e184f7` and the spine of `87b220c` in the project's build, by the scri
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level | runs/signoff/*.txt |
-| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.374% (runs/16, signoff); top not measured by signoff (it stops on the locked register-file power), 2.39% VDD by the project's stand-in, worst of two contact models (runs/18); split 2.76% | runs/signoff/*.txt, runs/18_top_ir_stand_in.rst, signoff/pending |
-| Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree: leaf 3.2%, spine 2.9% (runs/11); final layouts, scripts/check_layout.py: leaf 3.39%, spine 5.21% (top 17.55%, no cap); after the production ECO: leaf 4.09%, spine not yet (runs/18) | runs/11_partition_signoff.rst, runs/17_clean_signoff.rst, runs/18_top_ir_stand_in.rst |
-| Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | leaf: SIGNOFF PASS of its production configuration (+6.9 ps setup, +1.5 ps hold at 10 ps, no data pin over 90 ps, 2.25% of instances added or resized, clock tree, registers and macros unchanged; hold buffers 4.09% of cell area); spine: 28 checks of its production configuration pass (+2.2 ps setup, +1.9 ps hold, 1.66% of instances, routing and drc clean), `electrical` fails on six data pins up to 92.65 ps (runs/18); top: not run (needs the spine's views) | runs/18_top_ir_stand_in.rst, signoff/pending |
+| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.374% (runs/16, signoff); top not measured by signoff (it stops on the locked register-file power), 2.39% VDD by the project's stand-in, worst of two contact models (runs/18); split 2.76%. Production revision: partitions 0.366% and 0.374% (signoff), top's stand-in 2.39%, split 2.76% (runs/20) | runs/signoff/*.txt, runs/18_top_ir_stand_in.rst, runs/20_production_revision.rst, signoff/pending |
+| Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree: leaf 3.2%, spine 2.9% (runs/11); first revision's final layouts: leaf 3.39%, spine 5.21% (runs/17); after the production ECO: leaf 4.09%, spine 5.39% (top 17.42%, no cap; scripts/check_layout.py, runs/20) | runs/11_partition_signoff.rst, runs/17_clean_signoff.rst, runs/20_production_revision.rst |
+| Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +6.9 ps setup, +1.5 ps hold, 2.25% of instances added or resized; spine +2.7 ps, +2.0 ps, 1.68%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`). Top: 28 checks pass, +58.7 ps, +4.9 ps, 2.49%, open on `power` and `ir` (tool). Flat timing of the three production layouts +2.7 ps, +1.5 ps (runs/20) | runs/20_production_revision.rst, runs/signoff/*_production.txt, signoff/pending |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
 
 ## RTL freeze
@@ -98,7 +98,12 @@ Closed at the commit above:
 - `make signoff` from a clean clone built every level to GDS (runs/14_clean_signoff.rst), and
   the partitions again in runs/16. The run of `830516b`
   (runs/17) built all three levels to GDS and signed off both partitions (SIGNOFF PASS).
-- Flat timing across the hierarchy, every mode and corner, on the layouts of runs/17.
+- Flat timing across the hierarchy, every mode and corner, on the layouts of runs/17 and on
+  the production layouts (runs/20).
+- The production revision (the ECO to 10 ps of hold uncertainty and 90 ps of data slew,
+  eco/production.tcl) of both partitions through every check of `signoff run` with their
+  production configurations, and of the top through every check but `power` and `ir`
+  (runs/20); the partitions' testbench answers four more surviving mutants (runs/19).
 - The project's own checks, each with a self-test that fails on a bad input: scan shift
   simulation (scripts/scan_shift.py), clock-pin slew at every corner and mode
   (scripts/check_clock_slew.py), SLVT share, hold-buffer share, utilization and channels (scripts/check_layout.py),
@@ -108,26 +113,28 @@ Closed at the commit above:
 
 Open (signoff/pending has each item with its figure):
 
-- `cre_top`: `power` and `ir` stop on the locked register-file power, which the top holds only
-  inside its partitions, so the top is open. The project's stand-in for the top's IR drop
-  passes (runs/18), and the IR split passes on it; neither is a sign-off figure.
+- `cre_top` and `cre_top_production`: `power` and `ir` stop on the locked register-file power,
+  which a top holds only inside its partitions, so both tops are open. The project's stand-in
+  for the top's IR drop passes on both (runs/18, runs/20), and the IR split passes on it;
+  neither is a sign-off figure.
 - `make signoff` from a clean clone: the run of `830516b` (runs/17) ended with the top's
   `record` failed and its `power` and `ir` open, and the IR split failed; the top's hold change
   (`5f71aba`) and flat timing's reference (`9cb1e7e`) came after it and have run only in the
-  project's build.
-- A database read back reads the top's hold 3.6 to 4.6 ps below `signoff`, because the flow
-  reads the constraints before the SPEF, so the port budgets count from a reference register
-  picked without parasitics; read in the other order, the top reads +9.05 ps, as `signoff`
-  (+9.0 ps; runs/18). The flow's stages still read in the first order.
-- The production revision (the ECO to 10 ps of hold uncertainty and 90 ps of data slew): the
-  leaf's production revision gives SIGNOFF PASS (runs/18); the spine's passes 28 checks and
-  fails `electrical` on six data pins in the merge unit, up to 92.65 ps against 90 ps; the
-  top's has not run, since it reads the spine's views; `make signoff-production` has not run
-  as a whole.
+  project's build. `make signoff-production` has not run as a whole (runs/20).
+- The production spine's own layout check fails on 170 markers that the detailed router
+  reports after each production round, though `signoff`'s routing, drc (six window draws) and
+  lvs pass on it; their cause is not found (runs/20).
+- A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
+  because the flow reads the constraints before the SPEF, so the port budgets count from a
+  reference register picked without parasitics; read in the other order, the top reads
+  +9.05 ps, as `signoff` (+9.0 ps; runs/18). The flow's stages still read in the first order;
+  the production script reads in the second.
 - The spine's layout does not repeat exactly: a clean clone of `5c985d1` (runs/18) gave a spine
   that misses hold by 0.024 ps at one scan-shift endpoint at FF, where runs/17's passed by
   0.2 ps, after the repair following global route placed the same buffers differently. Its
   hold after the ECO stage keeps too little margin for that.
+- Three partition mutants and three top mutants survive, each with the reason that no test at
+  the pins shows it (runs/09, runs/19).
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
 - The locked cell counts are twice the specification's estimates, and the project keeps the
   estimates as its own measure.
