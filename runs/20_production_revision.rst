@@ -146,8 +146,15 @@ against VDD on M3), is one that the first round's ``repair_design`` split. ``sig
 ``drc`` pass on the same layout; ``drc`` judges 36 of the spine's 108 windows a run, and five
 more runs with ``--seed 1`` to ``--seed 5`` (``--only drc``) passed too. The trial round of
 the section above, started from the written database of runs/18, reported no marker at all.
-We have not found why the router reports them in the production session, so the item stays
-open (``spine_router_markers`` in signoff/pending).
+Two of the markers were traced in the written 6_final.def. The four shorts between VDD and
+``u_egress/net8595`` on M3 sit on the left 3 nm of VDD's M3 via pads at x 65.679 um, where an
+M3 wire of the net at x 65.673 um would run, but the net holds no M3 wire there (its M3 lies
+at x 65.565, 65.637, 65.745 and 65.853 um). The short between ``fwd_data_q[77]`` and
+``clknet_leaf_37_core_clk_regs`` on M2 at x 17.698 to 17.744 um, y 112.005 um lies on no M2
+shape of either net. So at least these markers name wiring that the written layout does not
+hold, which fits ``signoff``'s clean ``routing`` and ``lvs``. We have not found why the router
+reports them in the production session, and scripts/check_layout.py, which reads its report,
+still fails, so the item stays open (``spine_router_markers`` in signoff/pending).
 
 The top
 -------
