@@ -45,8 +45,9 @@ the first revision's top at `5f71aba` on its earlier stages of `d07d1e1` (the sa
 them), the spine from `87b220c`, the leaf from `7e184f7` (runs/16 and runs/17 say which stage
 ran at which commit); the production revision from those by the script of `8d3069f` (the
 spine's by that of `aa488de`, whose rounds act the same on it), signed off at `59b4cb4` and
-after with the testbench of runs/19. A clean clone of `59b4cb4` passed `bash .ci/run` (9
-passed, 0 failed) with an empty HOME and a bare PATH.
+after with the testbench of runs/19. A clean clone of `2252174` passed `bash .ci/run` (9
+passed, 0 failed) with an empty HOME and a bare PATH; the commits after it change runs/,
+signoff/pending and this file only.
 
 ## Targets
 
@@ -58,7 +59,7 @@ passed, 0 failed) with an empty HOME and a bare PATH.
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
-| Max transition, data | 120 ps | leaf passes (worst 107.2 ps), spine passes (worst 119.8 ps at `res_tag[6]`, runs/16; 17 pins over, worst 167.1 ps, before the ECO stage), top passes (worst 117.0 ps at `scan_out[20]`; 2 pins over, worst 122.5 ps, in the clean run) | runs/signoff/*.txt, runs/15_eco_stage.rst |
+| Max transition, data | 120 ps, 90 ps after the ECO | leaf passes (worst 107.2 ps), spine passes (worst 119.8 ps at `res_tag[6]`, runs/16; 17 pins over, worst 167.1 ps, before the ECO stage), top passes (worst 117.0 ps at `scan_out[20]`; 2 pins over, worst 122.5 ps, in the clean run); production revision: no data pin over 90 ps at any level (`electrical`, runs/20) | runs/signoff/*.txt, runs/15_eco_stage.rst, runs/20_production_revision.rst |
 | Max transition, clock | 70 ps at every corner and mode | own script: leaf passes (worst 51.8 ps at SS), spine passes (worst 62.3 ps, runs/16; 143.0 ps before the ECO stage), top passes (worst 54.7 ps at SS, runs/17) | runs/15_eco_stage.rst, runs/17_clean_signoff.rst |
 | SLVT share of cells | at most 35% | leaf 24.9%, spine 19.0% (runs/16), top 5.3% of standard cells (final layouts, runs/17) | scripts/check_layout.py, runs/15 to runs/17 |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
