@@ -152,9 +152,15 @@ M3 wire of the net at x 65.673 um would run, but the net holds no M3 wire there 
 at x 65.565, 65.637, 65.745 and 65.853 um). The short between ``fwd_data_q[77]`` and
 ``clknet_leaf_37_core_clk_regs`` on M2 at x 17.698 to 17.744 um, y 112.005 um lies on no M2
 shape of either net. So at least these markers name wiring that the written layout does not
-hold, which fits ``signoff``'s clean ``routing`` and ``lvs``. We have not found why the router
-reports them in the production session, and scripts/check_layout.py, which reads its report,
-still fails, so the item stays open (``spine_router_markers`` in signoff/pending).
+hold, which fits ``signoff``'s clean ``routing`` and ``lvs``. A trial outside the repository
+loaded the written database in a fresh session, took the wires off the 141 nets that the
+markers name and routed them again (``global_route -start_incremental``, ``detailed_route``):
+the router ended with no marker. So the markers belong to the production session's router, not
+to the written wiring, as far as we traced them. We have not found their cause, and
+scripts/check_layout.py, which reads the session's report, still fails, so the item stays open
+(``spine_router_markers`` in signoff/pending). The next step is that route of the marker nets
+in a fresh session as the script's last stage, followed by extraction and the spine's and the
+top's views and sign-off again.
 
 The top
 -------

@@ -124,7 +124,9 @@ Open (signoff/pending has each item with its figure):
   project's build. `make signoff-production` has not run as a whole (runs/20).
 - The production spine's own layout check fails on 170 markers that the detailed router
   reports after each production round, though `signoff`'s routing, drc (six window draws) and
-  lvs pass on it; their cause is not found (runs/20).
+  lvs pass on it. The two that we traced name wiring that the written layout does not hold,
+  and a fresh session that routed their 141 nets again ended with none; their cause is not
+  found (runs/20).
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
   because the flow reads the constraints before the SPEF, so the port budgets count from a
   reference register picked without parasitics; read in the other order, the top reads
