@@ -229,7 +229,11 @@ stand-in (scripts/check_top_ir.py, with the production partitions' signed-off po
     SIGNOFF FAIL cre_top_production (not signed off): 28 passed; failed: power, ir; not applicable: antenna, rebuilt, faults, record
 
 The rows ``cre_top_production:power`` and ``cre_top_production:ir`` (``tool:``) went into
-signoff/pending after this run. scripts/check_ir_split.py on the production reports, with the
+signoff/pending after this run, and the same command run again gave the same figures and::
+
+    SIGNOFF OPEN cre_top_production (not signed off): 28 passed; open: power, ir; not applicable: antenna, rebuilt, faults, record
+
+(runs/signoff/cre_top_production.txt). scripts/check_ir_split.py on the production reports, with the
 top's stand-in, passed (VDD 0.3739% + 2.3857% = 2.7596%, VSS 0.3660% + 2.0429% = 2.4089%, of
 3%).
 

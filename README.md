@@ -20,7 +20,7 @@ revision's `cre_leaf` (+23.5 ps setup, +2.8 ps hold) and `cre_spine` (+3.1 ps, +
 skew 37.9 ps against 50), and the production revision's `cre_leaf_production` (+6.9 ps,
 +1.5 ps at 10 ps of hold uncertainty, 2.25% of instances changed) and `cre_spine_production`
 (+2.7 ps, +2.0 ps, 1.68%, no data pin over 90 ps; runs/signoff/*.txt, runs/20). Both tops,
-`cre_top` and `cre_top_production`, pass every check that they can run (`levels`, `slack`,
+`cre_top` and `cre_top_production`, give SIGNOFF OPEN: they pass every check that they can run (`levels`, `slack`,
 `clocks`, `frozen`, `drc` and `lvs` among them) and are open only on `power` and `ir`, which
 stop on a locked entry that a top cannot serve (`tool:` rows; runs/signoff/cre_top.txt,
 runs/signoff/cre_top_production.txt, tried again with `signoff` 1.6d in runs/20). In their
