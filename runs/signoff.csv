@@ -58,13 +58,13 @@ cre_spine_production,die_area_um2,10418.3
 cre_spine_production,eco_changed_percent,1.68414
 cre_spine_production,excepted_endpoints,0
 cre_spine_production,exceptions,1
-cre_spine_production,hold_slack_ns,0.00204
+cre_spine_production,hold_slack_ns,0.002022
 cre_spine_production,period_ns,1
-cre_spine_production,power_mw,46.6175
-cre_spine_production,setup_slack_ns,0.00273
+cre_spine_production,power_mw,46.6174
+cre_spine_production,setup_slack_ns,0.002728
 cre_spine_production,synth_cells,30703
 cre_spine_production,timed_endpoints,35256
-cre_spine_production,wire_length_um,262372
+cre_spine_production,wire_length_um,262370
 cre_top,bench_idle_latency_cycles,22
 cre_top,bench_ingress_flits_per_kcycle,2000
 cre_top,bench_workload_end_ns,3321

@@ -1,0 +1,57 @@
+# PRODUCTION ECO, LAST STAGE: THE ROUTER'S MARKERS ROUTED AGAIN IN A SESSION OF THEIR OWN
+# Each routed round of eco/production.tcl ends with the router's report of what it left,
+# reports/route_violations.rpt, which scripts/check_layout.py fails on. On the production
+# spine the three rounds each left the same 170 markers, and routing their nets again in the
+# same session left them again, while sign-off's routing, drc and lvs checks passed on the
+# written layout and two of the markers that were traced named wiring that the written DEF
+# does not hold there. A session that loaded the written database and routed the 141 named
+# signal nets again ended with none (runs/20_production_revision.rst). So this stage loads the
+# written 6_final in a session of its own, takes the wires off the signal nets that the report
+# names, routes them again, puts the router's new report in its place, and writes the
+# database and DEF again and extracts them. The netlist does not change. A level whose
+# report holds no marker goes through unchanged.
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/scripts/routed_eco.tcl
+source $::env(PROJECT_DIR)/flow/scripts/eco_procs.tcl
+
+set ::clock_tree_built 1
+load_database 6_final.odb
+set block [ord::get_db_block]
+set report $level_dir/reports
+lassign [drc_report $report/route_violations.rpt] count nets
+puts "ECO $level reroute: $count markers in reports/route_violations.rpt, [llength $nets] signal nets named"
+
+if {$count > 0 && [llength $nets]} {
+  file copy -force $report/route_violations.rpt $report/production_violations.rpt
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report/reroute_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "nets are left unrouted after the reroute"
+  }
+  lassign [drc_report $report/reroute_drc.rpt] count nets
+  file copy -force $report/reroute_drc.rpt $report/route_violations.rpt
+  puts "ECO $level reroute: $count markers left (reports/route_violations.rpt)"
+
+  write_stage 6_final
+  set ::env(EXTRACT_STAGE) 6_final
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  # As in eco/production.tcl: the constraints are read again once the SPEF is in.
+  read_extraction 6_final
+  read_constraints
+  set_propagated_clock [all_clocks]
+  puts [format "ECO %s reroute, extracted setup_wns_ps %.1f hold_wns_ps %.1f" $level \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report/production_setup_slow.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report/production_hold_fast.rpt
+} elseif {$count > 0} {
+  puts "ECO $level reroute: the markers name no signal net, nothing to route again"
+}
+puts "ECO $level reroute done"
