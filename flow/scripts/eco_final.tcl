@@ -45,9 +45,9 @@ check_placement -verbose
 
 report_cell_count final
 
-# VIEWS
-# The database and DEF are written before extraction, which drops the router's patches.
-write_stage 6_final
+# VIEWS AND EXTRACTION
+# The database and DEF are written before extraction, which drops the router's patches, so
+# extraction runs in a session of its own (flow/scripts/extract.tcl) and this one keeps them.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -56,7 +56,42 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog $level_dir/6_final.v -remove_cells $physical_only
+proc write_final {} {
+  write_stage 6_final
+  write_verilog $::level_dir/6_final.v -remove_cells $::physical_only
+  set ::env(EXTRACT_STAGE) 6_final
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  read_extraction 6_final
+}
+write_final
+
+# HOLD ON THE LAYOUT'S OWN EXTRACTION
+# The round above repairs hold on the first part's extraction, where the wires of its own edits
+# (the clock siblings, the moved tree cells and the new buffers) are estimates. In the spine of
+# the clean run of runs/18_top_ir_stand_in.rst it repaired 96 endpoints to 5 ps, and the
+# extracted layout read 0.0 ps (-0.024 ps in scan shift at sign-off) at a scan hop whose
+# capturing register's clock arrived 27 ps after its launch; in the project's build the same
+# spine read +0.2 ps. Where hold reads under 2 ps once extracted, one more hold round runs on
+# this extraction, whose clock wires are all routed, with the same margins, and the layout is
+# written and extracted again; on the project's build's spine it took hold from +0.2 to
+# +5.0 ps with 7 buffers, setup unchanged at +3.1 ps (runs/21_spine_hold_round.rst). A layout
+# at or over 2 ps goes through unchanged.
+set hold_floor 2.0
+set hold_extracted [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_extracted < $hold_floor} {
+  puts [format "REPAIR %s hold %.1f ps once extracted, under %.1f ps: one more hold round" $level \
+    $hold_extracted $hold_floor]
+  remove_fillers
+  hold_round eco_hold_extracted {} $margins
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  report_cell_count final
+  write_final
+} else {
+  puts [format "REPAIR %s hold %.1f ps once extracted: no further round" $level $hold_extracted]
+}
 
 # CHECKS
 check_macros_legal $block
@@ -64,13 +99,8 @@ check_supplies_connected $block
 report_design_area
 
 # EXTRACTED TIMING
-# One rule set serves both corners, and each corner reads it, so the fast corner's hold
-# is not left on estimates.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $level_dir/6_final.spef
-read_spef -corner slow $level_dir/6_final.spef
-read_spef -corner fast $level_dir/6_final.spef
-set_propagated_clock [all_clocks]
+# One extraction serves both corners, and each corner reads it, so the fast corner's hold
+# is not left on estimates (read_extraction).
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -include_internal_latency
