@@ -1,5 +1,6 @@
-# PRODUCTION ECO, LAST STAGE: THE ROUTER'S MARKERS ROUTED AGAIN IN A SESSION OF THEIR OWN
-# Each routed round of eco/production.tcl ends with the router's report of what it left,
+# LAST STAGE: THE ROUTER'S MARKERS ROUTED AGAIN IN A SESSION OF THEIR OWN
+# Each routed ECO round (flow/scripts/routed_eco.tcl), in the first revision's ECO stage and in
+# eco/production.tcl, ends with the router's report of what it left,
 # reports/route_violations.rpt, which scripts/check_layout.py fails on. On the production
 # spine the three rounds each left the same 170 markers, and routing their nets again in the
 # same session left them again, while sign-off's routing, drc and lvs checks passed on the
@@ -9,7 +10,10 @@
 # written 6_final in a session of its own, takes the wires off the signal nets that the report
 # names, routes them again, puts the router's new report in its place, and writes the
 # database and DEF again and extracts them. The netlist does not change. A level whose
-# report holds no marker goes through unchanged.
+# report holds no marker goes through unchanged. The first revision's spine of the clean run
+# of runs/18_top_ir_stand_in.rst kept 410 such markers through its ECO stage's rounds.
+# It runs after flow/scripts/eco_final.tcl (flow/flow.mk) and after eco/production.tcl
+# (eco/eco.mk), and its lines begin REROUTE.
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/routed_eco.tcl
 source $::env(PROJECT_DIR)/flow/scripts/eco_procs.tcl
@@ -19,10 +23,10 @@ load_database 6_final.odb
 set block [ord::get_db_block]
 set report $level_dir/reports
 lassign [drc_report $report/route_violations.rpt] count nets
-puts "ECO $level reroute: $count markers in reports/route_violations.rpt, [llength $nets] signal nets named"
+puts "REROUTE $level $count markers in reports/route_violations.rpt, [llength $nets] signal nets named"
 
 if {$count > 0 && [llength $nets]} {
-  file copy -force $report/route_violations.rpt $report/production_violations.rpt
+  file copy -force $report/route_violations.rpt $report/route_violations_before_reroute.rpt
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
   foreach net $nets {
@@ -37,21 +41,21 @@ if {$count > 0 && [llength $nets]} {
   }
   lassign [drc_report $report/reroute_drc.rpt] count nets
   file copy -force $report/reroute_drc.rpt $report/route_violations.rpt
-  puts "ECO $level reroute: $count markers left (reports/route_violations.rpt)"
+  puts "REROUTE $level $count markers left (reports/route_violations.rpt)"
 
   write_stage 6_final
   set ::env(EXTRACT_STAGE) 6_final
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
-  # As in eco/production.tcl: the constraints are read again once the SPEF is in.
+  # As in eco/production.tcl, the constraints are read again once the SPEF is in.
   read_extraction 6_final
   read_constraints
   set_propagated_clock [all_clocks]
-  puts [format "ECO %s reroute, extracted setup_wns_ps %.1f hold_wns_ps %.1f" $level \
+  puts [format "TIMING %s reroute setup_wns_ps %.1f hold_wns_ps %.1f" $level \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report/production_setup_slow.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report/production_hold_fast.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report/reroute_setup_slow.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report/reroute_hold_fast.rpt
 } elseif {$count > 0} {
-  puts "ECO $level reroute: the markers name no signal net, nothing to route again"
+  puts "REROUTE $level the markers name no signal net, nothing to route again"
 }
-puts "ECO $level reroute done"
+puts "REROUTE $level done"
