@@ -35,7 +35,7 @@ if {$count > 0 && [llength $nets]} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $report/reroute_drc.rpt -verbose 1
+  detailed_route_retry "in the reroute" $report/reroute_drc.rpt
   if {![design_is_routed]} {
     error "nets are left unrouted after the reroute"
   }

@@ -107,36 +107,7 @@ proc routed_eco {name edits} {
   }
   global_route -end_incremental
 
-  # The router can stop on an untouched pin that a new buffer beside it has left without
-  # an access point (DRT-1231). That pin's net is unrouted as well, and the route runs again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report/5_4_${name}_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 4 || ![llength $pins]} {
-      error "detailed route after the $name repair: $message"
-    }
-    foreach {line pin} $pins {
-      # The router prints the name as the database holds it, escapes included.
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "detailed route after the $name repair: no instance for $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "REPAIR $level no access point at $pin, net [$net getName] routed again"
-    }
-  }
+  detailed_route_retry "after the $name repair" $report/5_4_${name}_drc.rpt
   # Violations that the router leaves. The signal nets named in them lose their wires and are
   # routed again once. In the top's ECO stage of runs/15_eco_stage.rst the router left 99
   # (97 spacings of nets with the tree's double-spacing rule, a short between a clock net and
@@ -169,6 +140,43 @@ proc routed_eco {name edits} {
   puts "REPAIR $level $name buffers [expr {[llength [$block getInsts]] - [dict size $placed]}] resized [dict size $resized] nets rerouted [dict size $rerouted]"
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   read_constraints
+}
+
+# DETAILED ROUTE WITH PINS LEFT WITHOUT ACCESS
+# The router can stop on an untouched pin that a new buffer beside it has left without
+# an access point (DRT-1231). That pin's net is unrouted as well, and the route runs again,
+# four times at most. It stopped so in the spine's finishing stage of runs/18's clean run, and
+# in a trial of flow/scripts/reroute.tcl on that spine (runs/21_spine_hold_round.rst).
+proc detailed_route_retry {label drc_file} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 4 || ![llength $pins]} {
+      error "detailed route $label: $message"
+    }
+    foreach {line pin} $pins {
+      # The router prints the name as the database holds it, escapes included.
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "detailed route $label: no instance for $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "REPAIR $::level no access point at $pin, net [$net getName] routed again"
+    }
+  }
 }
 
 # The router's violation report: the number of violations and the signal nets named in them.
