@@ -39,22 +39,29 @@ if {$count > 0 && [llength $nets]} {
   if {![design_is_routed]} {
     error "nets are left unrouted after the reroute"
   }
-  lassign [drc_report $report/reroute_drc.rpt] count nets
-  file copy -force $report/reroute_drc.rpt $report/route_violations.rpt
-  puts "REROUTE $level $count markers left (reports/route_violations.rpt)"
+  lassign [drc_report $report/reroute_drc.rpt] count_after nets_after
+  # The route can leave more than it found: on the spine of runs/18's clean run, 236 nets
+  # (a scan-enable net among them) went from 410 markers to 1,181 (runs/21). The stage then
+  # keeps the written layout and its report as they are.
+  if {$count_after >= $count} {
+    puts "REROUTE $level $count_after markers after the route against $count before: the written layout is kept"
+  } else {
+    file copy -force $report/reroute_drc.rpt $report/route_violations.rpt
+    puts "REROUTE $level $count_after markers left (reports/route_violations.rpt)"
 
-  write_stage 6_final
-  set ::env(EXTRACT_STAGE) 6_final
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
-  # As in eco/production.tcl, the constraints are read again once the SPEF is in.
-  read_extraction 6_final
-  read_constraints
-  set_propagated_clock [all_clocks]
-  puts [format "TIMING %s reroute setup_wns_ps %.1f hold_wns_ps %.1f" $level \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report/reroute_setup_slow.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report/reroute_hold_fast.rpt
+    write_stage 6_final
+    set ::env(EXTRACT_STAGE) 6_final
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $::env(PROJECT_DIR)/flow/scripts/extract.tcl >@ stdout 2>@ stderr
+    # As in eco/production.tcl, the constraints are read again once the SPEF is in.
+    read_extraction 6_final
+    read_constraints
+    set_propagated_clock [all_clocks]
+    puts [format "TIMING %s reroute setup_wns_ps %.1f hold_wns_ps %.1f" $level \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $report/reroute_setup_slow.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $report/reroute_hold_fast.rpt
+  }
 } elseif {$count > 0} {
   puts "REROUTE $level the markers name no signal net, nothing to route again"
 }
