@@ -69,6 +69,8 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 16_port_skew_moves, cre_spine trial 1  final, extracted        +3.9      0         -0.1       0         0
 16_port_skew_moves, cre_spine 7        GDS, SIGNOFF PASS       +3.1      0         +0.2       0         0        5,032
 16_port_skew_moves, cre_leaf trial     final, extracted        +23.5     0         +2.7       0         0
+21_spine_hold_round, spine trial 1     final, signoff FAIL     +3.1      0         +5.0       0         0        5,032
+21_spine_hold_round, spine trial 2     final, extracted        +14.0     0         +3.8       0
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -117,6 +119,9 @@ The records:
 - ``20_production_revision.rst``: the production ECO's third round on long wires, the top's
   change count, and the production revision of every level: both partitions signed off, the
   top open only on the tool items.
+- ``21_spine_hold_round.rst``: the reroute stage that clears the production spine's router
+  markers, the ECO stage's hold round on the extraction tried on two spines, and ``make
+  signoff`` from a clean clone of ``0ba8ff9``.
 
 ``signoff.csv`` holds the figures of each level's last whole run, written by ``signoff run
 --record`` (the spine's from the clean run with ``--only placement`` and ``--only size,routing``;

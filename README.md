@@ -19,7 +19,8 @@ forward buses run up their outer channels and along the north band.
 revision's `cre_leaf` (+23.5 ps setup, +2.8 ps hold) and `cre_spine` (+3.1 ps, +0.2 ps, port
 skew 37.9 ps against 50), and the production revision's `cre_leaf_production` (+6.9 ps,
 +1.5 ps at 10 ps of hold uncertainty, 2.25% of instances changed) and `cre_spine_production`
-(+2.7 ps, +2.0 ps, 1.68%, no data pin over 90 ps; runs/signoff/*.txt, runs/20). Both tops,
+(+2.7 ps, +2.0 ps, 1.68%, no data pin over 90 ps; runs/signoff/*.txt, runs/20, and again
+after its reroute stage in runs/21, where its own layout check now passes too). Both tops,
 `cre_top` and `cre_top_production`, give SIGNOFF OPEN: they pass every check that they can run (`levels`, `slack`,
 `clocks`, `frozen`, `drc` and `lvs` among them) and are open only on `power` and `ir`, which
 stop on a locked entry that a top cannot serve (`tool:` rows; runs/signoff/cre_top.txt,
@@ -38,14 +39,17 @@ flat timing's reference. A clean clone of `5c985d1` (runs/18) signed the leaf of
 its spine, whose layout came out different from the repair after global route on, missed hold
 by 0.024 ps at one scan-shift endpoint, and its top did not end within the session.
 `make signoff-production` has not run as a whole: the production revision of every level ran
-by hand with its commands (runs/20).
+by hand with its commands (runs/20, runs/21). A clean clone of `0ba8ff9`, with the ECO
+stage's new hold round on the extraction and the reroute stage, started `make signoff` at
+02:16 on 2026-12-27 (runs/21_spine_hold_round.rst, which says how far it got).
 
 RTL freeze is declared at `665d0a5` (below). The figures above come from the project's build:
 the first revision's top at `5f71aba` on its earlier stages of `d07d1e1` (the same code for
 them), the spine from `87b220c`, the leaf from `7e184f7` (runs/16 and runs/17 say which stage
 ran at which commit); the production revision from those by the script of `8d3069f` (the
-spine's by that of `aa488de`, whose rounds act the same on it), signed off at `59b4cb4` and
-after with the testbench of runs/19. A clean clone of `2252174` passed `bash .ci/run` (9
+spine's by that of `aa488de`, whose rounds act the same on it, and its reroute stage by
+that of `4bc036c`), signed off at `59b4cb4` and after with the testbench of runs/19; the
+production spine and top were signed off again at `4bc036c` (runs/21). A clean clone of `2252174` passed `bash .ci/run` (9
 passed, 0 failed) with an empty HOME and a bare PATH; the commits after it change runs/,
 signoff/pending and this file only.
 
@@ -54,7 +58,7 @@ signoff/pending and this file only.
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +3.1 ps (runs/16), top +58.8 ps (runs/17; signoff, extracted); flat timing +3.1 ps | runs/signoff/*.txt, runs/16_port_skew_moves.rst, runs/17_clean_signoff.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +2.8 ps, spine +0.2 ps, top +9.0 ps (signoff, worst of SS, TT, FF); flat timing +0.2 ps in every mode (runs/17) | same |
+| Hold at FF, 5 ps uncertainty | met | leaf +2.8 ps, spine +0.2 ps, top +9.0 ps (signoff, worst of SS, TT, FF); flat timing +0.2 ps in every mode (runs/17); the spine with the ECO stage's hold round on the extraction: +5.013 ps (signoff of a trial, runs/21) | same, runs/21_spine_hold_round.rst |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
@@ -100,7 +104,9 @@ Closed at the commit above:
   the partitions again in runs/16. The run of `830516b`
   (runs/17) built all three levels to GDS and signed off both partitions (SIGNOFF PASS).
 - Flat timing across the hierarchy, every mode and corner, on the layouts of runs/17 and on
-  the production layouts (runs/20).
+  the production layouts (runs/20, and again in runs/21).
+- The production spine's router markers: the reroute stage (flow/scripts/reroute.tcl) took its
+  170 to none, and its own layout, scan and clock-pin checks pass (runs/21).
 - The production revision (the ECO to 10 ps of hold uncertainty and 90 ps of data slew,
   eco/production.tcl) of both partitions through every check of `signoff run` with their
   production configurations, and of the top through every check but `power` and `ir`
@@ -122,11 +128,10 @@ Open (signoff/pending has each item with its figure):
   `record` failed and its `power` and `ir` open, and the IR split failed; the top's hold change
   (`5f71aba`) and flat timing's reference (`9cb1e7e`) came after it and have run only in the
   project's build. `make signoff-production` has not run as a whole (runs/20).
-- The production spine's own layout check fails on 170 markers that the detailed router
-  reports after each production round, though `signoff`'s routing, drc (six window draws) and
-  lvs pass on it. The two that we traced name wiring that the written layout does not hold,
-  and a fresh session that routed their 141 nets again ended with none; their cause is not
-  found (runs/20).
+- The reroute stage, which cleared the production spine's 170 router markers, took the 410
+  markers of runs/18's clean first-revision spine to 1,181; it now keeps the layout where it
+  does not lower the count, so such a spine keeps its markers and fails its own layout check
+  (runs/21).
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
   because the flow reads the constraints before the SPEF, so the port budgets count from a
   reference register picked without parasitics; read in the other order, the top reads
@@ -134,8 +139,10 @@ Open (signoff/pending has each item with its figure):
   the production script reads in the second.
 - The spine's layout does not repeat exactly: a clean clone of `5c985d1` (runs/18) gave a spine
   that misses hold by 0.024 ps at one scan-shift endpoint at FF, where runs/17's passed by
-  0.2 ps, after the repair following global route placed the same buffers differently. Its
-  hold after the ECO stage keeps too little margin for that.
+  0.2 ps, after the repair following global route placed the same buffers differently. The
+  ECO stage now runs one more hold round on the extraction where hold reads under 2 ps: on
+  the two known spines it gave +5.0 ps (signoff +5.013 ps, a trial) and +3.8 ps (runs/21), but
+  no spine that the flow built with it has been signed off yet.
 - Three partition mutants and three top mutants survive, each with the reason that no test at
   the pins shows it (runs/09, runs/19).
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
