@@ -49,9 +49,8 @@ them), the spine from `87b220c`, the leaf from `7e184f7` (runs/16 and runs/17 sa
 ran at which commit); the production revision from those by the script of `8d3069f` (the
 spine's by that of `aa488de`, whose rounds act the same on it, and its reroute stage by
 that of `4bc036c`), signed off at `59b4cb4` and after with the testbench of runs/19; the
-production spine and top were signed off again at `4bc036c` (runs/21). A clean clone of `2252174` passed `bash .ci/run` (9
-passed, 0 failed) with an empty HOME and a bare PATH; the commits after it change runs/,
-signoff/pending and this file only.
+production spine and top were signed off again at `4bc036c` (runs/21). A clean clone of `e605748` passed `bash .ci/run` (9
+passed, 0 failed, 701 s of steps) with an empty HOME and a bare PATH.
 
 ## Targets
 
