@@ -41,9 +41,10 @@ Its GDS and views were written again, and ``signoff run signoff/cre_spine_produc
     SIGNOFF PASS cre_spine_production: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 (runs/signoff/cre_spine_production.txt). The project's own checks on it now all pass:
-``LAYOUT CHECK PASSED: cre_spine`` (no router marker, 63.39% utilization, starting 51.86%),
-``SCAN cre_spine chains 4 passed 4 failed 0``, and clock-pin slew worst 49.7 ps at TT
-(``CLOCK SLEW CHECK PASSED``; the SS and FF lines are in build/layoutcheck/production/cre_spine).
+``LAYOUT CHECK PASSED: cre_spine`` (no router marker, SLVT 19.09% of cells, hold buffers
+5.39% of cell area, 63.39% utilization, starting 51.86%), ``SCAN cre_spine chains 4 passed 4
+failed 0``, and clock-pin slew worst 62.2 ps at SS, 43.8 ps at FF and 49.7 ps at TT in every
+mode (``CLOCK SLEW CHECK PASSED``).
 
 The production top on the new spine views
 -----------------------------------------
@@ -102,7 +103,7 @@ and the layout is written and extracted again. The leaf (+2.6 ps in the project'
 in the clean runs) and the top (+9.5 ps) read over 2 ps and go through unchanged.
 
 Two trials ran the new second part (snapshot of ``09c6673``, 4 threads) on the two spines whose
-first part we have:
+first part is kept:
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +167,25 @@ scripts/check_layout.py fails it; that stays open.
 A clean clone of ``0ba8ff9`` (the hold round, the reroute stage with its guard, and the
 retry procedure), with ``build`` linked to an empty folder, started ``make signoff`` at 02:16
 (4 threads a stage, the two partitions side by side). Three earlier starts of it, at
-``09c6673`` (00:20), ``46b8b03`` (00:41) and ``080e91f`` (01:27), were stopped by hand before
+``09c6673`` (00:20), ``46b8b03`` (00:41) and ``080e91f`` (01:27), were stopped before
 their partitions' ECO stages, each when a trial above showed a change that the run needed.
 
-At this record's commit the run is in its partitions' clock-tree and routing stages; its results follow in a later commit of this record.
+At 04:00, when this record was last written, both partitions were routed and in their
+finishing stages, each with a layout of its own::
+
+    TIMING cre_leaf routed setup_wns_ps 23.3 hold_wns_ps 3.1
+    TIMING cre_spine global_route setup_wns_ps 4.8 setup_tns_ps 0.0 hold_wns_ps -0.5
+    TIMING cre_spine routed setup_wns_ps -6.5 hold_wns_ps -1.9
+
+(the leaf's figures are those of its earlier clean runs; the spine's differ again from runs/17's
+and runs/18's after global route, so it is a third variant). The run goes on past this
+record's commit; the stages it ends are kept, and a later ``make signoff`` in the same clone
+resumes from them by their content stamps. Its verdicts are not in this record and nothing here
+counts it as passed.
+
+A run of the guarded reroute stage on the second trial's spine, whose ECO stage's second part
+runs again from the same start to give back the database before the reroute, was also still
+running at this record's commit; it is the test of the guard named below.
 
 What did not run or stays open
 ------------------------------

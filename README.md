@@ -39,7 +39,7 @@ flat timing's reference. A clean clone of `5c985d1` (runs/18) signed the leaf of
 its spine, whose layout came out different from the repair after global route on, missed hold
 by 0.024 ps at one scan-shift endpoint, and its top did not end within the session.
 `make signoff-production` has not run as a whole: the production revision of every level ran
-by hand with its commands (runs/20, runs/21). A clean clone of `0ba8ff9`, with the ECO
+step by step with its commands (runs/20, runs/21). A clean clone of `0ba8ff9`, with the ECO
 stage's new hold round on the extraction and the reroute stage, started `make signoff` at
 02:16 on 2026-12-27 (runs/21_spine_hold_round.rst, which says how far it got).
 
