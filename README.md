@@ -24,7 +24,7 @@ after its reroute stage in runs/21, where its own layout check now passes too). 
 `cre_top` and `cre_top_production`, give SIGNOFF OPEN: they pass every check that they can run (`levels`, `slack`,
 `clocks`, `frozen`, `drc` and `lvs` among them) and are open only on `power` and `ir`, which
 stop on a locked entry that a top cannot serve (`tool:` rows; runs/signoff/cre_top.txt,
-runs/signoff/cre_top_production.txt, tried again with `signoff` 1.6d in runs/20). In their
+runs/signoff/cre_top_production.txt, tried again with `signoff` 1.6d in runs/20 and runs/21). In their
 place the project measures the top's static IR drop itself (scripts/check_top_ir.py,
 openroad's analyze_power_grid with the partitions at their signed-off power): 2.39% at worst
 against 2.5%, so the IR split between the levels passes (2.76% of 3%); that is the project's
@@ -49,7 +49,8 @@ them), the spine from `87b220c`, the leaf from `7e184f7` (runs/16 and runs/17 sa
 ran at which commit); the production revision from those by the script of `8d3069f` (the
 spine's by that of `aa488de`, whose rounds act the same on it, and its reroute stage by
 that of `4bc036c`), signed off at `59b4cb4` and after with the testbench of runs/19; the
-production spine and top were signed off again at `4bc036c` (runs/21). A clean clone of `e605748` passed `bash .ci/run` (9
+production spine was signed off again, and the production top run again to the same SIGNOFF OPEN, at
+`4bc036c` (runs/21). A clean clone of `e605748` passed `bash .ci/run` (9
 passed, 0 failed, 701 s of steps) with an empty HOME and a bare PATH.
 
 ## Targets
