@@ -71,6 +71,8 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 16_port_skew_moves, cre_leaf trial     final, extracted        +23.5     0         +2.7       0         0
 21_spine_hold_round, spine trial 1     final, signoff FAIL     +3.1      0         +5.0       0         0        5,032
 21_spine_hold_round, spine trial 2     final, extracted        +14.0     0         +3.8       0
+22_repeatable_spine, spine (1 thread)  global route            +6.5      0         -0.8       0
+22_repeatable_spine, leaf (1 thread)   global route            +13.3     0         +3.5       0
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -122,6 +124,8 @@ The records:
 - ``21_spine_hold_round.rst``: the reroute stage that clears the production spine's router
   markers, the ECO stage's hold round on the extraction tried on two spines, and ``make
   signoff`` from a clean clone of ``0ba8ff9``.
+- ``22_repeatable_spine.rst``: the steps that gave the spine a new layout in each run, now on
+  one thread, a test of the reroute stage's guard, and the clean run of ``0ba8ff9``.
 
 ``signoff.csv`` holds the figures of each level's last whole run, written by ``signoff run
 --record`` (the spine's from the clean run with ``--only placement`` and ``--only size,routing``;

@@ -30,6 +30,10 @@ global_route -congestion_report_file $report/5_2_congestion.rpt -allow_congestio
 estimate_parasitics -global_routing
 
 # TIMING REPAIR
+# One thread from here: at four, repair_design and the incremental route gave the spine
+# different layouts from the same database in runs of the same stage.
+set_thread_count 1
+
 # Same rules as after the tree: scan_en free for hold on the shift paths, HB cells allowed.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
