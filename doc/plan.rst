@@ -998,10 +998,6 @@ build/production/LEVEL (``make production-LEVEL``, eco/eco.mk):
   pins carry the views' 12 ps on top of the 10 ps. The script counts added and resized
   instances against the 4% and stops if a register, macro or clock cell changed master, place
   or clock connection.
-- flow/scripts/reroute.tcl, its last stage as it is the first revision's, loads the written
-  database in a session of its own and routes again the signal nets that the router's last
-  report names, so that no marker that the ECO session's router kept is left in the written
-  layout; a level whose report is empty goes through unchanged.
 - The partitions' production views are written as the first revision's are, one corner a
   session, and the production top reads them.
 - signoff/LEVEL_production.toml signs each level off under the same locked limits, with a

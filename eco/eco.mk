@@ -3,12 +3,10 @@
 # builds unchanged under build/LEVEL, and writes the second revision under
 # build/production/LEVEL: 6_final.odb, .def, .v, .spef and .gds, and the partitions' views.
 # Its constraints are eco/LEVEL.sdc (the first revision's, with 10 ps of hold uncertainty
-# and a data slew limit of 90 ps); the script is eco/production.tcl, and flow/scripts/reroute.tcl
-# routes the nets of the markers that its router left again, in a session of its own.
+# and a data slew limit of 90 ps); the script is eco/production.tcl.
 ECO_ROOT := $(FLOW_ROOT)/eco
 ECO_BUILD := $(FLOW_BUILD)/production
-eco_src = $(call flow_src,$(ECO_ROOT)/production.tcl) $(call flow_src,$(FLOW_STAGES)/reroute.tcl) \
-	$(call flow_src,$(ECO_ROOT)/$(1).sdc) \
+eco_src = $(call flow_src,$(ECO_ROOT)/production.tcl) $(call flow_src,$(ECO_ROOT)/$(1).sdc) \
 	$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl) $(call flow_src,$(FLOW_STAGES)/eco_procs.tcl) \
 	$(call flow_src,$(FLOW_STAGES)/extract.tcl) $(call flow_src,$(FLOW_STAGES)/load.tcl)
 
@@ -47,11 +45,6 @@ $(ECO_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.odb $(call eco_src,$(1
 	grep -E "^(\[ERROR|Error)" $(ECO_BUILD)/$(1)/logs/7_production.log ; \
 	grep "^ECO" $(ECO_BUILD)/$(1)/logs/7_production.log ; \
 	test -f $$@ || { tail -20 $(ECO_BUILD)/$(1)/logs/7_production.log ; echo "$(1): production ECO failed" ; false ; }
-	$$(call eco_orfs,$(1)) $(ECO_VIEWS_$(1)) run RUN_SCRIPT=$(FLOW_STAGES)/reroute.tcl RUN_LOG_NAME_STEM=7_reroute \
-		> $(ECO_BUILD)/$(1)/logs/7_reroute.log 2>&1 ; \
-	grep -E "^(REROUTE|TIMING)" $(ECO_BUILD)/$(1)/logs/7_reroute.log ; \
-	grep -q "^REROUTE $(1) done" $(ECO_BUILD)/$(1)/logs/7_reroute.log || \
-		{ rm -f $$@ ; tail -20 $(ECO_BUILD)/$(1)/logs/7_reroute.log ; echo "$(1): reroute failed" ; false ; }
 
 .PHONY: production-$(1)
 endef

@@ -39,15 +39,6 @@ flow_stage = rm -f $@ && mkdir -p $(FLOW_BUILD)/$(1)/logs && \
 	grep -E "^(\[ERROR|Error)" $(FLOW_BUILD)/$(1)/logs/$(3).log ; \
 	test -f $@ || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(3).log ; echo "$(1): $(3) failed" ; false ; }
 
-# The last stage of a routed level: the nets of the markers that the ECO rounds' router left
-# are routed again in a session of their own (flow/scripts/reroute.tcl), which rewrites
-# 6_final and its extraction: $(call flow_reroute,LEVEL)
-flow_reroute = $(call flow_orfs,$(1),base) run RUN_SCRIPT=$(FLOW_STAGES)/reroute.tcl RUN_LOG_NAME_STEM=6_reroute \
-	> $(FLOW_BUILD)/$(1)/logs/6_reroute.log 2>&1 ; \
-	grep -E "^(REROUTE|TIMING)" $(FLOW_BUILD)/$(1)/logs/6_reroute.log ; \
-	grep -q "^REROUTE $(1) done" $(FLOW_BUILD)/$(1)/logs/6_reroute.log || \
-	{ rm -f $@ ; tail -20 $(FLOW_BUILD)/$(1)/logs/6_reroute.log ; echo "$(1): reroute failed" ; false ; }
-
 # SYNTHESIS
 define flow_synth_rules
 synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
@@ -232,9 +223,8 @@ $(FLOW_BUILD)/$(1)/5_6_eco.odb: $(FLOW_BUILD)/$(1)/5_5_finish.odb $(call flow_sr
 
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/5_6_eco.odb $(call flow_src,$(FLOW_STAGES)/eco_final.tcl) \
 		$(call flow_src,$(FLOW_STAGES)/eco_procs.tcl) $(call flow_src,$(FLOW_STAGES)/extract.tcl) \
-		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl) $(call flow_src,$(FLOW_STAGES)/reroute.tcl)
+		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
 	$$(call flow_stage,$(1),eco_final.tcl,6_final)
-	$$(call flow_reroute,$(1))
 
 # The register file has no layout, so the GDS merge is told to leave it empty.
 $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb
@@ -280,9 +270,8 @@ $(FLOW_BUILD)/cre_top/5_6_eco.odb: $(FLOW_BUILD)/cre_top/5_5_finish.odb $(call f
 
 $(FLOW_BUILD)/cre_top/6_final.odb: $(FLOW_BUILD)/cre_top/5_6_eco.odb $(call flow_src,$(FLOW_STAGES)/eco_final.tcl) \
 		$(call flow_src,$(FLOW_STAGES)/eco_procs.tcl) $(call flow_src,$(FLOW_STAGES)/extract.tcl) \
-		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl) $(call flow_src,$(FLOW_STAGES)/reroute.tcl)
+		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
 	$(call flow_stage,cre_top,eco_final.tcl,6_final)
-	$(call flow_reroute,cre_top)
 
 # The partitions' layouts are merged in by cell name, and their register files stay empty.
 FLOW_TOP_GDS_INPUTS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/6_final.gds)

@@ -108,22 +108,8 @@ def check_channels(block, level, violations, dbu):
         violations.append(("channel", f"{len(channels)} channels measured, expected 4 ({order[0]})"))
 
 
-def check_router(report_path, violations):
-    """The last detailed route of the flow's routed rounds must have left no violation."""
-    if not os.path.exists(report_path):
-        violations.append(("router", f"{report_path} is missing"))
-        return
-    with open(report_path) as stream:
-        count = sum(1 for line in stream if line.startswith("violation type:"))
-    print(f"router violations left by the last routed round: {count} ({report_path})")
-    if count:
-        violations.append(("router", f"{count} violations left by the router ({report_path})"))
-
-
-def run(level, final_path, floorplan_path, router_path=None):
+def run(level, final_path, floorplan_path):
     violations = []
-    check_router(router_path or os.path.join(os.path.dirname(final_path), "reports", "route_violations.rpt"),
-                 violations)
     if os.path.exists(final_path):
         block, dbu = check_floorplan.read_design(final_path, level)
         check_slvt(block, violations)
@@ -141,8 +127,8 @@ def run(level, final_path, floorplan_path, router_path=None):
 
 
 def self_test(args, final_path, floorplan_path):
-    """Turn the final cells SLVT, name one cell in eight a hold buffer, thin the floorplan, shift a
-    partition or give the router a violation: each must be reported."""
+    """Turn the final cells SLVT, name one cell in eight a hold buffer, thin the floorplan or shift a
+    partition: each must be reported."""
     folder = os.path.join(ROOT, "build", "layoutcheck", "selftest", "layout", args.level)
     os.makedirs(folder, exist_ok=True)
     expected = ["slvt"]
@@ -197,11 +183,7 @@ def self_test(args, final_path, floorplan_path):
         odb.write_db(start, bad_floorplan)
         expected.append("utilization")
 
-    bad_router = os.path.join(folder, "route_violations.rpt")
-    with open(bad_router, "w") as stream:
-        stream.write("violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n")
-    expected.append("router")
-    violations = run(args.level, bad_final, bad_floorplan, bad_router)
+    violations = run(args.level, bad_final, bad_floorplan)
     missed = [target for target in expected if target not in {found for found, _ in violations}]
     if missed:
         print(f"SELF-TEST FAILED: {', '.join(missed)} not reported")

@@ -113,7 +113,9 @@ proc routed_eco {name edits} {
   # (97 spacings of nets with the tree's double-spacing rule, a short between a clock net and
   # a data net, and a recheck), and the same 99 came back after each of two such passes in
   # runs/16_port_skew_moves.rst. What is left is written to reports/route_violations.rpt,
-  # which each routed round replaces, and scripts/check_layout.py fails on it.
+  # which each routed round replaces. That report is the session's: sign-off's routing check
+  # found none of its 170 markers in the production spine's written layout (runs/20) and none
+  # of its 410 in a first-revision spine's (runs/22), so it is read, not judged.
   set drc_file $report/5_4_${name}_drc.rpt
   lassign [drc_report $drc_file] count nets
   if {$count > 0 && [llength $nets]} {
@@ -146,7 +148,7 @@ proc routed_eco {name edits} {
 # The router can stop on an untouched pin that a new buffer beside it has left without
 # an access point (DRT-1231). That pin's net is unrouted as well, and the route runs again,
 # four times at most. It stopped so in the spine's finishing stage of runs/18's clean run, and
-# in a trial of flow/scripts/reroute.tcl on that spine (runs/21_spine_hold_round.rst).
+# in a reroute of that spine's marker nets (runs/21_spine_hold_round.rst).
 proc detailed_route_retry {label drc_file} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {

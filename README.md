@@ -105,8 +105,10 @@ Closed at the commit above:
   (runs/17) built all three levels to GDS and signed off both partitions (SIGNOFF PASS).
 - Flat timing across the hierarchy, every mode and corner, on the layouts of runs/17 and on
   the production layouts (runs/20, and again in runs/21).
-- The production spine's router markers: the reroute stage (flow/scripts/reroute.tcl) took its
-  170 to none, and its own layout, scan and clock-pin checks pass (runs/21).
+- The router's markers after the routed ECO rounds: they belong to the ECO session's router,
+  not to the written layout, where sign-off's `routing` check finds none (170 on the production
+  spine, runs/20; 410 on runs/18's spine, runs/22). The project's layout check no longer reads
+  that report, and the reroute stage written to clear it (runs/21) is gone.
 - The production revision (the ECO to 10 ps of hold uncertainty and 90 ps of data slew,
   eco/production.tcl) of both partitions through every check of `signoff run` with their
   production configurations, and of the top through every check but `power` and `ir`
@@ -128,21 +130,18 @@ Open (signoff/pending has each item with its figure):
   `record` failed and its `power` and `ir` open, and the IR split failed; the top's hold change
   (`5f71aba`) and flat timing's reference (`9cb1e7e`) came after it and have run only in the
   project's build. `make signoff-production` has not run as a whole (runs/20).
-- The reroute stage, which cleared the production spine's 170 router markers, took the 410
-  markers of runs/18's clean first-revision spine to 1,181; it now keeps the layout where it
-  does not lower the count, so such a spine keeps its markers and fails its own layout check
-  (runs/21).
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
   because the flow reads the constraints before the SPEF, so the port budgets count from a
   reference register picked without parasitics; read in the other order, the top reads
   +9.05 ps, as `signoff` (+9.0 ps; runs/18). The flow's stages still read in the first order;
   the production script reads in the second.
-- The spine's layout does not repeat exactly: a clean clone of `5c985d1` (runs/18) gave a spine
-  that misses hold by 0.024 ps at one scan-shift endpoint at FF, where runs/17's passed by
-  0.2 ps, after the repair following global route placed the same buffers differently. The
-  ECO stage now runs one more hold round on the extraction where hold reads under 2 ps: on
-  the two known spines it gave +5.0 ps (signoff +5.013 ps, a trial) and +3.8 ps (runs/21), but
-  no spine that the flow built with it has been signed off yet.
+- The spine's layout did not repeat at four threads: `repair_design` and the incremental
+  route after global route gave each clean run a spine of its own (runs/17, runs/18, and the
+  clean run of `0ba8ff9`), and runs/18's missed hold by 0.024 ps at one scan-shift endpoint.
+  Those steps now run on one thread, and the stage repeats, always giving runs/18's spine
+  (runs/22). The ECO stage's hold round on the extraction took that spine to +3.8 ps (runs/21),
+  and sign-off's routing check passes its written layout, but no whole `signoff run` has judged
+  it and no clean run has built every level with both changes.
 - Three partition mutants and three top mutants survive, each with the reason that no test at
   the pins shows it (runs/09, runs/19).
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
