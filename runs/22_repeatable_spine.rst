@@ -138,6 +138,32 @@ their markers again once in their own session and write the report, for reading.
 ``reroute_worse`` is closed with the stage. The production spine of runs/20 and runs/21 was
 signed off both before and after that stage ran.
 
+The spine that the flow now builds, signed off as a trial
+---------------------------------------------------------
+
+That same database is what the flow of this record builds for the spine, if the stages after
+global route repeat as they did in runs/21: runs/18's layout through the ECO stage with its
+hold round, and no reroute stage. Its GDS was written as flow/flow.mk writes it, and a whole
+``signoff run`` with the configuration above (its own name, this database and GDS, outside the
+repository), 08:14 to 08:34, 4 threads, passed every check it judged::
+
+    figures: ... cell_area_um2=5034.4 wire_length_um=2.6252e+05 power_mw=46.582 period_ns=1
+    setup_slack_ns=0.017179 hold_slack_ns=0.003784 timed_endpoints=35256 ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cre_spine_trial_guard: run once with --record, and commit it
+    SIGNOFF FAIL cre_spine_trial_guard (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``routing``, ``drc``, ``lvs``, ``slack`` (54 items), ``clocks``, ``electrical``, ``power`` and
+``ir`` among them; ``record`` fails only for the trial's name. Setup is +17.2 ps and hold
++3.8 ps, worst of every mode and corner. This is a trial on a database that the flow of
+``0ba8ff9`` wrote in runs/21, not a run of ``make signoff``.
+
+The project's own checks on it, as scripts/signoff.sh calls them (the layout check with the
+clean run's own floorplan, since the trial's folder has none): ``SCAN cre_spine chains 4
+passed 4 failed 0``, clock-pin slew worst 59.6 ps at SS, 42.2 ps at FF and 46.5 ps at TT in
+every mode (``CLOCK SLEW CHECK PASSED``), and ``LAYOUT CHECK PASSED: cre_spine`` (SLVT 19.37%
+of cells, hold buffers 5.24% of cell area, 62.99% utilization, starting 51.86%).
+
 The top's power and IR drop, tried again
 ----------------------------------------
 
@@ -148,3 +174,86 @@ project's build stopped as before on both items::
     SIGNOFF PARTIAL cre_top_production (not signed off): 0 passed; open: power, ir
 
 so the four ``tool:`` rows stay.
+
+``make signoff`` from a clean clone of ``0ba8ff9``
+--------------------------------------------------
+
+The clean run of runs/21 (four threads throughout, the reroute stage, the old layout check)
+ended with the session of 2026-12-27 at 04:50, in both partitions' finishing stages. The same
+``make signoff`` ran again in the same clone from 05:00. The content stamps kept every stage
+whose database had been written, so both partitions started again from ``5_3_route``; no stage
+that the stop cut short was taken as done, since each writes its database last. Its third
+spine variant went on as follows:
+
+.. code-block:: text
+
+    TIMING cre_spine global_route setup_wns_ps 4.8 setup_tns_ps 0.0 hold_wns_ps -0.5
+    TIMING cre_spine routed setup_wns_ps -6.5 hold_wns_ps -1.9
+    TIMING cre_spine finish setup_wns_ps 1.9 setup_tns_ps 0.0 hold_wns_ps 1.9
+    TIMING cre_spine 6_final setup_wns_ps 10.2 hold_wns_ps 0.5
+    REPAIR cre_spine hold 0.5 ps once extracted, under 2.0 ps: one more hold round
+    REPAIR cre_spine eco_hold_extracted buffers 5 resized 0 nets rerouted 10
+    TIMING cre_spine final setup_wns_ps 10.1 setup_tns_ps 0.0 hold_wns_ps 5.1
+    REROUTE cre_spine 0 markers in reports/route_violations.rpt, 0 signal nets named
+
+and the leaf as in the earlier clean runs (``TIMING cre_leaf final setup_wns_ps 23.0 ...
+hold_wns_ps 2.9``, no further hold round). Both partitions' views were written by 08:59, and
+the command signed both off by 09:17 (runs/signoff/cre_leaf.txt, runs/signoff/cre_spine.txt)::
+
+    SIGNOFF PASS cre_leaf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS cre_spine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with these figures from their ``figures:`` lines:
+
+=========  ===========  ==========  ===========  =========
+Level      Setup        Hold        Cell area    Power
+=========  ===========  ==========  ===========  =========
+cre_leaf   +22.985 ps   +2.888 ps   4,263.5 um2  42.786 mW
+cre_spine  +10.107 ps   +5.085 ps   5,031.5 um2  46.577 mW
+=========  ===========  ==========  ===========  =========
+
+So the hold round on the extraction took this spine to +5.1 ps, as it took the two trials of
+runs/21. This spine came from the four-thread global-route stage, which the flow no longer has,
+and no clean run builds it again.
+
+CI on ``6f15504``
+-----------------
+
+``bash .ci/run`` on a clean clone of ``6f15504`` with an empty HOME and a bare PATH failed once,
+in ``signoff-function``, when the command's own mutants check could not start its bench::
+
+    ERROR mutants      0 of 1 items passed, 60 s
+            error run: the bench did not start: prlimit: failed to execute .../mutants/bench0/test=stall.sh: Text file busy
+
+a script that the command writes and runs at once, with three other flows on the machine. A
+second clean clone of the same commit passed every step (9 passed, 0 failed, 867 s of steps,
+``mutants`` 2 of 2 in 260 s). The failure lies inside the command and did not come back; it is
+noted here and not counted as a pass.
+
+``make signoff`` from a clean clone of ``6f15504``
+--------------------------------------------------
+
+A clean clone of ``6f15504`` (one thread for the global-route stage's repairs, no reroute
+stage, the new layout check), with ``build`` linked to an empty folder, ran ``make -j2
+global-route-cre_leaf global-route-cre_spine`` from 08:45 and then ``make signoff`` from 09:18,
+which went on from the routed stages that the first command had left. Its global-route stages
+repeated the probes above::
+
+    TIMING cre_leaf global_route setup_wns_ps 13.3 setup_tns_ps 0.0 hold_wns_ps 3.5
+    TIMING cre_spine global_route setup_wns_ps 6.5 setup_tns_ps 0.0 hold_wns_ps -0.8
+
+The run takes about seven hours and goes on past this record; a later ``make signoff`` in the
+same clone resumes from the stages it ends. Its verdicts are not in this record.
+
+What did not run or stays open
+------------------------------
+
+- Only the global-route stage was probed for run-to-run change; the later stages use four
+  threads and have repeated on the same start (runs/21, and the leaf in every clean run), but
+  were not run side by side.
+- The top's global-route stage has not run with one thread, so the top's layout may change
+  from the one in the project's build.
+- The spine that the flow now builds is signed off only as a trial on a database of runs/21,
+  until the clean run of ``6f15504`` reaches it.
+- The top's ``power`` and ``ir`` (``tool:`` rows), with the project's stand-in in their place.
+

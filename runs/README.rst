@@ -73,6 +73,9 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 21_spine_hold_round, spine trial 2     final, extracted        +14.0     0         +3.8       0
 22_repeatable_spine, spine (1 thread)  global route            +6.5      0         -0.8       0
 22_repeatable_spine, leaf (1 thread)   global route            +13.3     0         +3.5       0
+22_repeatable_spine, leaf (clean)      GDS, SIGNOFF PASS       +23.0     0         +2.9       0         0        4,264
+22_repeatable_spine, spine (clean)     GDS, SIGNOFF PASS       +10.1     0         +5.1       0         0        5,032
+22_repeatable_spine, spine trial       final, signoff FAIL     +17.2     0         +3.8       0         0        5,034
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -127,10 +130,11 @@ The records:
 - ``22_repeatable_spine.rst``: the steps that gave the spine a new layout in each run, now on
   one thread, a test of the reroute stage's guard, and the clean run of ``0ba8ff9``.
 
-``signoff.csv`` holds the figures of each level's last whole run, written by ``signoff run
---record`` (the spine's from the clean run with ``--only placement`` and ``--only size,routing``;
-the top's from its run of runs/17; the production levels' from runs/20), and ``signoff/`` the
-verdict of each level's last whole run.
+``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level (the
+spine's from a clean run with ``--only placement`` and ``--only size,routing``; the top's from
+its run of runs/17; the production levels' from runs/20), against which ``record`` judges every later run, and ``signoff/`` the
+verdict of each level's last whole run (the partitions' from the clean run of ``0ba8ff9``,
+runs/22).
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange; ``cre_top_final.png``

@@ -15,50 +15,55 @@ The picture is the routed top of the production revision (runs/20_production_rev
 spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
-**Status: not signed off.** Both revisions of both partitions give SIGNOFF PASS: the first
-revision's `cre_leaf` (+23.5 ps setup, +2.8 ps hold) and `cre_spine` (+3.1 ps, +0.2 ps, port
-skew 37.9 ps against 50), and the production revision's `cre_leaf_production` (+6.9 ps,
-+1.5 ps at 10 ps of hold uncertainty, 2.25% of instances changed) and `cre_spine_production`
-(+2.7 ps, +2.0 ps, 1.68%, no data pin over 90 ps; runs/signoff/*.txt, runs/20, and again
-after its reroute stage in runs/21, where its own layout check now passes too). Both tops,
-`cre_top` and `cre_top_production`, give SIGNOFF OPEN: they pass every check that they can run (`levels`, `slack`,
-`clocks`, `frozen`, `drc` and `lvs` among them) and are open only on `power` and `ir`, which
-stop on a locked entry that a top cannot serve (`tool:` rows; runs/signoff/cre_top.txt,
-runs/signoff/cre_top_production.txt, tried again with `signoff` 1.6d in runs/20 and runs/21). In their
-place the project measures the top's static IR drop itself (scripts/check_top_ir.py,
-openroad's analyze_power_grid with the partitions at their signed-off power): 2.39% at worst
-against 2.5%, so the IR split between the levels passes (2.76% of 3%); that is the project's
-figure, not a sign-off one (runs/18, runs/20). Flat timing across the three levels passes in
-every mode and corner, in the first revision (setup +3.1 ps, hold +0.2 ps; runs/17) and in the
-production revision (+2.7 ps, +1.5 ps at 10 ps; runs/20).
+**Status: not signed off.** Both revisions of both partitions give SIGNOFF PASS. The first
+revision's `cre_leaf` (+23.0 ps setup, +2.9 ps hold) and `cre_spine` (+10.1 ps, +5.1 ps) were
+signed off again by `make signoff` on a clean clone of `0ba8ff9` (runs/22,
+runs/signoff/cre_leaf.txt and cre_spine.txt). The production revision's `cre_leaf_production`
+(+6.9 ps, +1.5 ps at 10 ps of hold uncertainty, 2.25% of instances changed) and
+`cre_spine_production` (+2.7 ps, +2.0 ps, 1.68%, no data pin over 90 ps) pass too (runs/20,
+runs/21). Both tops, `cre_top` and `cre_top_production`, give SIGNOFF OPEN: they pass every
+check that they can run (`levels`, `slack`, `clocks`, `frozen`, `drc` and `lvs` among them) and
+are open only on `power` and `ir`, which stop on a locked entry that a top cannot serve (`tool:`
+rows; runs/signoff/cre_top.txt, runs/signoff/cre_top_production.txt, tried again with `signoff`
+1.6d in runs/20 to runs/22). In their place the project measures the top's static IR drop
+itself (scripts/check_top_ir.py, openroad's analyze_power_grid with the partitions at their
+signed-off power): 2.39% at worst against 2.5%, so the IR split between the levels passes
+(2.76% of 3%); that is the project's figure, not a sign-off one (runs/18, runs/20). Flat timing
+across the three levels passes in every mode and corner, in the first revision (setup +3.1 ps,
+hold +0.2 ps; runs/17) and in the production revision (+2.7 ps, +1.5 ps at 10 ps; runs/20).
 
 `make signoff` from a clean clone of `830516b` (runs/17) built all three levels to GDS and
-signed off both partitions; its top passed 27 checks and failed `record`, and only the IR
-split failed among the project's own steps. That commit predates the top's hold change and
-flat timing's reference. A clean clone of `5c985d1` (runs/18) signed the leaf off again, but
-its spine, whose layout came out different from the repair after global route on, missed hold
-by 0.024 ps at one scan-shift endpoint, and its top did not end within the session.
-`make signoff-production` has not run as a whole: the production revision of every level ran
-step by step with its commands (runs/20, runs/21). A clean clone of `0ba8ff9`, with the ECO
-stage's new hold round on the extraction and the reroute stage, started `make signoff` at
-02:16 on 2026-12-27 (runs/21_spine_hold_round.rst, which says how far it got).
+signed off both partitions; its top passed 27 checks and failed `record`. Each later clean run
+gave the spine a layout of its own, which runs/22 traced to `repair_design` and the incremental
+route after global route at four threads. Since `4e38013` those steps run on one thread, the
+stage repeats, and the spine that it gives (runs/18's) passed every check of a whole
+`signoff run` as a trial with the ECO stage's hold round (+17.2 ps, +3.8 ps; only `record`
+failed, for the trial's name). Since `6f15504` the project's layout check no longer reads the
+ECO session's router report, whose markers sign-off's `routing` check does not find in the
+written layout, and the reroute stage that cleared that report is gone. The clean run of
+`0ba8ff9` signed both partitions off and went on with its top; a clean run of `6f15504`
+started on 2026-12-27 (runs/22 says how far each got). `make signoff-production` has not run
+as a whole: the production revision of every level ran step by step with its commands
+(runs/20, runs/21).
 
-RTL freeze is declared at `665d0a5` (below). The figures above come from the project's build:
-the first revision's top at `5f71aba` on its earlier stages of `d07d1e1` (the same code for
-them), the spine from `87b220c`, the leaf from `7e184f7` (runs/16 and runs/17 say which stage
-ran at which commit); the production revision from those by the script of `8d3069f` (the
-spine's by that of `aa488de`, whose rounds act the same on it, and its reroute stage by
-that of `4bc036c`), signed off at `59b4cb4` and after with the testbench of runs/19; the
-production spine was signed off again, and the production top run again to the same SIGNOFF OPEN, at
-`4bc036c` (runs/21). A clean clone of `e605748` passed `bash .ci/run` (9
-passed, 0 failed, 701 s of steps) with an empty HOME and a bare PATH.
+RTL freeze is declared at `665d0a5` (below). The partitions' first-revision figures above come
+from the clean run of `0ba8ff9`; the production revision and the first revision's top come from
+the project's build: the first revision's top at `5f71aba` on its earlier stages of `d07d1e1`,
+the spine from `87b220c`, the leaf from `7e184f7` (runs/16 and runs/17 say which stage ran at
+which commit); the production revision from those by the script of `8d3069f` (the spine's by
+that of `aa488de`, and its reroute stage, since removed, by that of `4bc036c`), signed off at
+`59b4cb4` and after with the testbench of runs/19; the production spine was signed off again,
+and the production top run again to the same SIGNOFF OPEN, at `4bc036c` (runs/21). A clean
+clone of `6f15504` passed `bash .ci/run` (9 passed, 0 failed, 867 s of steps) with an empty
+HOME and a bare PATH; an earlier clone of the same commit failed once inside the command's
+mutants check ("Text file busy"; runs/22).
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.5 ps, spine +3.1 ps (runs/16), top +58.8 ps (runs/17; signoff, extracted); flat timing +3.1 ps | runs/signoff/*.txt, runs/16_port_skew_moves.rst, runs/17_clean_signoff.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +2.8 ps, spine +0.2 ps, top +9.0 ps (signoff, worst of SS, TT, FF); flat timing +0.2 ps in every mode (runs/17); the spine with the ECO stage's hold round on the extraction: +5.013 ps (signoff of a trial, runs/21) | same, runs/21_spine_hold_round.rst |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.0 ps, spine +10.1 ps (clean run of `0ba8ff9`, runs/22), top +58.8 ps (runs/17; signoff, extracted); flat timing +3.1 ps (runs/17) | runs/signoff/*.txt, runs/22_repeatable_spine.rst, runs/17_clean_signoff.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +2.9 ps, spine +5.1 ps (runs/22), top +9.0 ps (runs/17) (signoff, worst of SS, TT, FF); flat timing +0.2 ps in every mode (runs/17); the spine that the flow now builds: +3.8 ps (signoff of a trial, runs/22) | same, runs/21_spine_hold_round.rst |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
@@ -91,12 +96,12 @@ Closed at the commit above:
 - The specification (doc/plan.rst), the interface tables (doc/interface.rst), the review table
   (doc/design_review.rst) and the protocol models (doc/protocol_model.rst, `make model`).
 - The full RTL at four lanes, the testbench (eleven runs), mutants and coverage, in CI.
-- `cre_leaf` through every check of `signoff run`, with its own scan shift simulation, clock-pin
-  slew and layout scripts passing in the clean run of runs/16 (the project build's leaf predates
-  the router report that scripts/check_layout.py reads, and fails it for want of that file), and
-  its figures recorded in runs/signoff.csv.
-- `cre_spine` through every check of `signoff run` (runs/16_port_skew_moves.rst), with its own
-  scan shift, clock-pin slew and layout scripts passing.
+- `cre_leaf` through every check of `signoff run`, in the clean runs of runs/16 to runs/18 and
+  of `0ba8ff9` (runs/22), with its own scan shift simulation, clock-pin slew and layout scripts
+  passing, and its figures recorded in runs/signoff.csv.
+- `cre_spine` through every check of `signoff run` (runs/16_port_skew_moves.rst, and the clean
+  run of `0ba8ff9` in runs/22), with its own scan shift, clock-pin slew and layout scripts
+  passing on the layout of runs/16 and on the trial of runs/22.
 - Constraints by mode for every level, with the forward-bus hold budget split between leaf and
   spine (doc/plan.rst), and the flow from synthesis to GDS and hand-off views for the
   partitions, including hold repair, SLVT swap and a scripted ECO stage on the routed layout.
@@ -126,10 +131,11 @@ Open (signoff/pending has each item with its figure):
   which a top holds only inside its partitions, so both tops are open. The project's stand-in
   for the top's IR drop passes on both (runs/18, runs/20), and the IR split passes on it;
   neither is a sign-off figure.
-- `make signoff` from a clean clone: the run of `830516b` (runs/17) ended with the top's
-  `record` failed and its `power` and `ir` open, and the IR split failed; the top's hold change
-  (`5f71aba`) and flat timing's reference (`9cb1e7e`) came after it and have run only in the
-  project's build. `make signoff-production` has not run as a whole (runs/20).
+- `make signoff` from a clean clone has not yet ended with every level and every own check: the
+  run of `830516b` (runs/17) ended with the top's `record` failed and its `power` and `ir` open,
+  and the IR split failed; the run of `0ba8ff9` signed off both partitions, and its top had not
+  ended when runs/22 was last written; the run of `6f15504`, the flow as it now stands, is under
+  way. `make signoff-production` has not run as a whole (runs/20).
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
   because the flow reads the constraints before the SPEF, so the port budgets count from a
   reference register picked without parasitics; read in the other order, the top reads
@@ -139,9 +145,9 @@ Open (signoff/pending has each item with its figure):
   route after global route gave each clean run a spine of its own (runs/17, runs/18, and the
   clean run of `0ba8ff9`), and runs/18's missed hold by 0.024 ps at one scan-shift endpoint.
   Those steps now run on one thread, and the stage repeats, always giving runs/18's spine
-  (runs/22). The ECO stage's hold round on the extraction took that spine to +3.8 ps (runs/21),
-  and sign-off's routing check passes its written layout, but no whole `signoff run` has judged
-  it and no clean run has built every level with both changes.
+  (runs/22). With the ECO stage's hold round that spine passed every check of a whole
+  `signoff run` as a trial (+17.2 ps, +3.8 ps; runs/22), but no clean run has yet built every
+  level with the change.
 - Three partition mutants and three top mutants survive, each with the reason that no test at
   the pins shows it (runs/09, runs/19).
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
