@@ -76,7 +76,7 @@ the same DEF and guides, with::
 in 12 minutes against 9 at four threads. That is runs/18's spine to the byte (its ``5_2_grt``
 DEF and guides have the same digests). The leaf's stage with the change wrote the same DEF
 and guides as at four threads (``setup_wns_ps 13.3 ... hold_wns_ps 3.5``), so its layout,
-signed off in runs/16 to runs/18, does not change. The top's stage has not run with it.
+signed off in runs/16 to runs/18, does not change. The top's does (below).
 Later stages use four threads throughout; the ECO stage's second part gave the same figures
 on the same start twice (runs/21) and the leaf has repeated through them, but they were not
 probed the same way.
@@ -251,8 +251,11 @@ What did not run or stays open
 - Only the global-route stage was probed for run-to-run change; the later stages use four
   threads and have repeated on the same start (runs/21, and the leaf in every clean run), but
   were not run side by side.
-- The top's global-route stage has not run with one thread, so the top's layout may change
-  from the one in the project's build.
+- The top's global-route stage with one thread, on the project build's ``5_1_cts.odb`` (09:32
+  to 09:38), wrote a layout other than the build's four-thread one (``CELLS cre_top
+  global_route logic 10853`` against 10,851, ``hold_wns_ps 5.1`` against 5.0, setup +5.0 ps in
+  both), so the top that the flow now builds is not the one signed off as far as it goes in
+  runs/17 and runs/20; it has not run past that stage outside the clean run of ``6f15504``.
 - The spine that the flow now builds is signed off only as a trial on a database of runs/21,
   until the clean run of ``6f15504`` reaches it.
 - The top's ``power`` and ``ir`` (``tool:`` rows), with the project's stand-in in their place.
