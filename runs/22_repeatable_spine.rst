@@ -216,6 +216,13 @@ So the hold round on the extraction took this spine to +5.1 ps, as it took the t
 runs/21. This spine came from the four-thread global-route stage, which the flow no longer has,
 and no clean run builds it again.
 
+The run then laid out its top on these views: global route at 09:24 (``setup_wns_ps 13.7 ...
+hold_wns_ps 0.3``), detailed route by 09:54 (``TIMING cre_top routed setup_wns_ps 71.1
+hold_wns_ps 3.4``), and the finishing stage's balance and clock rounds by 10:48 (``TIMING
+cre_top clock_round setup_wns_ps 56.2 hold_wns_ps -1.4``, before its hold round). The top's
+ECO stage, its sign-off run and the project's own checks were still to come when this record
+was last written.
+
 CI on ``6f15504``
 -----------------
 
@@ -242,8 +249,15 @@ repeated the probes above::
     TIMING cre_leaf global_route setup_wns_ps 13.3 setup_tns_ps 0.0 hold_wns_ps 3.5
     TIMING cre_spine global_route setup_wns_ps 6.5 setup_tns_ps 0.0 hold_wns_ps -0.8
 
-The run takes about seven hours and goes on past this record; a later ``make signoff`` in the
-same clone resumes from the stages it ends. Its verdicts are not in this record.
+Both partitions then routed with no marker (the leaf by 10:17, the spine by 10:37), and the
+finishing stages read the routed layouts exactly as runs/18's did::
+
+    TIMING cre_leaf routed setup_wns_ps 23.3 hold_wns_ps 3.1
+    TIMING cre_spine routed setup_wns_ps -5.9 hold_wns_ps -3.2
+
+so the detailed route repeats as well. The run takes about seven hours and goes on past this
+record; a later ``make signoff`` in the same clone resumes from the stages it ends. Its
+verdicts are not in this record.
 
 What did not run or stays open
 ------------------------------
