@@ -219,9 +219,12 @@ and no clean run builds it again.
 The run then laid out its top on these views: global route at 09:24 (``setup_wns_ps 13.7 ...
 hold_wns_ps 0.3``), detailed route by 09:54 (``TIMING cre_top routed setup_wns_ps 71.1
 hold_wns_ps 3.4``), and the finishing stage's balance and clock rounds by 10:48 (``TIMING
-cre_top clock_round setup_wns_ps 56.2 hold_wns_ps -1.4``, before its hold round). The top's
-ECO stage, its sign-off run and the project's own checks were still to come when this record
-was last written.
+cre_top clock_round setup_wns_ps 56.2 hold_wns_ps -1.4``, before its hold round), the
+finishing stage by 11:19 (``setup_wns_ps 56.1 ... hold_wns_ps 9.2``) and the ECO stage's first
+part by 11:54 (``TIMING cre_top 5_6_eco setup_wns_ps 58.6 hold_wns_ps -10.3``, before the
+second part's hold rounds). The second part, the top's sign-off run and the project's own
+checks were still running at 12:17, when this record was last written, and the session's end
+stops them; a later ``make signoff`` in the same clone resumes from the written stages.
 
 CI on ``6f15504``
 -----------------
@@ -255,8 +258,10 @@ finishing stages read the routed layouts exactly as runs/18's did::
     TIMING cre_leaf routed setup_wns_ps 23.3 hold_wns_ps 3.1
     TIMING cre_spine routed setup_wns_ps -5.9 hold_wns_ps -3.2
 
-so the detailed route repeats as well. The run takes about seven hours and goes on past this
-record; a later ``make signoff`` in the same clone resumes from the stages it ends. Its
+so the detailed route repeats as well, and so did the finishing stage's clock round by 12:17
+(``TIMING cre_spine clock_round setup_wns_ps -2.2 hold_wns_ps -21.8``, runs/18's to the
+figure; the leaf's ``setup_wns_ps 22.9 hold_wns_ps 0.7`` as in the clean run of ``0ba8ff9``).
+The run takes about seven hours and goes on past this record; a later ``make signoff`` in the same clone resumes from the stages it ends. Its
 verdicts are not in this record.
 
 What did not run or stays open
