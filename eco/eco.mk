@@ -16,6 +16,7 @@ eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(ECO_BUILD)/$(1)/orfs \
 	FLOW_VARIANT=base \
 	NUM_CORES=$(FLOW_THREADS) \
+	ROUTE_THREADS=$(FLOW_ROUTE_THREADS_$(1)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	SDC_FILE=$(ECO_ROOT)/$(1).sdc \
 	LEVEL_DIR=$(ECO_BUILD)/$(1) \

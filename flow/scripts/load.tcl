@@ -2,6 +2,17 @@ set level $::env(DESIGN_NAME)
 set level_dir $::env(LEVEL_DIR)
 set_thread_count $::env(NUM_CORES)
 
+# The detailed router writes the same layout at any thread count (runs/23), so it runs on
+# ROUTE_THREADS, the cores that the other level's stage leaves free, and every other step
+# keeps NUM_CORES, since repair_design and the incremental global route change with it.
+proc detailed_route_threads {args} {
+  set threads [ord::thread_count]
+  set_thread_count $::env(ROUTE_THREADS)
+  set failed [catch {uplevel 1 [list detailed_route {*}$args]} message options]
+  set_thread_count $threads
+  return -options $options $message
+}
+
 proc env_list {name} {
   if {[info exists ::env($name)]} {
     return $::env($name)

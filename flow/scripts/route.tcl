@@ -9,7 +9,7 @@ file mkdir $report
 # The guides come with the database. Signals stay at or below M6, whose straps are the
 # supply pins.
 source $::env(FASTROUTE_TCL)
-detailed_route -output_drc $report/5_3_route_drc.rpt \
+detailed_route_threads -output_drc $report/5_3_route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed]} {
   error "nets are left unrouted"

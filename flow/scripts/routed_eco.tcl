@@ -129,7 +129,7 @@ proc routed_eco {name edits} {
       dict set rerouted [$net getName] 1
     }
     global_route -end_incremental
-    detailed_route -output_drc $drc_file -verbose 1
+    detailed_route_threads -output_drc $drc_file -verbose 1
     lassign [drc_report $drc_file] count nets
   }
   file copy -force $drc_file $report/route_violations.rpt
@@ -153,7 +153,7 @@ proc detailed_route_retry {label drc_file} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
+    set failed [catch {detailed_route_threads -output_drc $drc_file -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break
