@@ -2,7 +2,7 @@ SHELL := bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: test unit model bench xcheck signoff-function signoff signoff-production ci-flow check-floorplan
+.PHONY: test unit model bench xcheck signoff-function signoff signoff-first signoff-production ci-flow check-floorplan
 
 test:
 	bash scripts/ci.sh
@@ -27,12 +27,16 @@ model:
 signoff-function:
 	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,mutants,coverage
 
-# Every level to GDS, the sign-off command on each and the project's own checks. Hours long.
+# Both revisions, each judged whole even where the other fails. Hours long.
 signoff:
+	bash scripts/signoff.sh ; first=$$? ; bash scripts/signoff_production.sh && exit $$first
+
+# Every level to GDS, the sign-off command on each and the project's own checks.
+signoff-first:
 	bash scripts/signoff.sh
 
 # The production revision on the first revision's routed layouts, the sign-off command on
-# each level's production configuration and the project's own checks. Hours long.
+# each level's production configuration and the project's own checks.
 signoff-production:
 	bash scripts/signoff_production.sh
 

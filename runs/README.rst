@@ -129,6 +129,8 @@ The records:
   signoff`` from a clean clone of ``0ba8ff9``.
 - ``22_repeatable_spine.rst``: the steps that gave the spine a new layout in each run, now on
   one thread, a test of the reroute stage's guard, and the clean run of ``0ba8ff9``.
+- ``23_router_threads.rst``: the detailed router at seven threads, which writes the same layout
+  as at four, both revisions in ``make signoff``, and the clean run of ``37410e8``.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level (the
 spine's from a clean run with ``--only placement`` and ``--only size,routing``; the top's from

@@ -172,9 +172,10 @@ only, Debian's `rumur` (Murphi).
 | `make final-cre_leaf` | a partition through clock tree, routing and GDS (`cts-`, `global-route-`, `route-` for the stages) |
 | `make views-cre_leaf` | a partition's hand-off views (LEF, Liberty for each corner, written one corner a session) |
 | `make final-cre_top` | the top through its clock tree, routing and GDS, after both partitions' views |
-| `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks with their self-tests; hours long |
+| `make signoff` | both revisions: `make signoff-first`, then `make signoff-production`, each run whole; hours long (runs/23) |
+| `make signoff-first` | every level to GDS, `signoff run` on each, and the project's own checks with their self-tests |
 | `make production-LEVEL` | the production revision of a level by the ECO script (eco/), under build/production/LEVEL, from the first revision's routed database |
-| `make signoff-production` | the production revision of every level, `signoff run` on each level's production configuration, and the project's own checks on it; hours long |
+| `make signoff-production` | the production revision of every level, `signoff run` on each level's production configuration, and the project's own checks on it |
 | `make early-LEVEL`, `make image-LEVEL` | early sign-off, and the layout picture under runs/img |
 
 `build/` holds every result and is never committed. runs/README.rst keeps the table of runs and
