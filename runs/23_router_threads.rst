@@ -58,10 +58,37 @@ Threads     Router's elapsed time       Wire (um)    Vias             DEF digest
 Every violation count that the router printed along the way was the same, and the two DEFs are
 equal to the byte, so on this block the route does not depend on the router's thread count.
 
-The finishing stage, with its routed rounds, was run the same way on the clean run's leaf
-``5_3_route.odb`` (the router at seven threads, every other step at four), from 13:56 beside
-the clean run's own. Its first 150 summary lines (every violation count, wire length,
-``REPAIR`` and ``TIMING`` line through the clock round's two routes) equal the clean run's.
+The finishing stage, with its two routed rounds of two routes each, was run the same way on
+the clean run's leaf ``5_3_route.odb`` (the router at seven threads, every other step at four),
+from 13:56 beside the clean run's own:
+
+==========  =============  ==========================  ============================
+Threads     Stage's time   ``5_5_finish.odb`` digest   Last ``TIMING`` line
+==========  =============  ==========================  ============================
+4           2 h 06 min     a7510453                    setup +22.9 ps, hold +2.8 ps
+7           1 h 21 min     a7510453                    setup +22.9 ps, hold +2.8 ps
+==========  =============  ==========================  ============================
+
+The clock round's database (``5_4_clock.odb``) and both extractions are equal as well, but for
+the date line of the SPEF. The stage's four routes (each round's own, then one on the nets of
+the 282 markers that it left) took the router 26.7, 19.0, 17.4 and 17.8 minutes at four
+threads (81 minutes of the stage's 126) and 17.4, 12.8, 10.1 and 12.0 at seven (52 of 81).
+
+The same copy then ran the ECO stage's two parts, still beside the clean run, and every
+database that it wrote is the clean run's to the byte:
+
+=====================  ==========================  ====================  ====================
+Stage                  Digest (both runs)          Time at 4 threads     Time at 7 threads
+=====================  ==========================  ====================  ====================
+``5_6_eco.odb``        251cfc58                    28 min                36 min
+``6_final.odb``        66448566                    26 min                17 min
+``6_final.def``        d6c849be
+=====================  ==========================  ====================  ====================
+
+with ``TIMING cre_leaf final setup_wns_ps 23.0 setup_tns_ps 0.0 hold_wns_ps 2.9`` in both and
+equal extractions. The first part ran slower at seven threads because it overlapped both of the
+clean run's finishing stages and a CI run on the 15 cores, so the times are not a clean
+comparison; the layouts are.
 
 The change
 ----------

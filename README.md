@@ -15,48 +15,39 @@ The picture is the routed top of the production revision (runs/20_production_rev
 spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
-**Status: not signed off.** Both revisions of both partitions give SIGNOFF PASS. The first
-revision's `cre_leaf` (+23.0 ps setup, +2.9 ps hold) and `cre_spine` (+10.1 ps, +5.1 ps) were
-signed off again by `make signoff` on a clean clone of `0ba8ff9` (runs/22,
-runs/signoff/cre_leaf.txt and cre_spine.txt). The production revision's `cre_leaf_production`
-(+6.9 ps, +1.5 ps at 10 ps of hold uncertainty, 2.25% of instances changed) and
-`cre_spine_production` (+2.7 ps, +2.0 ps, 1.68%, no data pin over 90 ps) pass too (runs/20,
-runs/21). Both tops, `cre_top` and `cre_top_production`, give SIGNOFF OPEN: they pass every
-check that they can run (`levels`, `slack`, `clocks`, `frozen`, `drc` and `lvs` among them) and
-are open only on `power` and `ir`, which stop on a locked entry that a top cannot serve (`tool:`
-rows; runs/signoff/cre_top.txt, runs/signoff/cre_top_production.txt, tried again with `signoff`
-1.6d in runs/20 to runs/22). In their place the project measures the top's static IR drop
-itself (scripts/check_top_ir.py, openroad's analyze_power_grid with the partitions at their
-signed-off power): 2.39% at worst against 2.5%, so the IR split between the levels passes
-(2.76% of 3%); that is the project's figure, not a sign-off one (runs/18, runs/20). Flat timing
-across the three levels passes in every mode and corner, in the first revision (setup +3.1 ps,
-hold +0.2 ps; runs/17) and in the production revision (+2.7 ps, +1.5 ps at 10 ps; runs/20).
+**Status: not signed off.**
 
-`make signoff` from a clean clone of `830516b` (runs/17) built all three levels to GDS and
-signed off both partitions; its top passed 27 checks and failed `record`. Each later clean run
-gave the spine a layout of its own, which runs/22 traced to `repair_design` and the incremental
-route after global route at four threads. Since `4e38013` those steps run on one thread, the
-stage repeats, and the spine that it gives (runs/18's) passed every check of a whole
-`signoff run` as a trial with the ECO stage's hold round (+17.2 ps, +3.8 ps; only `record`
-failed, for the trial's name). Since `6f15504` the project's layout check no longer reads the
-ECO session's router report, whose markers sign-off's `routing` check does not find in the
-written layout, and the reroute stage that cleared that report is gone. The clean run of
-`0ba8ff9` signed both partitions off and went on with its top; a clean run of `6f15504`
-started on 2026-12-27 (runs/22 says how far each got). `make signoff-production` has not run
-as a whole: the production revision of every level ran step by step with its commands
-(runs/20, runs/21).
+- Both partitions pass `signoff run` in both revisions. First revision, from `make signoff` on
+  a clean clone of `0ba8ff9` (runs/22, runs/signoff/cre_leaf.txt and cre_spine.txt): `cre_leaf`
+  +23.0 ps setup and +2.9 ps hold, `cre_spine` +10.1 ps and +5.1 ps. Production revision
+  (runs/20, runs/21): `cre_leaf_production` +6.9 ps and +1.5 ps at 10 ps of hold uncertainty
+  with 2.25% of instances changed, `cre_spine_production` +2.7 ps and +2.0 ps with 1.68%, and
+  no data pin over 90 ps in either.
+- Both tops, `cre_top` and `cre_top_production`, give SIGNOFF OPEN. They pass every check that
+  they can run (`levels`, `slack`, `clocks`, `frozen`, `drc` and `lvs` among them) and are open
+  only on `power` and `ir`, which stop on a locked entry that a top cannot serve (`tool:` rows
+  in signoff/pending; runs/signoff/cre_top.txt and cre_top_production.txt). The project's own
+  stand-in reads the top's static IR drop at 2.39% against 2.5%, so the split between the
+  levels passes at 2.76% of 3% (runs/18, runs/20). That is the project's figure, not a
+  sign-off one.
+- Flat timing across the three levels passes in every mode and corner: +3.1 ps setup and
+  +0.2 ps hold in the first revision (runs/17), +2.7 ps and +1.5 ps at 10 ps in the production
+  revision (runs/20).
+- `make signoff` has not yet ended as a whole on a clean checkout. It now builds and judges
+  both revisions, and at four threads the first revision alone took about ten hours (runs/22),
+  more than one working session here. The run of `830516b` (runs/17) built all three levels
+  to GDS and signed off both partitions, and its top failed `record`. Each clean run since was
+  cut short by the end of its session (runs/22, runs/23). Since `2a39fe6` the detailed router
+  runs on seven threads in each partition and fourteen in the top, and on the leaf it wrote
+  the same layout as at four in about 60% of the time (runs/23).
 
-RTL freeze is declared at `665d0a5` (below). The partitions' first-revision figures above come
-from the clean run of `0ba8ff9`; the production revision and the first revision's top come from
-the project's build: the first revision's top at `5f71aba` on its earlier stages of `d07d1e1`,
-the spine from `87b220c`, the leaf from `7e184f7` (runs/16 and runs/17 say which stage ran at
-which commit); the production revision from those by the script of `8d3069f` (the spine's by
-that of `aa488de`, and its reroute stage, since removed, by that of `4bc036c`), signed off at
-`59b4cb4` and after with the testbench of runs/19; the production spine was signed off again,
-and the production top run again to the same SIGNOFF OPEN, at `4bc036c` (runs/21). A clean
-clone of `6f15504` passed `bash .ci/run` (9 passed, 0 failed, 867 s of steps) with an empty
-HOME and a bare PATH; an earlier clone of the same commit failed once inside the command's
-mutants check ("Text file busy"; runs/22).
+The partitions' first-revision figures come from the clean run of `0ba8ff9`. The first
+revision's top and the production revision come from the project's build, at the commits that
+runs/16, runs/17, runs/20 and runs/21 name: the first revision's top at `5f71aba`, the
+production revision by the script of `8d3069f` (the spine's by that of `aa488de`), signed off
+at `59b4cb4` with the testbench of runs/19, and the production spine and top judged again at
+`4bc036c`. RTL freeze is declared at `665d0a5` (below). A clean clone of `3c251cb` passed
+`bash .ci/run` (9 passed, 0 failed, 634 s of steps) with an empty HOME and a bare PATH.
 
 ## Targets
 
@@ -110,6 +101,9 @@ Closed at the commit above:
   (runs/17) built all three levels to GDS and signed off both partitions (SIGNOFF PASS).
 - Flat timing across the hierarchy, every mode and corner, on the layouts of runs/17 and on
   the production layouts (runs/20, and again in runs/21).
+- The detailed router's thread count: at seven threads it wrote the leaf's route, finishing
+  stage and both ECO parts to the byte as at four, so it now runs on seven in each partition
+  and fourteen in the top while every other step stays on four (runs/23).
 - The router's markers after the routed ECO rounds: they belong to the ECO session's router,
   not to the written layout, where sign-off's `routing` check finds none (170 on the production
   spine, runs/20; 410 on runs/18's spine, runs/22). The project's layout check no longer reads
@@ -131,11 +125,12 @@ Open (signoff/pending has each item with its figure):
   which a top holds only inside its partitions, so both tops are open. The project's stand-in
   for the top's IR drop passes on both (runs/18, runs/20), and the IR split passes on it;
   neither is a sign-off figure.
-- `make signoff` from a clean clone has not yet ended with every level and every own check: the
-  run of `830516b` (runs/17) ended with the top's `record` failed and its `power` and `ir` open,
-  and the IR split failed; the run of `0ba8ff9` signed off both partitions, and its top had not
-  ended when runs/22 was last written; the run of `6f15504`, the flow as it now stands, is under
-  way. `make signoff-production` has not run as a whole (runs/20).
+- `make signoff` from a clean clone has not yet ended as a whole. The run of `830516b`
+  (runs/17) ended with the top's `record` failed and its `power` and `ir` open. The runs of
+  `0ba8ff9`, `6f15504` (runs/22) and `37410e8` (runs/23) were cut short by the end of their
+  sessions, the first after signing off both partitions. The first revision takes about ten
+  hours at four threads, and the command now builds the production revision as well, whose
+  levels have so far run step by step on the project's build (runs/20).
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
   because the flow reads the constraints before the SPEF, so the port budgets count from a
   reference register picked without parasitics; read in the other order, the top reads
