@@ -33,6 +33,10 @@ floorplan to placement     12:44       12:45
 clock tree                 12:47       12:48
 global route               12:53       13:02
 detailed route             13:53       14:14
+finishing                  16:01       16:06
+ECO, first part            16:29       17:06
+ECO, second part           16:56       running at 18:22
+GDS and views              16:57
 =========================  ==========  ==========
 
 So the partitions reach the routed layout in 1 h 16 min and 1 h 37 min, of which the detailed
@@ -40,6 +44,18 @@ route is 60 and 72 minutes (the router's own count: 54 min 35 s for the leaf, 1 
 the spine). Each routed ECO round then runs the router again over the whole block: in the
 leaf's finishing stage the clock round's route took 11 min 15 s for its first iteration and
 10 min 51 s for its second at four threads.
+
+The command's verdicts wait for both partitions' views, so the leaf's final layout was also
+judged at once by a whole ``signoff run signoff/cre_leaf.toml`` of the clean clone, with its
+reports in a folder of their own, 17:37 to 17:53::
+
+    figures: ... cell_area_um2=4263.5 wire_length_um=1.5554e+05 power_mw=42.786 period_ns=1
+    setup_slack_ns=0.022985 hold_slack_ns=0.002888 timed_endpoints=30768 ...
+    SIGNOFF PASS cre_leaf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+These are the figures of the clean run of ``0ba8ff9`` to the last digit (runs/22). ``lock``
+had nothing to compare in the clone's folder, which holds no locked copy beside it; it passed
+in the clean run of runs/22, whose clone had one.
 
 The router at seven threads
 ---------------------------
@@ -90,6 +106,25 @@ equal extractions. The first part ran slower at seven threads because it overlap
 clean run's finishing stages and a CI run on the 15 cores, so the times are not a clean
 comparison; the layouts are.
 
+The spine's ECO stage was run the same way from the clean run's ``5_5_finish.odb`` (digest
+949d06e6), at seven threads from 16:18 beside the clean run's own at four from 16:06. Its
+first part, which also met a pin without an access point and routed that net again, wrote the
+clean run's ``5_6_eco.odb`` to the byte (digest 32417afa, ``TIMING cre_spine 5_6_eco
+setup_wns_ps -48.4 hold_wns_ps -30.4`` in both, before the SLVT swap and the hold rounds) in
+37 minutes against 60. The second part ran in 59 minutes and ended as runs/21's second trial
+and the spine of runs/22 did::
+
+    REPAIR cre_spine swapped 183 cells to SLVT, setup_wns_ps 16.5
+    REPAIR cre_spine eco_hold buffers 96 resized 4 nets rerouted 367
+    TIMING cre_spine 6_final setup_wns_ps 12.8 hold_wns_ps -0.0
+    REPAIR cre_spine hold -0.0 ps once extracted, under 2.0 ps: one more hold round
+    REPAIR cre_spine eco_hold_extracted buffers 6 resized 0 nets rerouted 248
+    TIMING cre_spine final setup_wns_ps 14.0 setup_tns_ps 0.0 hold_wns_ps 3.8
+
+At 18:22 the clean run's spine was in the same extra hold round, whose first route had left
+the same 410 markers (``REPAIR cre_spine eco_hold_extracted: the router left 410 violations,
+236 nets routed again``), and both partitions' verdicts were still to come.
+
 The change
 ----------
 
@@ -121,5 +156,17 @@ counted 22 and 15 passed, and exited 1. That run checks the scripts' order and c
 What did not run or stays open
 ------------------------------
 
-- No clean run has yet used the router at seven and fourteen threads; the probes above ran it
-  on the leaf alone.
+- No clean run has yet used the router at seven and fourteen threads. The copies above ran
+  it on the leaf's route, finishing stage and ECO stage and on the spine's ECO stage, each
+  beside the clean run on the same 15 cores; the spine's route and finishing stage and every
+  stage of the top have not run at the new thread counts.
+- The top was not laid out on this machine before this record was written, so its ``power``
+  and ``ir`` items (``tool:`` rows) were not tried again. ``signoff`` is still 1.6d, the
+  version with which runs/22 tried them.
+- The two signoff scripts ran with stand-in commands only; no ``make signoff`` has run them on
+  the real flow.
+- ``make signoff`` of both revisions is longer than a working session here even with the
+  router's new thread counts: from the stage times above, about four hours for the partitions
+  and three for the top in the first revision, and about three for the production revision,
+  an estimate that no run has measured. It can end only where its build folder survives from
+  one session to the next, or in a run without that limit.

@@ -76,6 +76,9 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 22_repeatable_spine, leaf (clean)      GDS, SIGNOFF PASS       +23.0     0         +2.9       0         0        4,264
 22_repeatable_spine, spine (clean)     GDS, SIGNOFF PASS       +10.1     0         +5.1       0         0        5,032
 22_repeatable_spine, spine trial       final, signoff FAIL     +17.2     0         +3.8       0         0        5,034
+23_router_threads, leaf (clean)        GDS, SIGNOFF PASS       +23.0     0         +2.9       0         0        4,264
+23_router_threads, leaf (7 threads)    final, extracted        +23.0     0         +2.9       0
+23_router_threads, spine (7 threads)   final, extracted        +14.0     0         +3.8       0
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing

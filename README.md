@@ -36,8 +36,10 @@ forward buses run up their outer channels and along the north band.
 - `make signoff` has not yet ended as a whole on a clean checkout. It now builds and judges
   both revisions, and at four threads the first revision alone took about ten hours (runs/22),
   more than one working session here. The run of `830516b` (runs/17) built all three levels
-  to GDS and signed off both partitions, and its top failed `record`. Each clean run since was
-  cut short by the end of its session (runs/22, runs/23). Since `2a39fe6` the detailed router
+  to GDS and signed off both partitions, and its top failed `record`. The runs of `0ba8ff9`
+  and `6f15504` were cut short by the end of their sessions (runs/22). The run of `37410e8`
+  (runs/23) gave the leaf SIGNOFF PASS again (+23.0 ps, +2.9 ps) and was in the spine's last
+  hold round when this was written, and its top cannot end within this session. Since `2a39fe6` the detailed router
   runs on seven threads in each partition and fourteen in the top, and on the leaf it wrote
   the same layout as at four in about 60% of the time (runs/23).
 
@@ -128,21 +130,21 @@ Open (signoff/pending has each item with its figure):
 - `make signoff` from a clean clone has not yet ended as a whole. The run of `830516b`
   (runs/17) ended with the top's `record` failed and its `power` and `ir` open. The runs of
   `0ba8ff9`, `6f15504` (runs/22) and `37410e8` (runs/23) were cut short by the end of their
-  sessions, the first after signing off both partitions. The first revision takes about ten
-  hours at four threads, and the command now builds the production revision as well, whose
+  sessions, the first after signing off both partitions, the last after signing off the leaf.
+  The first revision takes about ten hours at four threads, and the command now builds the production revision as well, whose
   levels have so far run step by step on the project's build (runs/20).
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
   because the flow reads the constraints before the SPEF, so the port budgets count from a
   reference register picked without parasitics; read in the other order, the top reads
   +9.05 ps, as `signoff` (+9.0 ps; runs/18). The flow's stages still read in the first order;
   the production script reads in the second.
-- The spine's layout did not repeat at four threads: `repair_design` and the incremental
-  route after global route gave each clean run a spine of its own (runs/17, runs/18, and the
-  clean run of `0ba8ff9`), and runs/18's missed hold by 0.024 ps at one scan-shift endpoint.
-  Those steps now run on one thread, and the stage repeats, always giving runs/18's spine
-  (runs/22). With the ECO stage's hold round that spine passed every check of a whole
-  `signoff run` as a trial (+17.2 ps, +3.8 ps; runs/22), but no clean run has yet built every
-  level with the change.
+- The spine's layout did not repeat at four threads until `repair_design` and the incremental
+  route after global route moved to one thread (runs/22). Since then the clean runs of
+  `6f15504` and `37410e8` have given runs/18's spine again, and in runs/23 the clean run's
+  databases through the ECO stage's first part equal a seven-thread copy's to the byte. That
+  copy ended at +14.0 ps setup and +3.8 ps hold in the flow, the layout that passed every check
+  of a whole `signoff run` as a trial in runs/22 (+17.2 ps, +3.8 ps), but no clean run's own
+  verdict on it has come yet.
 - Three partition mutants and three top mutants survive, each with the reason that no test at
   the pins shows it (runs/09, runs/19).
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
