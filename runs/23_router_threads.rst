@@ -35,8 +35,8 @@ global route               12:53       13:02
 detailed route             13:53       14:14
 finishing                  16:01       16:06
 ECO, first part            16:29       17:06
-ECO, second part           16:56       running at 18:22
-GDS and views              16:57
+ECO, second part           16:56       18:36
+GDS and views              16:57       18:39
 =========================  ==========  ==========
 
 So the partitions reach the routed layout in 1 h 16 min and 1 h 37 min, of which the detailed
@@ -46,7 +46,7 @@ leaf's finishing stage the clock round's route took 11 min 15 s for its first it
 10 min 51 s for its second at four threads.
 
 The command's verdicts wait for both partitions' views, so the leaf's final layout was also
-judged at once by a whole ``signoff run signoff/cre_leaf.toml`` of the clean clone, with its
+judged at once by a whole ``signoff run signoff/cre_leaf.toml`` in the clean clone, with its
 reports in a folder of their own, 17:37 to 17:53::
 
     figures: ... cell_area_um2=4263.5 wire_length_um=1.5554e+05 power_mw=42.786 period_ns=1
@@ -121,9 +121,26 @@ and the spine of runs/22 did::
     REPAIR cre_spine eco_hold_extracted buffers 6 resized 0 nets rerouted 248
     TIMING cre_spine final setup_wns_ps 14.0 setup_tns_ps 0.0 hold_wns_ps 3.8
 
-At 18:22 the clean run's spine was in the same extra hold round, whose first route had left
-the same 410 markers (``REPAIR cre_spine eco_hold_extracted: the router left 410 violations,
-236 nets routed again``), and both partitions' verdicts were still to come.
+The clean run's spine ran the same extra hold round at four threads, whose first route left
+the same 410 markers in the router's report (``REPAIR cre_spine eco_hold_extracted: the router
+left 410 violations, 236 nets routed again``), and ended at 18:36 with the copy's
+``6_final.odb`` (digest 5e706371), ``6_final.def`` (16749a2e) and extraction, in 90 minutes
+against the copy's 59. So the spine now repeats through its final layout.
+
+``make signoff`` then judged both partitions, 18:39 to 18:58, while the top's layout began::
+
+    figures: ... cell_area_um2=4263.5 wire_length_um=1.5554e+05 power_mw=42.786 period_ns=1
+    setup_slack_ns=0.022985 hold_slack_ns=0.002888 timed_endpoints=30768 ...
+    SIGNOFF PASS cre_leaf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    figures: ... cell_area_um2=5034.4 wire_length_um=2.6252e+05 power_mw=46.582 period_ns=1
+    setup_slack_ns=0.017179 hold_slack_ns=0.003784 timed_endpoints=35256 ...
+    SIGNOFF PASS cre_spine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The spine's figures are those of the trial of runs/22 to the last digit (+17.2 ps setup,
++3.8 ps hold), so the spine that the flow builds is now signed off by a clean run, and
+``spine_repeat`` is closed. ``record`` passed on both (18 of 18 items). The top's layout, its
+verdict and the own checks, which the script of that commit runs after it, cannot end within this
+session.
 
 The change
 ----------

@@ -77,6 +77,7 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 22_repeatable_spine, spine (clean)     GDS, SIGNOFF PASS       +10.1     0         +5.1       0         0        5,032
 22_repeatable_spine, spine trial       final, signoff FAIL     +17.2     0         +3.8       0         0        5,034
 23_router_threads, leaf (clean)        GDS, SIGNOFF PASS       +23.0     0         +2.9       0         0        4,264
+23_router_threads, spine (clean)       GDS, SIGNOFF PASS       +17.2     0         +3.8       0         0        5,034
 23_router_threads, leaf (7 threads)    final, extracted        +23.0     0         +2.9       0
 23_router_threads, spine (7 threads)   final, extracted        +14.0     0         +3.8       0
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
@@ -138,8 +139,8 @@ The records:
 ``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level (the
 spine's from a clean run with ``--only placement`` and ``--only size,routing``; the top's from
 its run of runs/17; the production levels' from runs/20), against which ``record`` judges every later run, and ``signoff/`` the
-verdict of each level's last whole run (the partitions' from the clean run of ``0ba8ff9``,
-runs/22).
+verdict of each level's last whole run that is kept as a log (the partitions' from the clean run of
+``0ba8ff9``, runs/22; runs/23 quotes the verdict lines of the clean run of ``37410e8``).
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange; ``cre_top_final.png``

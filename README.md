@@ -18,8 +18,8 @@ forward buses run up their outer channels and along the north band.
 **Status: not signed off.**
 
 - Both partitions pass `signoff run` in both revisions. First revision, from `make signoff` on
-  a clean clone of `0ba8ff9` (runs/22, runs/signoff/cre_leaf.txt and cre_spine.txt): `cre_leaf`
-  +23.0 ps setup and +2.9 ps hold, `cre_spine` +10.1 ps and +5.1 ps. Production revision
+  a clean clone of `37410e8` (runs/23): `cre_leaf` +23.0 ps setup and +2.9 ps hold, `cre_spine`
+  +17.2 ps and +3.8 ps, the layouts that the flow now builds from run to run. Production revision
   (runs/20, runs/21): `cre_leaf_production` +6.9 ps and +1.5 ps at 10 ps of hold uncertainty
   with 2.25% of instances changed, `cre_spine_production` +2.7 ps and +2.0 ps with 1.68%, and
   no data pin over 90 ps in either.
@@ -38,12 +38,12 @@ forward buses run up their outer channels and along the north band.
   more than one working session here. The run of `830516b` (runs/17) built all three levels
   to GDS and signed off both partitions, and its top failed `record`. The runs of `0ba8ff9`
   and `6f15504` were cut short by the end of their sessions (runs/22). The run of `37410e8`
-  (runs/23) gave the leaf SIGNOFF PASS again (+23.0 ps, +2.9 ps) and was in the spine's last
-  hold round when this was written, and its top cannot end within this session. Since `2a39fe6` the detailed router
+  (runs/23) signed off both partitions and had begun the top's layout when this was written,
+  which cannot end within this session. Since `2a39fe6` the detailed router
   runs on seven threads in each partition and fourteen in the top, and on the leaf it wrote
   the same layout as at four in about 60% of the time (runs/23).
 
-The partitions' first-revision figures come from the clean run of `0ba8ff9`. The first
+The partitions' first-revision figures come from the clean run of `37410e8`. The first
 revision's top and the production revision come from the project's build, at the commits that
 runs/16, runs/17, runs/20 and runs/21 name: the first revision's top at `5f71aba`, the
 production revision by the script of `8d3069f` (the spine's by that of `aa488de`), signed off
@@ -55,8 +55,8 @@ at `59b4cb4` with the testbench of runs/19, and the production spine and top jud
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.0 ps, spine +10.1 ps (clean run of `0ba8ff9`, runs/22), top +58.8 ps (runs/17; signoff, extracted); flat timing +3.1 ps (runs/17) | runs/signoff/*.txt, runs/22_repeatable_spine.rst, runs/17_clean_signoff.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +2.9 ps, spine +5.1 ps (runs/22), top +9.0 ps (runs/17) (signoff, worst of SS, TT, FF); flat timing +0.2 ps in every mode (runs/17); the spine that the flow now builds: +3.8 ps (signoff of a trial, runs/22) | same, runs/21_spine_hold_round.rst |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.0 ps, spine +17.2 ps (clean run of `37410e8`, runs/23), top +58.8 ps (runs/17; signoff, extracted); flat timing +3.1 ps (runs/17) | runs/23_router_threads.rst, runs/signoff/cre_top.txt, runs/17_clean_signoff.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +2.9 ps, spine +3.8 ps (runs/23), top +9.0 ps (runs/17) (signoff, worst of SS, TT, FF); flat timing +0.2 ps in every mode (runs/17) | same, runs/21_spine_hold_round.rst |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
@@ -93,8 +93,12 @@ Closed at the commit above:
   of `0ba8ff9` (runs/22), with its own scan shift simulation, clock-pin slew and layout scripts
   passing, and its figures recorded in runs/signoff.csv.
 - `cre_spine` through every check of `signoff run` (runs/16_port_skew_moves.rst, and the clean
-  run of `0ba8ff9` in runs/22), with its own scan shift, clock-pin slew and layout scripts
-  passing on the layout of runs/16 and on the trial of runs/22.
+  runs of `0ba8ff9` in runs/22 and `37410e8` in runs/23), with its own scan shift, clock-pin
+  slew and layout scripts passing on the layout of runs/16 and on the trial of runs/22, whose
+  sign-off figures the clean run of `37410e8` gave again to the last digit.
+- The spine's run-to-run change: with `repair_design` and the incremental route after global
+  route on one thread (runs/22), two clean runs gave the same spine, and the last repeated it
+  through its final layout and sign-off (runs/23).
 - Constraints by mode for every level, with the forward-bus hold budget split between leaf and
   spine (doc/plan.rst), and the flow from synthesis to GDS and hand-off views for the
   partitions, including hold repair, SLVT swap and a scripted ECO stage on the routed layout.
@@ -130,7 +134,7 @@ Open (signoff/pending has each item with its figure):
 - `make signoff` from a clean clone has not yet ended as a whole. The run of `830516b`
   (runs/17) ended with the top's `record` failed and its `power` and `ir` open. The runs of
   `0ba8ff9`, `6f15504` (runs/22) and `37410e8` (runs/23) were cut short by the end of their
-  sessions, the first after signing off both partitions, the last after signing off the leaf.
+  sessions, the first and the last after signing off both partitions.
   The first revision takes about ten hours at four threads, and the command now builds the production revision as well, whose
   levels have so far run step by step on the project's build (runs/20).
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
@@ -138,13 +142,6 @@ Open (signoff/pending has each item with its figure):
   reference register picked without parasitics; read in the other order, the top reads
   +9.05 ps, as `signoff` (+9.0 ps; runs/18). The flow's stages still read in the first order;
   the production script reads in the second.
-- The spine's layout did not repeat at four threads until `repair_design` and the incremental
-  route after global route moved to one thread (runs/22). Since then the clean runs of
-  `6f15504` and `37410e8` have given runs/18's spine again, and in runs/23 the clean run's
-  databases through the ECO stage's first part equal a seven-thread copy's to the byte. That
-  copy ended at +14.0 ps setup and +3.8 ps hold in the flow, the layout that passed every check
-  of a whole `signoff run` as a trial in runs/22 (+17.2 ps, +3.8 ps), but no clean run's own
-  verdict on it has come yet.
 - Three partition mutants and three top mutants survive, each with the reason that no test at
   the pins shows it (runs/09, runs/19).
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
