@@ -80,6 +80,10 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 23_router_threads, spine (clean)       GDS, SIGNOFF PASS       +17.2     0         +3.8       0         0        5,034
 23_router_threads, leaf (7 threads)    final, extracted        +23.0     0         +2.9       0
 23_router_threads, spine (7 threads)   final, extracted        +14.0     0         +3.8       0
+24_clean_first_revision, leaf          GDS, SIGNOFF PASS       +23.0     0         +2.9       0         0        4,264
+24_clean_first_revision, spine         GDS, SIGNOFF PASS       +17.2     0         +3.8       0         0        5,034
+24_clean_first_revision, top           GDS, signoff FAIL       +62.0     0         +6.3       0         0        2,473
+24_clean_first_revision, top record    GDS, SIGNOFF OPEN       +62.0     0         +6.3       0         0        2,473
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -135,10 +139,13 @@ The records:
   one thread, a test of the reroute stage's guard, and the clean run of ``0ba8ff9``.
 - ``23_router_threads.rst``: the detailed router at seven threads, which writes the same layout
   as at four, both revisions in ``make signoff``, and the clean run of ``37410e8``.
+- ``24_clean_first_revision.rst``: the clean run of ``37410e8`` to the end of its first
+  revision (every level to GDS, the top failing only ``record``), the top's new record, and the
+  spine's route and finishing stage at seven threads.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level (the
 spine's from a clean run with ``--only placement`` and ``--only size,routing``; the top's from
-its run of runs/17; the production levels' from runs/20), against which ``record`` judges every later run, and ``signoff/`` the
+the layout of the clean run of ``37410e8``, runs/24; the production levels' from runs/20), against which ``record`` judges every later run, and ``signoff/`` the
 verdict of each level's last whole run that is kept as a log (the partitions' from the clean run of
 ``0ba8ff9``, runs/22; runs/23 quotes the verdict lines of the clean run of ``37410e8``).
 

@@ -26,49 +26,53 @@ forward buses run up their outer channels and along the north band.
 - Both tops, `cre_top` and `cre_top_production`, give SIGNOFF OPEN. They pass every check that
   they can run (`levels`, `slack`, `clocks`, `frozen`, `drc` and `lvs` among them) and are open
   only on `power` and `ir`, which stop on a locked entry that a top cannot serve (`tool:` rows
-  in signoff/pending; runs/signoff/cre_top.txt and cre_top_production.txt). The project's own
+  in signoff/pending, tried again with `signoff` 1.6d in runs/24; runs/signoff/cre_top.txt and
+  cre_top_production.txt). `cre_top` is now the top of the clean run of `37410e8` on the
+  current partitions, +62.0 ps setup and +6.3 ps hold (runs/24); there it failed `record`
+  against the figures of an older top, and judged again with `--record` at `c0d1a15` it
+  gives SIGNOFF OPEN with 27 checks passed. `cre_top_production` still stands on the older
+  partitions (runs/20). The project's own
   stand-in reads the top's static IR drop at 2.39% against 2.5%, so the split between the
   levels passes at 2.76% of 3% (runs/18, runs/20). That is the project's figure, not a
   sign-off one.
-- Flat timing across the three levels passes in every mode and corner: +3.1 ps setup and
-  +0.2 ps hold in the first revision (runs/17), +2.7 ps and +1.5 ps at 10 ps in the production
-  revision (runs/20).
-- `make signoff` has not yet ended as a whole on a clean checkout. It now builds and judges
-  both revisions, and at four threads the first revision alone took about ten hours (runs/22),
-  more than one working session here. The run of `830516b` (runs/17) built all three levels
-  to GDS and signed off both partitions, and its top failed `record`. The runs of `0ba8ff9`
-  and `6f15504` were cut short by the end of their sessions (runs/22). The run of `37410e8`
-  (runs/23) signed off both partitions and had begun the top's layout when this was written,
-  which cannot end within this session. Since `2a39fe6` the detailed router
-  runs on seven threads in each partition and fourteen in the top, and on the leaf it wrote
-  the same layout as at four in about 60% of the time (runs/23).
+- Flat timing across the three levels passes in every mode and corner: +21.1 ps setup and
+  +2.9 ps hold in the first revision (clean run of `37410e8`, runs/24), +2.7 ps and +1.5 ps at
+  10 ps in the production revision (runs/20).
+- `make signoff` has not yet ended as a whole on a clean checkout. At `37410e8` it built the
+  first revision only: that run, cut by the end of one session in the top's detailed route and
+  resumed in the same clone (runs/23, runs/24), built all three levels to GDS, signed off both
+  partitions, passed all 19 of the project's own checks and self-tests, and failed one of its
+  24 steps, the top's verdict (`record`, now renewed; `power` and `ir` open). Since `3c251cb` the command builds and judges
+  both revisions, and no clean run of it has reached the production revision. Since `2a39fe6`
+  the detailed router runs on seven threads in each partition and fourteen in the top; on
+  both partitions it wrote the same layouts as at four, the spine's route in 35 instead of 72
+  minutes (runs/23, runs/24).
 
-The partitions' first-revision figures come from the clean run of `37410e8`. The first
-revision's top and the production revision come from the project's build, at the commits that
-runs/16, runs/17, runs/20 and runs/21 name: the first revision's top at `5f71aba`, the
-production revision by the script of `8d3069f` (the spine's by that of `aa488de`), signed off
-at `59b4cb4` with the testbench of runs/19, and the production spine and top judged again at
-`4bc036c`. RTL freeze is declared at `665d0a5` (below). A clean clone of `3c251cb` passed
+The first revision's figures, at all three levels, come from the clean run of `37410e8`
+(runs/23, runs/24). The production revision comes from the project's build, at the commits that
+runs/20 and runs/21 name: by the script of `8d3069f` (the spine's by that of `aa488de`),
+signed off at `59b4cb4` with the testbench of runs/19, and the production spine and top judged
+again at `4bc036c`. RTL freeze is declared at `665d0a5` (below). A clean clone of `3c251cb` passed
 `bash .ci/run` (9 passed, 0 failed, 634 s of steps) with an empty HOME and a bare PATH.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.0 ps, spine +17.2 ps (clean run of `37410e8`, runs/23), top +58.8 ps (runs/17; signoff, extracted); flat timing +3.1 ps (runs/17) | runs/23_router_threads.rst, runs/signoff/cre_top.txt, runs/17_clean_signoff.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +2.9 ps, spine +3.8 ps (runs/23), top +9.0 ps (runs/17) (signoff, worst of SS, TT, FF); flat timing +0.2 ps in every mode (runs/17) | same, runs/21_spine_hold_round.rst |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.0 ps, spine +17.2 ps, top +62.0 ps (clean run of `37410e8`, runs/23 and runs/24; signoff, extracted); flat timing +21.1 ps (runs/24) | runs/24_clean_first_revision.rst, runs/signoff/cre_top.txt |
+| Hold at FF, 5 ps uncertainty | met | leaf +2.9 ps, spine +3.8 ps, top +6.3 ps (runs/23, runs/24; signoff, worst of SS, TT, FF); flat timing +2.9 ps in every mode (runs/24) | same |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
-| Max transition, data | 120 ps, 90 ps after the ECO | leaf passes (worst 107.2 ps), spine passes (worst 119.8 ps at `res_tag[6]`, runs/16; 17 pins over, worst 167.1 ps, before the ECO stage), top passes (worst 117.0 ps at `scan_out[20]`; 2 pins over, worst 122.5 ps, in the clean run); production revision: no data pin over 90 ps at any level (`electrical`, runs/20) | runs/signoff/*.txt, runs/15_eco_stage.rst, runs/20_production_revision.rst |
-| Max transition, clock | 70 ps at every corner and mode | own script: leaf passes (worst 51.8 ps at SS), spine passes (worst 62.3 ps, runs/16; 143.0 ps before the ECO stage), top passes (worst 54.7 ps at SS, runs/17) | runs/15_eco_stage.rst, runs/17_clean_signoff.rst |
-| SLVT share of cells | at most 35% | leaf 24.9%, spine 19.0% (runs/16), top 5.3% of standard cells (final layouts, runs/17) | scripts/check_layout.py, runs/15 to runs/17 |
+| Max transition, data | 120 ps, 90 ps after the ECO | first revision (runs/24): leaf passes (worst 107.2 ps), spine passes (worst 110.3 ps), top passes (worst 119.1 ps at `scan_out[22]`); production revision: no data pin over 90 ps at any level (`electrical`, runs/20) | runs/24_clean_first_revision.rst, runs/signoff/*.txt, runs/20_production_revision.rst |
+| Max transition, clock | 70 ps at every corner and mode | own script on the final layouts of runs/24: leaf passes (worst 51.8 ps at SS), spine passes (worst 59.6 ps at SS), top passes (worst 59.4 ps at SS) | runs/24_clean_first_revision.rst, runs/15_eco_stage.rst |
+| SLVT share of cells | at most 35% | leaf 24.81%, spine 19.37%, top 5.50% of standard cells (final layouts, runs/24) | scripts/check_layout.py, runs/24_clean_first_revision.rst |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level | runs/signoff/*.txt |
-| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.374% (runs/16, signoff); top not measured by signoff (it stops on the locked register-file power), 2.39% VDD by the project's stand-in, worst of two contact models (runs/18); split 2.76%. Production revision: partitions 0.366% and 0.374% (signoff), top's stand-in 2.39%, split 2.76% (runs/20) | runs/signoff/*.txt, runs/18_top_ir_stand_in.rst, runs/20_production_revision.rst, signoff/pending |
-| Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree: leaf 3.2%, spine 2.9% (runs/11); first revision's final layouts: leaf 3.39%, spine 5.21% (runs/17); after the production ECO: leaf 4.09%, spine 5.39% (top 17.42%, no cap; scripts/check_layout.py, runs/20) | runs/11_partition_signoff.rst, runs/17_clean_signoff.rst, runs/20_production_revision.rst |
+| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.374% (runs/16, signoff); top not measured by signoff (it stops on the locked register-file power), 2.39% VDD by the project's stand-in, worst of two contact models (runs/18, and 2.3857% on the top of runs/24); split 2.76%. Production revision: partitions 0.366% and 0.374% (signoff), top's stand-in 2.39%, split 2.76% (runs/20) | runs/signoff/*.txt, runs/18_top_ir_stand_in.rst, runs/20_production_revision.rst, signoff/pending |
+| Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree: leaf 3.2%, spine 2.9% (runs/11); first revision's final layouts: leaf 3.51%, spine 5.24% (runs/24); after the production ECO: leaf 4.09%, spine 5.39% (top 17.42%, no cap; scripts/check_layout.py, runs/20) | runs/11_partition_signoff.rst, runs/24_clean_first_revision.rst, runs/20_production_revision.rst |
 | Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +6.9 ps setup, +1.5 ps hold, 2.25% of instances added or resized; spine +2.7 ps, +2.0 ps, 1.68%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`). Top: 28 checks pass, +58.7 ps, +4.9 ps, 2.49%, open on `power` and `ir` (tool). Flat timing of the three production layouts +2.7 ps, +1.5 ps (runs/20) | runs/20_production_revision.rst, runs/signoff/*_production.txt, signoff/pending |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
 
@@ -104,12 +108,19 @@ Closed at the commit above:
   partitions, including hold repair, SLVT swap and a scripted ECO stage on the routed layout.
 - `make signoff` from a clean clone built every level to GDS (runs/14_clean_signoff.rst), and
   the partitions again in runs/16. The run of `830516b`
-  (runs/17) built all three levels to GDS and signed off both partitions (SIGNOFF PASS).
-- Flat timing across the hierarchy, every mode and corner, on the layouts of runs/17 and on
-  the production layouts (runs/20, and again in runs/21).
+  (runs/17) built all three levels to GDS and signed off both partitions (SIGNOFF PASS). The
+  run of `37410e8`, ended by a session's end in the top's route and resumed in the same clone
+  (runs/23, runs/24), built all three levels of the first revision to GDS, signed off both
+  partitions and passed every one of the project's own checks and self-tests; its top failed
+  only `record`, which is renewed (runs/24).
+- Flat timing across the hierarchy, every mode and corner, on the layouts of runs/17 and of
+  the clean run of `37410e8` (runs/24), and on the production layouts (runs/20, and again in
+  runs/21).
 - The detailed router's thread count: at seven threads it wrote the leaf's route, finishing
   stage and both ECO parts to the byte as at four, so it now runs on seven in each partition
-  and fourteen in the top while every other step stays on four (runs/23).
+  and fourteen in the top while every other step stays on four (runs/23); a clean run at the
+  new counts gave the spine's route, finishing stage and ECO first part of the clean run at
+  four as well (runs/24). The top has not run at fourteen.
 - The router's markers after the routed ECO rounds: they belong to the ECO session's router,
   not to the written layout, where sign-off's `routing` check finds none (170 on the production
   spine, runs/20; 410 on runs/18's spine, runs/22). The project's layout check no longer reads
@@ -131,12 +142,13 @@ Open (signoff/pending has each item with its figure):
   which a top holds only inside its partitions, so both tops are open. The project's stand-in
   for the top's IR drop passes on both (runs/18, runs/20), and the IR split passes on it;
   neither is a sign-off figure.
-- `make signoff` from a clean clone has not yet ended as a whole. The run of `830516b`
-  (runs/17) ended with the top's `record` failed and its `power` and `ir` open. The runs of
-  `0ba8ff9`, `6f15504` (runs/22) and `37410e8` (runs/23) were cut short by the end of their
-  sessions, the first and the last after signing off both partitions.
-  The first revision takes about ten hours at four threads, and the command now builds the production revision as well, whose
-  levels have so far run step by step on the project's build (runs/20).
+- `make signoff` from a clean clone has not yet ended as a whole. The runs of `830516b`
+  (runs/17) and `37410e8` (runs/23, runs/24, resumed after a session's end) built the first
+  revision and ended with the top's `record` failed and its `power` and `ir` open; the record
+  is renewed at `c0d1a15`, but no clean run has judged a top against it. The command now
+  builds the production revision as well, whose levels have so far run step by step on the
+  project's build (runs/20), and the production top's record still comes from a top on the
+  older partitions. Both revisions together are longer than one working session here.
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
   because the flow reads the constraints before the SPEF, so the port budgets count from a
   reference register picked without parasitics; read in the other order, the top reads
