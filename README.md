@@ -52,8 +52,8 @@ The first revision's figures, at all three levels, come from the clean run of `3
 (runs/23, runs/24). The production revision comes from the project's build, at the commits that
 runs/20 and runs/21 name: by the script of `8d3069f` (the spine's by that of `aa488de`),
 signed off at `59b4cb4` with the testbench of runs/19, and the production spine and top judged
-again at `4bc036c`. RTL freeze is declared at `665d0a5` (below). A clean clone of `3c251cb` passed
-`bash .ci/run` (9 passed, 0 failed, 634 s of steps) with an empty HOME and a bare PATH.
+again at `4bc036c`. RTL freeze is declared at `665d0a5` (below). A clean clone of `c0d1a15` passed
+`bash .ci/run` (9 passed, 0 failed, 571 s of steps) with an empty HOME and a bare PATH.
 
 ## Targets
 
