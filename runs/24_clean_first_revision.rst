@@ -131,6 +131,56 @@ minutes at seven threads (72 at four in runs/23) and its finishing stage 65 minu
 the spine's route and finishing stage, which runs/23 had not run at seven threads, give the
 same layout as at four.
 
+The production revision of the same clone
+-----------------------------------------
+
+``make signoff-production`` was started in the same clone at 22:02, on the first revision's
+layouts above (the production ECO script of ``37410e8``, eco/production.tcl). The leaf's ECO
+ran 22:02 to 22:53, with its GDS and its three views by 22:54::
+
+    ECO cre_leaf first revision under production limits setup_wns_ps 23.0 hold_wns_ps -2.1
+    ECO cre_leaf round 1: 468 data pins over 85.0 ps
+    ECO cre_leaf after round 1, extracted setup_wns_ps 6.4 hold_wns_ps -0.1
+    ECO cre_leaf round 2: 0 data pins over 85.0 ps
+    ECO cre_leaf after round 2, extracted setup_wns_ps 6.4 hold_wns_ps 2.0
+    ECO cre_leaf round 3: 0 data pins over 87.0 ps
+    ECO cre_leaf changes: 592 added, 50 resized, 0 removed, 2.05% of 31297 (limit 4.0%)
+    ECO cre_leaf frozen cells unchanged: 5327
+    ECO cre_leaf final, extracted setup_wns_ps 6.4 hold_wns_ps 2.0
+    ECO cre_leaf final: 0 data pins over 90.0 ps
+
+The spine's ECO was still running when this record was written, in its third round::
+
+    ECO cre_spine first revision under production limits setup_wns_ps 14.0 hold_wns_ps -1.2
+    ECO cre_spine round 1: 1029 data pins over 85.0 ps
+    ECO cre_spine after round 1, extracted setup_wns_ps 12.5 hold_wns_ps -0.7
+    ECO cre_spine round 2: 179 data pins over 85.0 ps
+    ECO cre_spine after round 2, extracted setup_wns_ps 17.4 hold_wns_ps -1.5
+    ECO cre_spine round 3: 12 data pins over 87.0 ps
+
+So the spine's production ECO takes over two hours from this first revision (runs/20 ran it
+on another one), and the production top, its sign-off and the own checks come after it.
+
+The production leaf was judged at once, 00:11 to 00:33, by a whole ``signoff run
+signoff/cre_leaf_production.toml`` in the project's own checkout on that layout (``lock``
+compared)::
+
+    PASS  frozen       6 of 6 items passed, 58 s
+    PASS  electrical   19 of 19 items passed, 562 s
+    PASS  slack        54 of 54 items passed, 563 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail eco_changed_percent: 2.0516, recorded as 2.2534 (within 0.0451)
+    figures: ... cell_area_um2=4318 wire_length_um=1.558e+05 power_mw=42.829 period_ns=1
+    setup_slack_ns=0.006445 hold_slack_ns=0.001995 timed_endpoints=30768 ... eco_changed_percent=2.0516
+    SIGNOFF FAIL cre_leaf_production (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check but ``record`` passed: +6.4 ps setup and +2.0 ps hold at 10 ps of hold
+uncertainty, no data pin over 90 ps, 2.05% of instances changed against the 4% limit. The
+record of the production levels comes from runs/20, whose production ECO started from
+first-revision partitions of older commits, so the share of changed instances moved with the
+start. A second whole run with ``--record`` on the same layout was started at 00:33 to renew
+the production leaf's figures; its outcome is given under the next heading.
+
 What did not run or stays open
 ------------------------------
 
@@ -139,8 +189,17 @@ What did not run or stays open
   single uninterrupted ``make signoff`` has built all three levels.
 - The top's ``record`` failed in that run; the record is renewed above, but no clean run has
   yet judged a top against it.
-- ``make signoff`` at ``37410e8`` builds the first revision only. The production revision of
-  the same clone (``make signoff-production``) was started at 22:02 from these layouts; its
-  outcome is in the section below where it ended within this session.
+- ``make signoff`` at ``37410e8`` builds the first revision only. Its production revision
+  (``make signoff-production`` in the same clone, above) had not ended when this record was
+  written: the production spine, the production top, their verdicts and the own checks on
+  them are still to come, and ``cre_top_production``'s record can be renewed only from that
+  top.
+- The ``--record`` run of the production leaf had not ended when this record was written, so
+  runs/signoff.csv still holds the production leaf of runs/20, and a clean run fails that
+  level's ``record`` until it is renewed.
+- A clean clone of ``0bc4c76`` (the renewed top record) began ``make signoff`` at 22:55, both
+  revisions, at the new router thread counts; it was in the partitions' finishing stages when
+  this record was written, and cannot end within this session. Its production top will be
+  judged against the older production record.
 - The top at fourteen router threads has not run; the clean clone of ``36419c6`` was stopped
   before its top.

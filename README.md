@@ -33,7 +33,7 @@ forward buses run up their outer channels and along the north band.
   gives SIGNOFF OPEN with 27 checks passed. `cre_top_production` still stands on the older
   partitions (runs/20). The project's own
   stand-in reads the top's static IR drop at 2.39% against 2.5%, so the split between the
-  levels passes at 2.76% of 3% (runs/18, runs/20). That is the project's figure, not a
+  levels passes at 2.76% of 3% (runs/18, runs/20, runs/24). That is the project's figure, not a
   sign-off one.
 - Flat timing across the three levels passes in every mode and corner: +21.1 ps setup and
   +2.9 ps hold in the first revision (clean run of `37410e8`, runs/24), +2.7 ps and +1.5 ps at
@@ -42,8 +42,11 @@ forward buses run up their outer channels and along the north band.
   first revision only: that run, cut by the end of one session in the top's detailed route and
   resumed in the same clone (runs/23, runs/24), built all three levels to GDS, signed off both
   partitions, passed all 19 of the project's own checks and self-tests, and failed one of its
-  24 steps, the top's verdict (`record`, now renewed; `power` and `ir` open). Since `3c251cb` the command builds and judges
-  both revisions, and no clean run of it has reached the production revision. Since `2a39fe6`
+  24 steps, the top's verdict (`record`, now renewed; `power` and `ir` open). Its production
+  revision (`make signoff-production` in the same clone) built a production leaf that passes
+  every check but `record` (+6.4 ps, +2.0 ps, 2.05% changed, against a record from an older
+  start; runs/24), and had not ended when this was written. Since `3c251cb` `make signoff`
+  builds and judges both revisions, and no clean run of it has reached the production revision. Since `2a39fe6`
   the detailed router runs on seven threads in each partition and fourteen in the top; on
   both partitions it wrote the same layouts as at four, the spine's route in 35 instead of 72
   minutes (runs/23, runs/24).
