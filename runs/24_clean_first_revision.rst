@@ -178,8 +178,15 @@ Every check but ``record`` passed: +6.4 ps setup and +2.0 ps hold at 10 ps of ho
 uncertainty, no data pin over 90 ps, 2.05% of instances changed against the 4% limit. The
 record of the production levels comes from runs/20, whose production ECO started from
 first-revision partitions of older commits, so the share of changed instances moved with the
-start. A second whole run with ``--record`` on the same layout was started at 00:33 to renew
-the production leaf's figures; its outcome is given under the next heading.
+start. A second whole run with ``--record`` on the same layout, 00:33 to 00:45, renewed the
+production leaf's figures in runs/signoff.csv (its log is runs/signoff/cre_leaf_production.txt)::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cre_leaf_production: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the figures of the first run to the last digit. ``record`` there writes and does not
+compare, so that verdict stands for every other check; a later run compares against the new
+record.
 
 What did not run or stays open
 ------------------------------
@@ -194,9 +201,9 @@ What did not run or stays open
   written: the production spine, the production top, their verdicts and the own checks on
   them are still to come, and ``cre_top_production``'s record can be renewed only from that
   top.
-- The ``--record`` run of the production leaf had not ended when this record was written, so
-  runs/signoff.csv still holds the production leaf of runs/20, and a clean run fails that
-  level's ``record`` until it is renewed.
+- runs/signoff.csv holds the production spine and top of runs/20, whose start was older
+  partitions, so a clean run may fail those levels' ``record`` until they are renewed from the
+  production layouts of the current ones.
 - A clean clone of ``0bc4c76`` (the renewed top record) began ``make signoff`` at 22:55, both
   revisions, at the new router thread counts; it was in the partitions' finishing stages when
   this record was written, and cannot end within this session. Its production top will be

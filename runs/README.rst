@@ -145,7 +145,7 @@ The records:
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level (the
 spine's from a clean run with ``--only placement`` and ``--only size,routing``; the top's from
-the layout of the clean run of ``37410e8``, runs/24; the production levels' from runs/20), against which ``record`` judges every later run, and ``signoff/`` the
+the layout of the clean run of ``37410e8``, runs/24; the production leaf's from its layout in runs/24, the production spine's and top's from runs/20), against which ``record`` judges every later run, and ``signoff/`` the
 verdict of each level's last whole run that is kept as a log (the partitions' from the clean run of
 ``0ba8ff9``, runs/22; runs/23 quotes the verdict lines of the clean run of ``37410e8``).
 

@@ -19,19 +19,19 @@ cre_leaf_production,bench_idle_latency_cycles,22
 cre_leaf_production,bench_ingress_flits_per_kcycle,2000
 cre_leaf_production,bench_workload_end_ns,3321
 cre_leaf_production,bench_workload_start_ns,1321
-cre_leaf_production,cell_area_um2,4319.14
+cre_leaf_production,cell_area_um2,4318.01
 cre_leaf_production,core_area_um2,9209.89
 cre_leaf_production,die_area_um2,9407.72
-cre_leaf_production,eco_changed_percent,2.25345
+cre_leaf_production,eco_changed_percent,2.05164
 cre_leaf_production,excepted_endpoints,0
 cre_leaf_production,exceptions,1
-cre_leaf_production,hold_slack_ns,0.001479
+cre_leaf_production,hold_slack_ns,0.001995
 cre_leaf_production,period_ns,1
-cre_leaf_production,power_mw,42.8285
-cre_leaf_production,setup_slack_ns,0.006932
+cre_leaf_production,power_mw,42.8286
+cre_leaf_production,setup_slack_ns,0.006445
 cre_leaf_production,synth_cells,28034
 cre_leaf_production,timed_endpoints,30768
-cre_leaf_production,wire_length_um,155838
+cre_leaf_production,wire_length_um,155803
 cre_spine,bench_idle_latency_cycles,22
 cre_spine,bench_ingress_flits_per_kcycle,2000
 cre_spine,bench_workload_end_ns,3321

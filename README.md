@@ -45,7 +45,8 @@ forward buses run up their outer channels and along the north band.
   24 steps, the top's verdict (`record`, now renewed; `power` and `ir` open). Its production
   revision (`make signoff-production` in the same clone) built a production leaf that passes
   every check but `record` (+6.4 ps, +2.0 ps, 2.05% changed, against a record from an older
-  start; runs/24), and had not ended when this was written. Since `3c251cb` `make signoff`
+  start; renewed at this commit by a run with `--record`, runs/24), and had not ended when
+  this was written. Since `3c251cb` `make signoff`
   builds and judges both revisions, and no clean run of it has reached the production revision. Since `2a39fe6`
   the detailed router runs on seven threads in each partition and fourteen in the top; on
   both partitions it wrote the same layouts as at four, the spine's route in 35 instead of 72
