@@ -147,7 +147,8 @@ The records:
 spine's from a clean run with ``--only placement`` and ``--only size,routing``; the top's from
 the layout of the clean run of ``37410e8``, runs/24; the production leaf's from its layout in runs/24, the production spine's and top's from runs/20), against which ``record`` judges every later run, and ``signoff/`` the
 verdict of each level's last whole run that is kept as a log (the partitions' from the clean run of
-``0ba8ff9``, runs/22; runs/23 quotes the verdict lines of the clean run of ``37410e8``).
+``0ba8ff9``, runs/22; the top's and the production leaf's from their ``--record`` runs of runs/24;
+runs/23 quotes the verdict lines of the clean run of ``37410e8``).
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange; ``cre_top_final.png``
