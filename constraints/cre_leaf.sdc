@@ -73,8 +73,8 @@ set_input_delay {*}$outside -min 0 [get_ports {fwd_credit fwd_done_valid fwd_don
 # configuration, errors and readiness
 set_input_delay {*}$outside -max $budget [get_ports {cfg_valid cfg_tag* cfg_mask*}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_tag* cfg_mask*}]
-set_output_delay {*}$outside -max $budget [get_ports {err_event* core_ready}]
-set_output_delay {*}$outside -min 0 [get_ports {err_event* core_ready}]
+set_output_delay {*}$outside -max $budget [get_ports {cfg_busy err_event* core_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_busy err_event* core_ready}]
 
 # reset, already synchronized in the top
 set_input_delay {*}$outside -max $budget [get_ports core_rst_n]

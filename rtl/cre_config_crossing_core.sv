@@ -18,6 +18,7 @@ module cre_config_crossing_core (
   output logic        cfg_valid,
   output logic [6:0]  cfg_tag,
   output logic [15:0] cfg_mask,
+  input  logic        cfg_busy,         // a leaf still holds the write
 
   // COUNTERS
   output logic [4:0]  counter_clear,
@@ -28,6 +29,10 @@ module cre_config_crossing_core (
   logic request_sync;
   logic start;
   logic mask_write;
+  logic waiting;
+  logic [1:0] settle;
+  logic cfg_busy_q;
+  logic release_write;
 
   cre_sync u_request_sync (
     .clk       (core_clk),
@@ -38,14 +43,27 @@ module cre_config_crossing_core (
 
   // HANDSHAKE
   // Requests are ignored while core_ready is low, which covers the sweep after a reset.
-  assign start = request_sync & core_ready & !acknowledge;
+  assign start = request_sync & core_ready & !acknowledge & !waiting;
+
+  // A mask write is acknowledged only once no leaf holds it, so the fabric never sends the next
+  // one while a leaf waits for forward room. The leaves' busy flags reach this side two cycles
+  // after cfg_valid, which settle covers. The spine takes the write in its next slot, earlier.
+  assign release_write = waiting & settle == 2'd0 & !cfg_busy_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       acknowledge <= 1'b0;
+      waiting <= 1'b0;
+      settle <= '0;
     end else begin
-      acknowledge <= request_sync & core_ready;
+      acknowledge <= request_sync & core_ready & (acknowledge | start & !mask_write | release_write);
+      waiting <= request_sync & core_ready & (mask_write | waiting & !release_write);
+      settle <= mask_write ? 2'd2 : settle - 2'(settle != 2'd0);
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    cfg_busy_q <= cfg_busy;
   end
 
   // MASK WRITE

@@ -27,6 +27,7 @@ module cre_leaf #(
   input  logic         cfg_valid,
   input  logic [6:0]   cfg_tag,
   input  logic [3:0]   cfg_mask,
+  output logic         cfg_busy,
 
   output logic [1:0]   err_event,
   output logic         core_ready
@@ -113,6 +114,7 @@ module cre_leaf #(
 
   logic         loop_busy;
   logic         forward_room;
+  logic         cfg_pending;
   logic         issue_valid;
   logic         issue_cfg;
   logic [1:0]   issue_port;
@@ -135,6 +137,7 @@ module cre_leaf #(
     .loop_busy    (loop_busy),
     .forward_room (forward_room),
     .pop          (pop),
+    .cfg_pending  (cfg_pending),
     .issue_valid  (issue_valid),
     .issue_cfg    (issue_cfg),
     .issue_port   (issue_port),
@@ -143,6 +146,9 @@ module cre_leaf #(
     .issue_mask   (issue_mask),
     .issue_data   (issue_data)
   );
+
+  // The top holds the acknowledge of a mask write while any leaf still has it in hand.
+  assign cfg_busy = cfg_valid_q && ready || cfg_pending;
 
   // ================================================================
   // TAG LOOP

@@ -13,6 +13,7 @@ module cre_leaf_arbiter (
   input  logic         loop_busy,
   input  logic         forward_room,
   output logic [3:0]   pop,
+  output logic         cfg_pending,
   output logic         issue_valid,
   output logic         issue_cfg,
   output logic [1:0]   issue_port,
@@ -32,7 +33,6 @@ module cre_leaf_arbiter (
   logic [3:0][2:0]  arrive_rank;
   logic [2:0]       arrive_total;
 
-  logic       cfg_pending;
   logic [6:0] cfg_pending_tag;
   logic [3:0] cfg_pending_mask;
 

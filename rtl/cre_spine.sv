@@ -348,6 +348,7 @@ module cre_spine #(
 
   // EGRESS
   logic       egress_done_valid;
+  logic       drop_waiting;
   logic [3:0] egress_done_leaves;
   logic [6:0] egress_done_tag;
   logic       special;
@@ -360,6 +361,7 @@ module cre_spine #(
     .push_valid      (merge_done_valid),
     .push_tag        (merge_done_tag),
     .result_credit   (res_credit_q && swept),
+    .drop_waiting    (drop_waiting),
     .read_valid      (egress_read_valid),
     .read_tag        (egress_read_tag),
     .upper_valid     (egress_upper_valid),
@@ -397,6 +399,7 @@ module cre_spine #(
     .egress_leaves     (egress_done_leaves),
     .egress_tag        (egress_done_tag),
     .partial_room      (partial_room),
+    .drop_waiting      (drop_waiting),
     .fwd_done_valid    (fwd_done_valid),
     .fwd_done_tag      (fwd_done_tag)
   );

@@ -11,6 +11,7 @@ module cre_spine_done (
   input  logic [3:0] egress_leaves,
   input  logic [6:0] egress_tag,
   output logic       partial_room,
+  output logic       drop_waiting,
   output logic [3:0] fwd_done_valid,
   output logic [6:0] fwd_done_tag
 );
@@ -55,6 +56,8 @@ module cre_spine_done (
   // DONE CHANNEL
   // Messages load only at the end of phase B, so the channel is busy in at most every other
   // cycle. A result's message takes the slot of its res_valid, and drops wait for a free one.
+  // The egress starts no result while a drop waits, so a stream of results cannot starve them.
+  assign drop_waiting = queue_count != 3'd0;
   assign pop = !phase_a && !egress_valid && queue_count != 3'd0;
 
   always_ff @(posedge core_clk) begin

@@ -7,6 +7,7 @@ module cre_spine_egress (
   input  logic         push_valid,
   input  logic [6:0]   push_tag,
   input  logic         result_credit,
+  input  logic         drop_waiting,
 
   // TABLE ACCESS
   output logic         read_valid,      // meta and values 0 to 3, phase B
@@ -80,8 +81,9 @@ module cre_spine_egress (
   end
 
   // START
-  // A result starts only with a credit in hand, so the stages below never stall.
-  assign start = phase_a && queue_count != 8'd0 && credits != 8'd0;
+  // A result starts only with a credit in hand, so the stages below never stall. It also gives
+  // way to a waiting drop, whose done message needs a phase B without a result.
+  assign start = phase_a && queue_count != 8'd0 && credits != 8'd0 && !drop_waiting;
 
   // STAGES
   logic       stage0_valid;

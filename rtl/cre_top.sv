@@ -70,6 +70,7 @@ module cre_top (
   logic [3:0]   leaf_fwd_ports [4];
   logic [255:0] leaf_fwd_data [4];
   logic [3:0]   leaf_cfg_mask [4];
+  logic [3:0]   leaf_cfg_busy;
   logic [1:0]   leaf_err_event [4];
   logic [3:0]   leaf_ready;
   logic [3:0]   spine_fwd_ports [4];  // global port order
@@ -201,6 +202,7 @@ module cre_top (
     .cfg_valid      (cfg_valid),
     .cfg_tag        (cfg_tag),
     .cfg_mask       (leaf_cfg_mask[0]),
+    .cfg_busy       (leaf_cfg_busy[0]),
     .err_event      (leaf_err_event[0]),
     .core_ready     (leaf_ready[0])
   );
@@ -228,6 +230,7 @@ module cre_top (
     .cfg_valid      (cfg_valid),
     .cfg_tag        (cfg_tag),
     .cfg_mask       (leaf_cfg_mask[1]),
+    .cfg_busy       (leaf_cfg_busy[1]),
     .err_event      (leaf_err_event[1]),
     .core_ready     (leaf_ready[1])
   );
@@ -255,6 +258,7 @@ module cre_top (
     .cfg_valid      (cfg_valid),
     .cfg_tag        (cfg_tag),
     .cfg_mask       (leaf_cfg_mask[2]),
+    .cfg_busy       (leaf_cfg_busy[2]),
     .err_event      (leaf_err_event[2]),
     .core_ready     (leaf_ready[2])
   );
@@ -282,6 +286,7 @@ module cre_top (
     .cfg_valid      (cfg_valid),
     .cfg_tag        (cfg_tag),
     .cfg_mask       (leaf_cfg_mask[3]),
+    .cfg_busy       (leaf_cfg_busy[3]),
     .err_event      (leaf_err_event[3]),
     .core_ready     (leaf_ready[3])
   );
@@ -396,6 +401,7 @@ module cre_top (
     .cfg_valid       (cfg_valid),
     .cfg_tag         (cfg_tag),
     .cfg_mask        (cfg_mask),
+    .cfg_busy        (|leaf_cfg_busy),
     .counter_clear   (counter_clear),
     .counter_index   (counter_index),
     .counter_value   (counter_value)

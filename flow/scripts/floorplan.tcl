@@ -160,7 +160,7 @@ if {$level eq "cre_leaf"} {
   pitched_pins $forward_order right [expr {$base_y + 1.932}] 0.096 M4
 
   # configuration, errors and reset low on the east edge, toward the configuration block
-  ordered_pins [concat cfg_valid [bus cfg_tag 7] [bus cfg_mask 4] [bus err_event 2] core_rst_n] \
+  ordered_pins [concat cfg_valid [bus cfg_tag 7] [bus cfg_mask 4] cfg_busy [bus err_event 2] core_rst_n] \
     right 2.0 [expr {$base_y - 2.0}]
 
   # credits, readiness and clock on the north edge, between the columns
