@@ -32,6 +32,7 @@ module cre_config_crossing_core (
   logic waiting;
   logic [1:0] settle;
   logic cfg_busy_q;
+  logic leaves_busy;
   logic release_write;
 
   cre_sync u_request_sync (
@@ -43,12 +44,15 @@ module cre_config_crossing_core (
 
   // HANDSHAKE
   // Requests are ignored while core_ready is low, which covers the sweep after a reset.
-  assign start = request_sync & core_ready & !acknowledge & !waiting;
+  assign start = request_sync & core_ready & !acknowledge & !waiting & !leaves_busy;
 
   // A mask write is acknowledged only once no leaf holds it, so the fabric never sends the next
   // one while a leaf waits for forward room. The leaves' busy flags reach this side two cycles
   // after cfg_valid, which settle covers. The spine takes the write in its next slot, earlier.
-  assign release_write = waiting & settle == 2'd0 & !cfg_busy_q;
+  // A fabric reset can drop the request of a write still in a leaf, so no new request starts
+  // before the leaves are clear either.
+  assign leaves_busy = settle != 2'd0 | cfg_busy_q;
+  assign release_write = waiting & !leaves_busy;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
