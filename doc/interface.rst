@@ -280,8 +280,9 @@ Results and result credits
 ==========================
 
 ``res_valid`` is high for one cycle per result, in at most one of any two consecutive cycles. The
-other ``res_`` outputs carry the result in that cycle and hold their last values while
-``res_valid`` is low, because the result register is clock-gated. Results leave in the order in
+other ``res_`` outputs carry the result in that cycle. The result register is clock-gated, so they
+hold their last values while ``res_valid`` is low, except that a result cut off by a core reset can
+load them in the first two cycles in which ``core_ready`` is low. Results leave in the order in
 which their rounds closed at the spine.
 
 A ``res_credit`` pulse in a cycle in which ``core_ready`` is high gives the block one credit, and a
@@ -361,8 +362,8 @@ the synchronizers resolve and on whether the previous handshake has finished:
      - 7
 
 The testbench accepts 2 to 10 wait states for a crossing transfer. A transfer whose address phase
-falls within 12 ``fab_clk`` cycles of ``fab_rst_n`` rising may take up to 16, while the
-acknowledge of a transfer cut by the reset returns to idle.
+is sampled at one of the first 12 rising edges of ``fab_clk`` at which ``fab_rst_n`` is high may
+take up to 16, while the acknowledge of a transfer cut by the reset returns to idle.
 
 The slave sees ``core_ready`` through two ``fab_clk`` flops, so it sees a change two fabric edges
 later, or three with late resolution. Counting the rising edges of ``fab_clk`` after ``core_ready``
@@ -634,7 +635,8 @@ Leaf timing
 -----------
 
 Cycles are counted at the leaf's ports. P is the cycle in which a flit is in the leaf's input
-register and T the cycle in which the arbiter takes it.
+register and T the cycle in which the arbiter takes it. A row that names no ``LANES`` value holds at
+both 4 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -646,24 +648,30 @@ register and T the cycle in which the arbiter takes it.
    * - Earliest take (T)
      - P+1
    * - Next operation start
-     - T+2 or later
+     - T+8/``LANES`` or later
    * - ``ing_credit[i]`` pulse, one per flit in take order
      - T+1
    * - ``err_event`` pulse
      - T+3
    * - ``fwd_valid``, with an empty forward queue
-     - T+6, P+7 without contention
+     - T+6 at ``LANES`` 4, T+8 at ``LANES`` 2 (P+7 and P+9 without contention)
    * - Mask write with ``cfg_valid`` in the input register in cycle c
      - pending from c+1, ahead of every flit registered in c or later
    * - Done message in the input register in cycle d
      - written into ``u_meta`` in d+1 or d+2
    * - ``core_ready`` after ``core_rst_n`` rises at the port in cycle c
      - c+130 (129 edges after the edge that registers the reset high)
+   * - ``core_ready`` after ``core_rst_n`` is low at the port in cycle c
+     - low from c+2
 
 Flits registered before c may be taken on either side of the mask write. One mask write and one
-done message can be pending at a time. Every flit registered in d or later sees the round cleared
-by the done message, and copies of the tag's meta word that are already in the pipeline are
-cleared too.
+done message can be pending at a time. A flit taken in d-2 or earlier is in the old round, and one
+taken in d-1 or later is in the new one, because the done message also clears the copies of the
+tag's meta word that are already in the pipeline.
+
+A flit, mask write or done message at the leaf's ports in cycle k is received if the leaf's
+``core_ready`` is high in k+2, and is ignored otherwise. While ``core_ready`` is low,
+``ing_credit``, ``fwd_valid`` and ``err_event`` are low.
 
 The forward credit count resets to 2. The forward queue holds two entries behind the output
 register, and an operation is taken only under the queue rule of the specification. With
@@ -696,15 +704,19 @@ operations start only in phase A.
      - the ``res_valid`` cycle
    * - Mask write with ``cfg_valid`` at the port in cycle c
      - pending from c+2, starts at the next phase A
-   * - Result after a ``res_credit`` pulse at the top pins in cycle x
-     - ``res_valid`` at the spine output from x+6
+   * - Result that waits only for a ``res_credit`` pulse at the top pins in cycle x
+     - ``res_valid`` at the spine output in x+7 or x+8 (pins x+8 or x+9)
    * - ``core_ready`` after ``core_rst_n`` rises at the port in cycle c
      - c+130
+   * - ``core_ready`` after ``core_rst_n`` is low at the port in cycle c
+     - low from c+2
 
 The arbiter takes partials in the order in which they reached the input buffers, oldest first,
 and two that arrived in the same cycle in leaf order (lower leaf first). A leaf that holds a forward
 credit puts its partial in the ``fwdN`` port register a fixed number of cycles after the credit
-pulse of its last contributing flit, so ``res_order`` follows those credit cycles.
+pulse of its last contributing flit, so ``res_order`` follows those credit cycles. While a leaf
+waits for a forward credit, the cycle in which its partial reaches the spine is not seen at the
+pins, and ``res_order`` alone gives the merge order.
 
 A round closes in stage 3 of its last operation, and egress starts at the next phase A when a result
 credit is held. The egress reads the meta word and values 0 to 3 in phase B and values 4 to 7 in
@@ -771,8 +783,8 @@ testbench must accept every outcome listed.
      - Order free, at each partition separately. Each contribution of a removed port is either in
        the result, with its port in ``res_mask``, or dropped and counted, as OUTSIDE_MASK at its
        leaf or with its leaf's partial as MASK_DROP. The result data is the sum of exactly the ports
-       in ``res_mask``. A flit on the pins in the cycle after the AHB write's OKAY cycle, or later,
-       is ordered after the write in every partition.
+       in ``res_mask``. A flit on the pins in a core cycle that begins after the ``fab_clk`` edge
+       that ends the write's OKAY cycle is ordered after the write in every partition.
    * - Mask write against a result waiting for egress
      - The result leaves unchanged, with its data, count, order and ``res_mask``. The new mask
        applies from the next round. A partial of the tag that reaches the spine before the result

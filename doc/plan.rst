@@ -416,9 +416,9 @@ A leaf takes at most one flit every two cycles, so each leaf can accept 500 flit
 The spine merges one partial every two cycles, which also sets a limit. With every mask holding all
 sixteen ports, each partial carries four flits and both limits are 2,000 ingress flits per 1,000
 cycles, so the spine runs at full occupancy. With k ports of each leaf in the masks, the spine
-limits ingress to 500k flits per 1,000 cycles (1,000 with two ports per leaf). Mask writes take
-arbitration slots and lower the rate slightly. The workload run measures the steady-state rate with
-sixteen-port masks, with a goal of at least 1,980.
+limits ingress to 500k flits per 1,000 cycles (1,000 with two ports per leaf), and the block
+sustains that rate. Mask writes take arbitration slots and lower the rate slightly. The workload run
+measures the steady-state rate with sixteen-port masks, with a goal of at least 1,980.
 
 Lanes
 =====
@@ -776,15 +776,16 @@ Power grid
 ==========
 
 Partitions route M1 to M6. Their standard cells use M1 and M2 rails, with M5 straps (0.12 um) and M6
-straps (0.288 um), each VDD and VSS pair at 5.4 um pitch (20 rows). The M6 straps are the
-partition's supply pins. The macros' M4 supply stripes connect to the M5 straps that cross them.
+straps (0.288 um) in VDD and VSS pairs, the M5 pairs at 2.7 um pitch (10 rows) and the M6 pairs at
+5.4 um (20 rows). The M6 straps are the partition's supply pins. The macros' M4 supply stripes
+connect to the M5 straps that cross them.
 
-The top uses the same rails and M5 and M6 straps for its own cells in the bands, channels and
-strips. Above them it has M7 straps (0.544 um) at 10.8 um pitch and a mesh of M8 and M9 straps,
-1.6 um wide at 20 um pitch. The M9 straps are the top's supply pins. Over each partition the M7
-straps land on the partition's M6 pins and rise to M8. Vias above M6 use a wider cut pitch
-(0.078 um for M6 to M7 and M7 to M8, 0.114 um for M8 to M9), because the default via arrays break
-the via spacing rules.
+The top uses the same rails and straps for its own cells in the bands, channels and strips, with
+its M5 pairs at 5.4 um pitch. Above them it has M7 straps (0.544 um) at 10.8 um pitch and a mesh of
+M8 and M9 straps, 1.6 um wide at 20 um pitch. The M9 straps are the top's supply pins. Over each
+partition the M7 straps land on the partition's M6 pins and rise to M8. Vias above M6 use a wider
+cut pitch (0.078 um for M6 to M7 and M7 to M8, 0.114 um for M8 to M9), because the default via
+arrays break the via spacing rules.
 
 The power density is about 1.4 W/mm2, or about 98 mW over the die (155 mA at 0.63 V), with 1.2 mW
 for each SRAM macro. The top is fed from bumps on M9 at about 40 um pitch, and each bump is modelled
@@ -811,8 +812,10 @@ The estimates treat each strap as a line with uniform load, fed at both ends. Fo
 an M9 strap with 60 um between the pads of one net, and the load per strap width is 16% above the
 first cut's 1.0 um straps at 10.8 um pitch. For a partition it is an M6 strap fed by the M7 straps
 every 10.8 um, plus the rails between M5 straps. They show that the shares leave room for current
-crowding at the feed points and local hot spots. No IR analysis has been run yet, and signoff's IR
-check at every level decides.
+crowding at the feed points and local hot spots. Each partition's drop is measured by the ir check
+of the sign-off command. That check stops at the top on the locked register-file power
+(signoff/pending), so the top's drop is measured by scripts/check_top_ir.py. The split is checked
+by scripts/check_ir_split.py, which adds the worse partition's drop to the top's on each rail.
 
 Clocking
 ========
@@ -900,8 +903,8 @@ each chain runs in the direction that ends nearer its ``scan_out`` pin.
      - 4 x 669 on ``core_clk``, 1 x 53 on ``fab_clk``
 
 Each partition's chain ends go straight to their own top pins, so no chain crosses a level. No chain
-mixes clock domains or ends on a synchronizer's first stage, and a lockup latch goes where a chain
-crosses from one tree to another.
+mixes clock domains or ends on a synchronizer's first stage. Chains are stitched flop to flop with
+no lockup latch, and hold buffers meet shift hold where a chain crosses from one tree to another.
 
 Timing targets and budgets
 ==========================
