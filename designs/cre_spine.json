@@ -63,7 +63,8 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=mask_race",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=result_backlog"
     ],
     "instance": "dut.u_spine"
   },

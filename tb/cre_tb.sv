@@ -9,6 +9,7 @@ module cre_tb;
   localparam int VALUES = 8;
   localparam int PORT_CREDITS = 4;
   localparam int CONSUMER_DEPTH = 4;
+  localparam int CONSUMER_MAX_SLOTS = 255;
   localparam int MAX_FLITS = 32768;
   localparam int MAX_AHB = 8192;
   localparam int REQUEST_DEPTH = 64;
@@ -228,7 +229,9 @@ module cre_tb;
     int           consumer_owed;
     int           consumer_block_credits;
     logic         consumer_credit_last;
+    int           consumer_slots;
     bit           consumer_stall;
+    bit           consumer_hold;         // owed credits kept back
     int           consumer_drain_percent;
 
     // EXPECTED COUNTER RANGES
@@ -542,7 +545,9 @@ module cre_tb;
       consumer_owed = 0;
       consumer_block_credits = 0;
       consumer_credit_last = 1'b0;
+      consumer_slots = CONSUMER_DEPTH;
       consumer_stall = 1'b0;
+      consumer_hold = 1'b0;
       consumer_drain_percent = 100;
       for (int i = 0; i < COUNTERS; i++) begin
         counter_low[i] = 0;
@@ -858,7 +863,7 @@ module cre_tb;
       plan_valid[tag] = 1'b0;
 
       // Consumer slot and credit
-      if (consumer_used >= CONSUMER_DEPTH) begin
+      if (consumer_used >= consumer_slots) begin
         fail($sformatf("result for tag %0d arrives with every consumer slot full", tag));
       end else begin
         consumer_used++;
@@ -1089,7 +1094,7 @@ module cre_tb;
           end else if (seen - core_release > READY_RISE_LIMIT) begin
             fail($sformatf("core_ready rose %0d cycles after core_rst_n rose", seen - core_release));
           end
-          consumer_owed = CONSUMER_DEPTH - consumer_used;
+          consumer_owed = consumer_slots - consumer_used;
         end
         if (!ready_now && ready_q) begin
           ready_fall_cycle = seen;
@@ -1160,7 +1165,7 @@ module cre_tb;
           consumer_owed++;
         end
       end
-      if (ready_q && consumer_owed > 0) begin
+      if (ready_q && consumer_owed > 0 && !consumer_hold) begin
         res_credit_next = 1'b1;
         consumer_credit_last = 1'b1;
         consumer_owed--;
@@ -3633,6 +3638,187 @@ module cre_tb;
       check_counters("after the model cases");
     endtask
 
+    // RESULT_BACKLOG
+    // In both sequences results wait for a consumer that holds back its credits, and then get 255
+    // credits one per cycle, so that they leave back to back while software changes masks.
+    task automatic run_result_backlog();
+      consumer_slots = CONSUMER_MAX_SLOTS;
+      consumer_hold = 1'b1;
+      consumer_stall = 1'b1;
+      power_on();
+      mask_held_leaf();
+
+      // A core reset takes the spine's result credits back to zero
+      consumer_stall = 1'b0;
+      wait_consumer_empty(400);
+      consumer_hold = 1'b1;
+      consumer_stall = 1'b1;
+      core_reset_left = CORE_RESET_CYCLES;
+      while (ready_q) begin
+        @(core_tick);
+      end
+      wait_ready(400);
+      wait_fab(6);
+      drop_readd();
+    endtask
+
+    // Mask writes close rounds in leaves 1 to 3 while the backlog leaves, so the spine drops their
+    // partials. Leaf 0 forwards for every write and for every flit of port 2, so it may wait for
+    // forward room with a write in hand, and the next write must not overwrite it.
+    task automatic mask_held_leaf();
+      int write_done [8];
+      int backlog [8];
+
+      for (int t = 0; t < 60; t++) begin
+        tag_mask[t] = 16'h0010 << (t % 12);
+        void'(queue_write(12'(4 * t), {16'd0, tag_mask[t]}, RESP_OKAY));
+      end
+      for (int t = 60; t < 80; t++) begin
+        tag_mask[t] = 16'h0004;
+        void'(queue_write(12'(4 * t), {16'd0, tag_mask[t]}, RESP_OKAY));
+      end
+      for (int t = 100; t < 108; t++) begin
+        tag_mask[t] = 16'h3333;
+        void'(queue_write(12'(4 * t), {16'd0, tag_mask[t]}, RESP_OKAY));
+      end
+      ahb_wait_all();
+
+      // Sixty results wait, and tags 100 to 107 stay open in all four leaves
+      for (int t = 0; t < 60; t++) begin
+        send(4 + t % 12, t, FATE_SUM, NO_COUNTER);
+      end
+      for (int t = 100; t < 108; t++) begin
+        send(0, t, FATE_SUM, NO_COUNTER);
+        for (int p = 4; p < PORTS; p += 4) begin
+          send(p, t, FATE_DROP, CNT_MASK_DROP);
+        end
+      end
+      wait_cycles(400);
+      wait_sent(100);
+      if (results_checked != 0) begin
+        fail($sformatf("bench: %0d results left with no result credit", results_checked));
+      end
+
+      // Credits return while port 2 sends and the masks shrink to port 0, one write after another
+      consumer_hold = 1'b0;
+      for (int t = 60; t < 80; t++) begin
+        send(2, t, FATE_SUM, NO_COUNTER);
+      end
+      for (int i = 0; i < 8; i++) begin
+        write_mask(100 + i, 16'h0001);
+        write_done[i] = cycle;
+        backlog[i] = 0;
+        for (int t = 0; t < 60; t++) begin
+          backlog[i] += int'(result_count[t] == 0);
+        end
+      end
+      $display("mask writes to tags 100 to 107 done in core cycles %0d %0d %0d %0d %0d %0d %0d %0d",
+               write_done[0], write_done[1], write_done[2], write_done[3], write_done[4], write_done[5],
+               write_done[6], write_done[7]);
+      $display("results of tags 0 to 59 still waiting then: %0d %0d %0d %0d %0d %0d %0d %0d",
+               backlog[0], backlog[1], backlog[2], backlog[3], backlog[4], backlog[5], backlog[6], backlog[7]);
+      if (backlog[3] == 0) begin
+        fail("bench: the backlog of results drained before the fourth mask write");
+      end
+
+      for (int t = 0; t < 108; t++) begin
+        if (t < 80 || t >= 100) begin
+          wait_result(t, 1, 400);
+        end
+      end
+      wait_cycles(100);
+      for (int t = 100; t < 108; t++) begin
+        if (result_count[t] != 1) begin
+          fail($sformatf("tag %0d delivered %0d results, expected one", t, result_count[t]));
+        end
+      end
+
+      // Every partition holds the new masks, so port 0 alone closes the next round
+      for (int t = 100; t < 108; t++) begin
+        send(0, t, FATE_SUM, NO_COUNTER);
+        for (int p = 1; p < PORTS; p += 4) begin
+          send(p, t, FATE_DROP, CNT_OUTSIDE_MASK);
+        end
+      end
+      for (int t = 100; t < 108; t++) begin
+        wait_result(t, 2, 400);
+      end
+      wait_quiet(300);
+      check_counters("after the held mask writes");
+    endtask
+
+    // Port 4 leaves tag 120 while the backlog leaves, and software adds it again as soon as it has
+    // seen the partial dropped. The port's next flit must open a new round.
+    task automatic drop_readd();
+      logic [31:0] value;
+      int          results_before [TAGS];
+      int          checked_before;
+      int          reads;
+      int          drop_seen;
+      int          write_id;
+
+      for (int t = 0; t < TAGS; t++) begin
+        results_before[t] = result_count[t];
+      end
+      checked_before = results_checked;
+      for (int t = 0; t < 100; t++) begin
+        tag_mask[t] = 16'h0001 << (t % 16);
+        void'(queue_write(12'(4 * t), {16'd0, tag_mask[t]}, RESP_OKAY));
+      end
+      tag_mask[120] = 16'h0030;
+      void'(queue_write(12'(4 * 120), {16'd0, tag_mask[120]}, RESP_OKAY));
+      ahb_wait_all();
+
+      // A hundred results wait, and leaf 1 holds an open round of tag 120
+      for (int t = 0; t < 100; t++) begin
+        send(t % 16, t, FATE_SUM, NO_COUNTER);
+      end
+      send(4, 120, FATE_DROP, CNT_MASK_DROP);
+      wait_cycles(400);
+      wait_sent(100);
+      if (results_checked != checked_before) begin
+        fail($sformatf("bench: %0d results left with no result credit", results_checked - checked_before));
+      end
+
+      // Port 4 leaves once results stream out, and returns when the drop has been counted
+      consumer_hold = 1'b0;
+      while (results_checked == checked_before) begin
+        @(core_tick);
+      end
+      write_mask(120, 16'h0000);
+      reads = 0;
+      value = 32'd0;
+      while (value == 32'd0 && reads < 20) begin
+        read_counter(CNT_MASK_DROP, value);
+        reads++;
+      end
+      if (value != 32'd1) begin
+        fail($sformatf("MASK_DROP reads %0d after %0d reads, expected 1", value, reads));
+      end
+      drop_seen = cycle;
+      write_id = queue_write(12'(4 * 120), 32'h0000_0010, RESP_OKAY);
+      ahb_wait(write_id);
+      tag_mask[120] = 16'h0010;
+      send_at(4, 120, FATE_SUM, ahb_cmd_done_core[write_id] + 1);
+      wait_sent(100);
+      $display("MASK_DROP read %0d after %0d reads in core cycle %0d, port 4 sent tag 120 in cycle %0d with %0d results waiting",
+               value, reads, drop_seen, flit_sent[last_sent_id[4]], 100 - (results_checked - checked_before));
+      if (results_checked - checked_before >= 100) begin
+        fail("bench: the backlog of results drained before port 4 sent again");
+      end
+
+      wait_result(120, results_before[120] + 1, 400);
+      for (int t = 0; t < 100; t++) begin
+        wait_result(t, results_before[t] + 1, 400);
+      end
+      wait_cycles(100);
+      if (result_count[120] != results_before[120] + 1) begin
+        fail($sformatf("tag 120 delivered %0d results, expected one", result_count[120] - results_before[120]));
+      end
+      wait_quiet(300);
+      check_counters("after port 4 rejoined tag 120");
+    endtask
+
   endclass
 
   event     core_tick;
@@ -3732,6 +3918,7 @@ module cre_tb;
       "reset_both": bench.run_reset_both();
       "mask_race": bench.run_mask_race();
       "model_cases": bench.run_model_cases();
+      "result_backlog": bench.run_result_backlog();
       default: bench.fail($sformatf("unknown test %s", name));
     endcase
     bench.finish_run();

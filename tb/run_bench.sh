@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="${BENCH_BUILD:-$root/build/bench}"
-all_runs="workload idle_latency masks errors stall ahb reset_core reset_fab reset_both mask_race model_cases"
+all_runs="workload idle_latency masks errors stall ahb reset_core reset_fab reset_both mask_race model_cases result_backlog"
 runs="${*:-$all_runs}"
 
 cd "$root"
@@ -27,7 +27,7 @@ for run in $runs; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$build/$run.log" | tail -n 1 || true)
   grep -E '^(FIGURE|ERROR|NOTE|run )' "$build/$run.log" | head -n 12 | sed "s/^/  /"
-  printf '%-13s %-11s %6.2f s\n' "$run" "${verdict:-no verdict}" "$seconds"
+  printf '%-15s %-11s %6.2f s\n' "$run" "${verdict:-no verdict}" "$seconds"
   if [ "$verdict" != "BENCH PASS" ]; then
     failed=1
   fi
