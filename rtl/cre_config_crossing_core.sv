@@ -47,7 +47,7 @@ module cre_config_crossing_core (
   assign start = request_sync & core_ready & !acknowledge & !waiting & !leaves_busy;
 
   // A mask write is acknowledged only once no leaf holds it, so the fabric never sends the next
-  // one while a leaf waits for forward room. The leaves' busy flags reach this side two cycles
+  // one while a leaf waits for forward room. The leaves' busy flags reach this side three cycles
   // after cfg_valid, which settle covers. The spine takes the write in its next slot, earlier.
   // A fabric reset can drop the request of a write still in a leaf, so no new request starts
   // before the leaves are clear either.
@@ -62,7 +62,7 @@ module cre_config_crossing_core (
     end else begin
       acknowledge <= request_sync & core_ready & (acknowledge | start & !mask_write | release_write);
       waiting <= request_sync & core_ready & (mask_write | waiting & !release_write);
-      settle <= mask_write ? 2'd2 : settle - 2'(settle != 2'd0);
+      settle <= mask_write ? 2'd3 : settle - 2'(settle != 2'd0);
     end
   end
 

@@ -148,7 +148,13 @@ module cre_leaf #(
   );
 
   // The top holds the acknowledge of a mask write while any leaf still has it in hand.
-  assign cfg_busy = cfg_valid_q && ready || cfg_pending;
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      cfg_busy <= 1'b0;
+    end else begin
+      cfg_busy <= cfg_valid_q && ready || cfg_pending && !issue_cfg;
+    end
+  end
 
   // ================================================================
   // TAG LOOP
