@@ -343,27 +343,41 @@ An ERROR response takes two cycles: ``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, th
 
 A write of a MASK register and a read or write of a counter cross to the core domain and wait until
 the acknowledge returns. The number of wait states depends on the phase of the two clocks, on how
-the synchronizers resolve and on whether the previous handshake has finished:
+the synchronizers resolve and on whether the previous handshake has finished. A MASK write also
+waits for as long as a leaf holds it (see `Leaf timing`_). The twelve runs of the testbench on the
+RTL (tb/run_bench.sh) gave these counts:
 
 .. list-table::
    :header-rows: 1
 
    * - Transfer
-     - Typical wait states
-     - With late synchronizer resolution
+     - Most often
+     - Most, in the runs
    * - Counter read
      - 3
+     - 4 (ahb)
+   * - Counter clear
      - 4
-   * - MASK write or counter clear
-     - 4
+     - 4 (errors, ahb)
+   * - MASK write
      - 5
-   * - Crossing transfer directly after another crossing transfer
+     - 6 (ahb, reset_core, reset_fab, mask_race, result_backlog)
+   * - Counter read or clear directly after another crossing transfer
      - 5
-     - 7
+     - 5 (every run)
+   * - MASK write directly after another crossing transfer
+     - 6
+     - 7 (ahb, reset_fab, mask_race)
+
+A transfer is directly after another when its address phase is sampled in the other's OKAY cycle.
+Each MASK write that took one more than the least count of its row had a leaf holding it for two or
+three cycles. Late resolution at a synchronizer, which the runs do not model, delays its output by
+one cycle of its own clock.
 
 The testbench accepts 2 to 10 wait states for a crossing transfer. A transfer whose address phase
 is sampled at one of the first 12 rising edges of ``fab_clk`` at which ``fab_rst_n`` is high may
-take up to 16, while the acknowledge of a transfer cut by the reset returns to idle.
+take up to 16, while the acknowledge of a transfer cut by the reset returns to idle or a leaf still
+holds a MASK write that the reset cut.
 
 The slave sees ``core_ready`` through two ``fab_clk`` flops, so it sees a change two fabric edges
 later, or three with late resolution. Counting the rising edges of ``fab_clk`` after ``core_ready``
@@ -418,8 +432,12 @@ Mask writes and counters
 ------------------------
 
 The core side serves a crossing request one core cycle after it sees it. For a MASK write it drives
-``cfg_valid`` to all five partitions in that cycle. Its ordering against flits is given under
-`Where requests meet`_.
+``cfg_valid`` to all five partitions in that cycle, and it returns the acknowledge only when no leaf
+holds the write any more. The acknowledge rises two core cycles after the last leaf's ``cfg_busy``
+falls, and no earlier than five cycles after ``cfg_valid``. The spine has taken its copy by then.
+The core side starts no new request while a leaf still holds a mask write, which also covers a
+write whose transfer a fabric reset abandoned. The ordering of a mask write against flits is given
+under `Where requests meet`_.
 
 Each counter adds its events a fixed number of cycles after them:
 
@@ -541,6 +559,10 @@ Local port i is wired as given in the table of ports and leaves.
      - in
      - 4
      - new mask slice, bit i for local port i
+   * - ``cfg_busy``
+     - out
+     - 1
+     - the leaf holds a mask write that it has not yet taken
    * - ``err_event``
      - out
      - 2
@@ -657,6 +679,11 @@ both 4 and 2.
      - T+6 at ``LANES`` 4, T+8 at ``LANES`` 2 (P+7 and P+9 without contention)
    * - Mask write with ``cfg_valid`` in the input register in cycle c
      - pending from c+1, ahead of every flit registered in c or later
+   * - Take of that mask write (T)
+     - the first cycle from c+1 in which the tag loop is free and the forward queue rule allows an
+       operation
+   * - ``cfg_busy`` for that mask write
+     - high from c+1 to T, low from T+1
    * - Done message in the input register in cycle d
      - written into ``u_meta`` in d+1 or d+2
    * - ``core_ready`` after ``core_rst_n`` rises at the port in cycle c
@@ -664,14 +691,19 @@ both 4 and 2.
    * - ``core_ready`` after ``core_rst_n`` is low at the port in cycle c
      - low from c+2
 
-Flits registered before c may be taken on either side of the mask write. One mask write and one
-done message can be pending at a time. A flit taken in d-2 or earlier is in the old round, and one
-taken in d-1 or later is in the new one, because the done message also clears the copies of the
+Flits registered before c may be taken on either side of the mask write. One mask write can be
+pending at a time, because the top starts no crossing request from ``cfg_valid`` until every
+leaf's ``cfg_busy`` has fallen. ``cfg_busy`` stays high for as long as the forward queue rule holds
+the arbiter back. In the bench runs it was high for one to three cycles (three in ahb and
+result_backlog).
+
+One done message can be pending at a time. A flit taken in d-2 or earlier is in the old round, and
+one taken in d-1 or later is in the new one, because the done message also clears the copies of the
 tag's meta word that are already in the pipeline.
 
 A flit, mask write or done message at the leaf's ports in cycle k is received if the leaf's
 ``core_ready`` is high in k+2, and is ignored otherwise. While ``core_ready`` is low,
-``ing_credit``, ``fwd_valid`` and ``err_event`` are low.
+``ing_credit``, ``fwd_valid``, ``cfg_busy`` and ``err_event`` are low.
 
 The forward credit count resets to 2. The forward queue holds two entries behind the output
 register, and an operation is taken only under the queue rule of the specification. With
@@ -702,9 +734,13 @@ operations start only in phase A.
        port register)
    * - ``fwd_done_valid`` to each leaf in AL and ``err_event[1]``
      - the ``res_valid`` cycle
+   * - ``fwd_done_valid`` to the leaf of a dropped partial
+     - four to eight cycles after the dropping operation starts (one to five after its
+       ``err_event`` pulse)
    * - Mask write with ``cfg_valid`` at the port in cycle c
      - pending from c+2, starts at the next phase A
-   * - Result that waits only for a ``res_credit`` pulse at the top pins in cycle x
+   * - Result that waits only for a ``res_credit`` pulse at the top pins in cycle x, with no
+       drop's done message waiting
      - ``res_valid`` at the spine output in x+7 or x+8 (pins x+8 or x+9)
    * - ``core_ready`` after ``core_rst_n`` rises at the port in cycle c
      - c+130
@@ -718,11 +754,14 @@ pulse of its last contributing flit, so ``res_order`` follows those credit cycle
 waits for a forward credit, the cycle in which its partial reaches the spine is not seen at the
 pins, and ``res_order`` alone gives the merge order.
 
-A round closes in stage 3 of its last operation, and egress starts at the next phase A when a result
-credit is held. The egress reads the meta word and values 0 to 3 in phase B and values 4 to 7 in
-phase A, and the round clear is written in phase A. Done messages for dropped partials go through a
-queue of four entries and leave only in phase A. The arbiter takes no partial while the queued
-messages plus one in stage 1 reach four. One mask write can be pending at a time.
+A round closes in stage 3 of its last operation, and egress starts at the next phase A in which a
+result credit is held and no drop's done message waits. The egress reads the meta word and values 0
+to 3 in phase B and values 4 to 7 in phase A, and the round clear is written in phase A. Done
+messages for dropped partials go through a queue of four entries and leave in phase A, each in a
+done slot that no result holds. Since no result starts while one waits, a message waits only
+behind the drops queued before it and at most two results already started. The arbiter takes no
+partial while the queued messages plus one in stage 1 reach four. One mask write can be pending at a
+time, since the spine takes each one before the top returns its acknowledge.
 
 Wiring in the top
 -----------------
@@ -738,7 +777,8 @@ The top connects the partitions with wires only, apart from the registers named 
   four.
 - A mask write drives ``cfg_valid`` and ``cfg_tag`` of all five partitions in one cycle. The spine
   gets the whole mask, and leaf l gets bit i = mask bit of global port 4l+i (leaves 0, 1) or 4l+3-i
-  (leaves 2, 3).
+  (leaves 2, 3). The four leaves' ``cfg_busy`` outputs are ORed into the core side of the
+  crossing, which registers them once.
 - The spine's ``res_`` outputs pass the top's result register to the pins. ``res_credit`` passes a
   top register to the spine, gated with the value that ``core_ready`` had at the pins in the same
   cycle. The ingress valid bits are gated the same way after the ingress register.
@@ -791,7 +831,8 @@ testbench must accept every outcome listed.
        leaves is dropped (DUPLICATE) and its leaf's round cleared. This happens only if ports are
        added while the tag is not idle, which software must not do.
    * - Two mask writes to one tag
-     - Applied in AHB order, since the crossing carries one request at a time.
+     - Applied in AHB order in every partition, since the crossing carries one request at a time
+       and starts the next only after every leaf has taken a mask write.
    * - Counter read against increments
      - The read returns the count before the update of the core cycle that serves it. Events added
        in that cycle or later are in the next read. Which side an event near the transfer falls is
@@ -823,7 +864,7 @@ testbench must accept every outcome listed.
        for other tags.
    * - AHB transfer in the first cycle after ``fab_rst_n`` rises
      - Served normally, with up to 16 wait states while the acknowledge of a transfer cut by the
-       reset returns to idle.
+       reset returns to idle or a leaf still holds a MASK write that the reset cut.
    * - AHB transfer in the first cycle after ``core_rst_n`` rises, alone or with ``fab_rst_n``
      - ERROR, since ``core_ready`` is low during the sweep.
    * - AHB transfer while ``core_ready`` is low

@@ -220,11 +220,13 @@ The egress queue is a FIFO of 128 tags in order of completion, and a tag is in i
 the head's sums have been read and rounded and a result credit is held, the result leaves with
 ``res_mask`` = P. In that same cycle the spine sends the done message to every leaf in AL and clears
 the tag's round fields (IDLE). Done messages for dropped partials wait in a queue of four entries
-and are sent only in phase A. The merge arbiter takes no partial while the queued messages plus a
-possible drop in stage 1 could reach four. The done channel
-(``fwd_done_valid``, ``fwd_done_tag``) is busy in at most one of any two consecutive cycles, and an
-egress done has priority. A leaf therefore needs only a one-entry register to write each done
-message in its next free write slot.
+and are sent only in phase A, in a done slot that no result holds. The egress starts no result while
+a drop's message waits, so the queue drains behind at most the two results already started, even
+while results leave back to back. Each drop costs the egress up to two result slots. The merge
+arbiter takes no partial while the queued messages plus a possible drop in stage 1 could reach
+four. The done channel (``fwd_done_valid``, ``fwd_done_tag``) is busy in at most one of any
+two consecutive cycles, and an egress done has priority. A leaf therefore needs only a one-entry
+register to write each done message in its next free write slot.
 
 Same-tag bypass
 ---------------
@@ -283,8 +285,16 @@ register is high, so a request left over from before a core reset is never serve
 The register map holds 128 write-only mask registers (one word per tag from offset 0x000) and five
 counters from offset 0x200, one word each in the order of the counter table. Accesses are word
 only. The map and every response are tabled in the interface specification. A mask write is sent
-to the five partitions in one cycle, each with its own slice, and each partition applies it in its
-next arbitration slot.
+to the five partitions in one cycle, each with its own slice, and each partition takes it in its
+next arbitration slot, ahead of every waiting flit or partial. A leaf's slot also needs room to
+forward, so a leaf without forward credits can hold the write for several cycles.
+
+The core side therefore holds a mask write's acknowledge until every leaf has taken the write. Each
+leaf reports a write that it holds on ``cfg_busy``, a port flop, and the core side registers the OR
+of the four flags once. The flags reach it three cycles after ``cfg_valid``, and it raises the
+acknowledge only after that and once no flag is set. Until then it starts no request of any kind,
+which also covers a mask write whose request a fabric reset abandoned. The spine takes its copy in
+its next phase A, before the acknowledge.
 
 Reset
 =====
@@ -394,9 +404,9 @@ Spine pipeline
 A partial in its ``fwdN`` port register in cycle 0 is in the input buffer from cycle 1 and starts
 in cycle 2 or 3, whichever is phase A. The egress reads the meta word and values 0 to 3 in phase B
 and values 4 to 7 in phase A, and the round clear is written in phase A. A round closes in stage 3
-of its last operation. Egress then starts at the next phase A if a result credit is held, and
-``res_valid`` is high 8 cycles after the closing operation started. That is 10 or 11 cycles after
-the last partial was in its port register.
+of its last operation. Egress then starts at the next phase A if a result credit is held and no
+drop's done message waits, and ``res_valid`` is high 8 cycles after the closing operation started.
+That is 10 or 11 cycles after the last partial was in its port register.
 
 Done message timing
 -------------------
@@ -464,10 +474,12 @@ The models also settled these rules for software and senders.
   Ports are added only to an idle tag.
 - Removing a port releases its sender. A contribution of that port already in flight is either
   summed, with the port in ``res_mask``, or dropped and counted, and it gets no result of its own.
-  Software adds the port again only after such a contribution has been dropped or delivered.
+  Software adds the port again only after such a contribution has been dropped or delivered. A
+  partial that the spine drops is counted a few cycles before its done message clears the leaf's
+  round, so the round is clear before a counter read that returns the count has completed.
 - An added port sends only after the AHB write of the new mask has completed. Every partition has
-  applied the write by then, because the write pulse reaches the partitions before the crossing's
-  acknowledge returns to the fabric side.
+  taken the write by then, ahead of any later flit, because the crossing returns its acknowledge
+  only after the spine and every leaf have taken it.
 - The spine's late-partial drop and the leaf's forwarded flag are never reached while senders and
   software keep these rules. Both stay as guards against software that adds ports to a busy tag.
 - The pipeline model holds two partials in the leaf's forward register and queue. It shows that
