@@ -374,7 +374,10 @@ Each MASK write that took one more than the least count of its row had a leaf ho
 three cycles. Late resolution at a synchronizer, which the runs do not model, delays its output by
 one cycle of its own clock.
 
-The testbench accepts 2 to 10 wait states for a crossing transfer. A transfer whose address phase
+The testbench accepts 2 to 10 wait states for a crossing transfer, and up to 16 for a MASK write
+that a leaf holds while the spine is full. Such a leaf takes the write once the spine has taken one
+of its partials, which waits behind at most six older partials, the write's own spine slot and one
+drop, about 20 core cycles with the credit's return. A transfer whose address phase
 is sampled at one of the first 12 rising edges of ``fab_clk`` at which ``fab_rst_n`` is high may
 take up to 16, while the acknowledge of a transfer cut by the reset returns to idle or a leaf still
 holds a MASK write that the reset cut.

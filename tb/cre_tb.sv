@@ -23,6 +23,11 @@ module cre_tb;
   localparam int CROSSING_WAITS_MIN = 2;
   localparam int CROSSING_WAITS_MAX = 10;
   localparam int CROSSING_WAITS_AFTER_RESET = 16;
+  // A MASK write is acknowledged only once every leaf has taken it. A leaf waiting for forward
+  // room takes it after the spine has taken one of its partials, which waits at most behind six
+  // older partials, the write's own spine slot and one drop. Those 8 slots and the credit's way
+  // back take about 20 core cycles, so such a write may wait 6 fabric cycles longer.
+  localparam int HELD_WRITE_WAITS = 16;
   localparam real WATCHDOG_NS = 20000.0;
 
   // ERROR COUNTERS
@@ -276,6 +281,7 @@ module cre_tb;
     int           ahb_cmd_done_core [MAX_AHB];
     int           ahb_cmd_addr_fab [MAX_AHB];
     int           ahb_cmd_view [MAX_AHB];
+    bit           ahb_cmd_held [MAX_AHB];        // a MASK write that a leaf may hold
     int           ahb_total;
     int           ahb_fifo [MAX_AHB];
     int           ahb_fifo_head;
@@ -1264,6 +1270,9 @@ module cre_tb;
           end
         end else begin
           limit = (ahb_cmd_addr_fab[id] <= fab_cycle_after_reset + 12) ? CROSSING_WAITS_AFTER_RESET : CROSSING_WAITS_MAX;
+          if (ahb_cmd_held[id] && limit < HELD_WRITE_WAITS) begin
+            limit = HELD_WRITE_WAITS;
+          end
           if (!crossing && waits != 0) begin
             fail($sformatf("%s: MASK read with %0d wait states", what, waits));
           end
@@ -1567,6 +1576,7 @@ module cre_tb;
       ahb_cmd_done_core[id] = -1;
       ahb_cmd_addr_fab[id] = -1;
       ahb_cmd_view[id] = VIEW_EITHER;
+      ahb_cmd_held[id] = 1'b0;
       return id;
     endfunction
 
@@ -3639,8 +3649,9 @@ module cre_tb;
     endtask
 
     // RESULT_BACKLOG
-    // In both sequences results wait for a consumer that holds back its credits, and then get 255
-    // credits one per cycle, so that they leave back to back while software changes masks.
+    // In every sequence results wait for a consumer that holds back its credits, and then get 255
+    // credits one per cycle, so that they leave back to back while software changes masks. In the
+    // third every leaf also forwards on every take.
     task automatic run_result_backlog();
       consumer_slots = CONSUMER_MAX_SLOTS;
       consumer_hold = 1'b1;
@@ -3660,6 +3671,18 @@ module cre_tb;
       wait_ready(400);
       wait_fab(6);
       drop_readd();
+
+      // Again from zero result credits, with a consumer that frees its slots
+      consumer_stall = 1'b0;
+      wait_consumer_empty(400);
+      consumer_hold = 1'b1;
+      core_reset_left = CORE_RESET_CYCLES;
+      while (ready_q) begin
+        @(core_tick);
+      end
+      wait_ready(400);
+      wait_fab(6);
+      writes_at_full_spine();
     endtask
 
     // Mask writes close rounds in leaves 1 to 3 while the backlog leaves, so the spine drops their
@@ -3817,6 +3840,137 @@ module cre_tb;
       end
       wait_quiet(300);
       check_counters("after port 4 rejoined tag 120");
+    endtask
+
+    // Results of single-port rounds on every port wait for egress while rounds of twelve tags are
+    // open in all four leaves. Credits then return, and while the results leave and every leaf
+    // forwards on every take again, software shrinks the twelve masks one write after another. A
+    // leaf may hold each write while it waits for forward room, and the next write must not
+    // overwrite it. Two of the writes are cut by a fabric reset after the core side has seen them,
+    // and the next write follows in the first fabric cycle after the reset.
+    task automatic writes_at_full_spine();
+      int write_id;
+      int cut_id;
+      int cut_tag;
+      int most_waits;
+      int backlog;
+      int checked_before;
+      int results_before [TAGS];
+
+      for (int t = 0; t < 96; t++) begin
+        tag_mask[t] = 16'h0001 << (t % 16);
+        void'(queue_write(12'(4 * t), {16'd0, tag_mask[t]}, RESP_OKAY));
+      end
+      for (int t = 96; t < 108; t++) begin
+        tag_mask[t] = 16'h3333;
+        void'(queue_write(12'(4 * t), {16'd0, tag_mask[t]}, RESP_OKAY));
+      end
+      ahb_wait_all();
+      for (int t = 0; t < TAGS; t++) begin
+        results_before[t] = result_count[t];
+      end
+      checked_before = results_checked;
+
+      // Twelve rounds open in every leaf, and 96 results waiting
+      for (int t = 96; t < 108; t++) begin
+        send(0, t, FATE_SUM, NO_COUNTER);
+        for (int p = 4; p < PORTS; p += 4) begin
+          send(p, t, FATE_DROP, CNT_MASK_DROP);
+        end
+      end
+      for (int t = 0; t < 96; t++) begin
+        start_traffic(t, t, tag_mask[t]);
+      end
+      wait_cycles(400);
+      wait_sent(100);
+      if (results_checked != checked_before) begin
+        fail($sformatf("bench: %0d results left with no result credit", results_checked - checked_before));
+      end
+
+      // Eight writes, each issued after the previous one's OKAY
+      consumer_hold = 1'b0;
+      most_waits = 0;
+      for (int t = 96; t < 104; t++) begin
+        write_id = queue_write(12'(4 * t), 32'h0000_0001, RESP_OKAY);
+        ahb_cmd_held[write_id] = 1'b1;
+        ahb_wait(write_id);
+        tag_mask[t] = 16'h0001;
+        if (ahb_cmd_waits[write_id] > most_waits) begin
+          most_waits = ahb_cmd_waits[write_id];
+        end
+        if (t == 99) begin
+          backlog = 96 - (results_checked - checked_before);
+        end
+      end
+      if (backlog <= 0) begin
+        fail("bench: the results drained before the fourth mask write");
+      end
+
+      // Fabric reset three and four cycles after a write's address phase, once the core side has
+      // seen the write and before its acknowledge, so the write must still take effect
+      for (int k = 0; k < 2; k++) begin
+        cut_tag = 104 + 2 * k;
+        cut_id = ahb_command(1'b1, HTRANS_NONSEQ, 12'(4 * cut_tag), 1'b1, HSIZE_WORD, 32'h0000_0001, RESP_EITHER);
+        ahb_cmd_held[cut_id] = 1'b1;
+        ahb_cmd_reset_at[cut_id] = 3 + k;
+        ahb_cmd_reset_fab[cut_id] = 1'b1;
+        ahb_push(cut_id);
+        while (!fab_in_reset) begin
+          @(fab_tick);
+        end
+        tag_mask[cut_tag] = 16'h0001;
+        write_id = queue_write(12'(4 * (cut_tag + 1)), 32'h0000_0001, RESP_OKAY);
+        ahb_cmd_held[write_id] = 1'b1;
+        ahb_wait(write_id);
+        tag_mask[cut_tag + 1] = 16'h0001;
+        if (ahb_cmd_state[cut_id] != AHB_ABORTED) begin
+          fail($sformatf("bench: the write to tag %0d was not cut by the fabric reset", cut_tag));
+        end
+        if (ahb_cmd_drive_fab[write_id] != fab_cycle_after_reset) begin
+          fail($sformatf("bench: write after the fab reset driven in fab cycle %0d, reset ended in %0d",
+                         ahb_cmd_drive_fab[write_id], fab_cycle_after_reset));
+        end
+        if (ahb_cmd_waits[write_id] > most_waits) begin
+          most_waits = ahb_cmd_waits[write_id];
+        end
+      end
+      stop_traffic();
+
+      // Each write closed its round in leaf 0, in the order of the writes
+      for (int t = 96; t < 108; t++) begin
+        wait_result(t, results_before[t] + 1, 400);
+      end
+      $display("mask writes at a full spine: at most %0d wait states (limit %0d), %0d results waiting at the fourth",
+               most_waits, HELD_WRITE_WAITS, backlog);
+      $display("results of tags 96 to 107 in core cycles %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+               result_cycle[96], result_cycle[97], result_cycle[98], result_cycle[99], result_cycle[100],
+               result_cycle[101], result_cycle[102], result_cycle[103], result_cycle[104], result_cycle[105],
+               result_cycle[106], result_cycle[107]);
+      for (int t = 97; t < 108; t++) begin
+        if (result_cycle[t] <= result_cycle[t - 1]) begin
+          fail($sformatf("result for tag %0d in cycle %0d, not after tag %0d's in cycle %0d, though its write came later",
+                         t, result_cycle[t], t - 1, result_cycle[t - 1]));
+        end
+      end
+      wait_quiet(1000);
+      for (int t = 96; t < 108; t++) begin
+        if (result_count[t] != results_before[t] + 1) begin
+          fail($sformatf("tag %0d delivered %0d results, expected one", t, result_count[t] - results_before[t]));
+        end
+      end
+
+      // Every partition holds the new masks, so port 0 alone closes the next round
+      for (int t = 96; t < 108; t++) begin
+        send(0, t, FATE_SUM, NO_COUNTER);
+        for (int p = 1; p < PORTS; p += 4) begin
+          send(p, t, FATE_DROP, CNT_OUTSIDE_MASK);
+        end
+      end
+      for (int t = 96; t < 108; t++) begin
+        wait_result(t, results_before[t] + 2, 400);
+      end
+      wait_quiet(300);
+      check_counters("after the writes at a full spine");
     endtask
 
   endclass
