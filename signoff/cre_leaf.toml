@@ -91,6 +91,14 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# LEAF BENCH
+# The top's bench cannot withhold a leaf's forward credits for long, so this bench drives the
+# leaf's own ports and holds mask writes until the forward path has room.
+[[extra_bench]]
+top = "cre_leaf_tb"
+files = ["tb/cre_tb_fp.sv", "tb/cre_leaf_tb.sv"]
+plusargs = ["+test=held_write", "+test=free_write"]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
