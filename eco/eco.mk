@@ -1,7 +1,7 @@
 # PRODUCTION REVISION
 # The production ECO runs on each level's routed database of the first revision, which make
 # builds unchanged under build/LEVEL, and writes the second revision under
-# build/production/LEVEL: 6_final.odb, .def, .v, .spef and .gds, and the partitions' views.
+# build/production/LEVEL: 6_final.odb, .def, .v, .spef and .gds, and each level's views.
 # Its constraints are eco/LEVEL.sdc (the first revision's, with 10 ps of hold uncertainty
 # and a data slew limit of 90 ps); the script is eco/production.tcl.
 ECO_ROOT := $(FLOW_ROOT)/eco
@@ -89,6 +89,21 @@ $(ECO_BUILD)/cre_top/6_final.gds: $(ECO_BUILD)/cre_top/6_final.odb $(ECO_TOP_GDS
 		ADDITIONAL_LEFS="$(ECO_TOP_LEFS)" do-gds > $(ECO_BUILD)/cre_top/logs/6_gds.log 2>&1 || \
 		{ tail -20 $(ECO_BUILD)/cre_top/logs/6_gds.log ; false ; }
 	cp $(ECO_BUILD)/cre_top/orfs/results/asap7/cre_top/base/6_final.gds $@
+
+# Views of the production top, over the production partitions' views, one corner a session.
+production-views-cre_top: $(ECO_BUILD)/cre_top/views/cre_top.lef
+
+$(ECO_BUILD)/cre_top/views/cre_top.lef: $(ECO_BUILD)/cre_top/6_final.gds $(call flow_src,$(FLOW_STAGES)/top_views.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/load.tcl) $(ECO_INPUTS_cre_top)
+	rm -f $(ECO_BUILD)/cre_top/views/*
+	for corner in slow fast typical ; do \
+		$(call eco_orfs,cre_top) $(ECO_TOP_VIEWS) VIEW_CORNER=$$corner run RUN_SCRIPT=$(FLOW_STAGES)/top_views.tcl \
+			RUN_LOG_NAME_STEM=7_views_$$corner > $(ECO_BUILD)/cre_top/logs/7_views_$$corner.log 2>&1 ; \
+		test -f $(ECO_BUILD)/cre_top/views/cre_top_$$corner.lib || { tail -20 $(ECO_BUILD)/cre_top/logs/7_views_$$corner.log ; exit 1 ; } ; \
+	done
+	test -f $@
+
+.PHONY: production-views-cre_top
 
 # The routed production level, with its wires: runs/img/LEVEL_production.png.
 ECO_IMAGE_LEFS_cre_leaf := $(FLOW_KIT_LEFS)

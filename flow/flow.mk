@@ -296,4 +296,19 @@ $(FLOW_BUILD)/cre_top/6_final.gds: $(FLOW_BUILD)/cre_top/6_final.odb $(FLOW_TOP_
 		{ tail -20 $(FLOW_BUILD)/cre_top/logs/6_gds.log ; false ; }
 	cp $(FLOW_BUILD)/cre_top/orfs/results/asap7/cre_top/base/6_final.gds $@
 
-.PHONY: cts-cre_top global-route-cre_top route-cre_top final-cre_top
+# Hand-off views of the routed top: a Liberty model a corner, over the partitions' views
+# of that corner, each in a session of its own, and an abstract LEF.
+views-cre_top: $(FLOW_BUILD)/cre_top/views/cre_top.lef
+
+$(FLOW_BUILD)/cre_top/views/cre_top.lef: $(FLOW_BUILD)/cre_top/6_final.gds $(call flow_src,$(FLOW_STAGES)/top_views.tcl) \
+		$(call flow_src,$(FLOW_STAGES)/load.tcl) $(call flow_src,$(FLOW_ROOT)/constraints/cre_top.sdc) \
+		$(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
+	rm -f $(FLOW_BUILD)/cre_top/views/*
+	for corner in slow fast typical ; do \
+		$(call flow_orfs,cre_top,base) VIEW_CORNER=$$corner run RUN_SCRIPT=$(FLOW_STAGES)/top_views.tcl \
+			RUN_LOG_NAME_STEM=5_views_$$corner > $(FLOW_BUILD)/cre_top/logs/5_views_$$corner.log 2>&1 ; \
+		test -f $(FLOW_BUILD)/cre_top/views/cre_top_$$corner.lib || { tail -20 $(FLOW_BUILD)/cre_top/logs/5_views_$$corner.log ; exit 1 ; } ; \
+	done
+	test -f $@
+
+.PHONY: cts-cre_top global-route-cre_top route-cre_top final-cre_top views-cre_top

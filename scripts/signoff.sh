@@ -72,7 +72,9 @@ started+=(xcheck self-test-scan self-test-clock-slew self-test-layout self-test-
 partition_job=$!
 
 # LAYOUT OF THE TOP
-step layout-top make final-cre_top
+# The views wait for a finished layout, so that a failed stage is not run again for them.
+started+=(views-top)
+step layout-top make final-cre_top && run_step views-top make views-cre_top
 
 # SIGN-OFF OF THE TOP
 started+=(signoff-cre_top)

@@ -73,7 +73,8 @@ started+=(scan-cre_leaf clock-slew-cre_leaf layout-cre_leaf scan-cre_spine clock
 partition_job=$!
 
 # TOP
-step production-top make production-cre_top
+started+=(production-views-top)
+step production-top make production-cre_top && run_step production-views-top make production-views-cre_top
 
 started+=(signoff-cre_top_production)
 run_step signoff-cre_top_production verdict cre_top &
