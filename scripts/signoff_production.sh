@@ -87,7 +87,8 @@ step flat-timing bash scripts/flat_timing.sh --top "$prod/cre_top" --leaf "$prod
 wait "$partition_job"
 step top-ir python3 scripts/check_top_ir.py --build "$prod/cre_top" --out build/topir_production \
   --report cre_leaf=build/signoff/cre_leaf_production/report.json \
-  --report cre_spine=build/signoff/cre_spine_production/report.json
+  --report cre_spine=build/signoff/cre_spine_production/report.json \
+  --partition-build "cre_leaf=$prod/cre_leaf" --partition-build "cre_spine=$prod/cre_spine"
 wait "$top_job"
 step ir-split python3 scripts/check_ir_split.py --stand-in cre_top=build/topir_production/report.json \
   --report cre_leaf=build/signoff/cre_leaf_production/report.json \
