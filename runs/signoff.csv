@@ -1,20 +1,20 @@
 name,figure,value
 cre_leaf,bench_idle_latency_cycles,22
 cre_leaf,bench_ingress_flits_per_kcycle,2000
-cre_leaf,bench_workload_end_ns,3321
-cre_leaf,bench_workload_start_ns,1321
-cre_leaf,cell_area_um2,4257.94
-cre_leaf,core_area_um2,9209.89
-cre_leaf,die_area_um2,9407.72
+cre_leaf,bench_workload_end_ns,3449
+cre_leaf,bench_workload_start_ns,1449
+cre_leaf,cell_area_um2,4259.84
+cre_leaf,core_area_um2,9144.11
+cre_leaf,die_area_um2,9341.46
 cre_leaf,excepted_endpoints,0
 cre_leaf,exceptions,1
-cre_leaf,hold_slack_ns,0.001815
+cre_leaf,hold_slack_ns,0.004833
 cre_leaf,period_ns,1
-cre_leaf,power_mw,42.7739
-cre_leaf,setup_slack_ns,0.023261
-cre_leaf,synth_cells,28034
-cre_leaf,timed_endpoints,30768
-cre_leaf,wire_length_um,155492
+cre_leaf,power_mw,42.6158
+cre_leaf,setup_slack_ns,0.035018
+cre_leaf,synth_cells,27898
+cre_leaf,timed_endpoints,30777
+cre_leaf,wire_length_um,154235
 cre_leaf_production,bench_idle_latency_cycles,22
 cre_leaf_production,bench_ingress_flits_per_kcycle,2000
 cre_leaf_production,bench_workload_end_ns,3321

@@ -15,56 +15,38 @@ The picture is the routed top of the production revision (runs/20_production_rev
 spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
-**Status: not signed off.**
+**Status: not signed off.** The figures here come from commit `4693164` and the runs it names.
 
-- Both partitions pass `signoff run` in both revisions. First revision, from `make signoff` on
-  a clean clone of `37410e8` (runs/23): `cre_leaf` +23.0 ps setup and +2.9 ps hold, `cre_spine`
-  +17.2 ps and +3.8 ps, the layouts that the flow now builds from run to run. Production revision
-  (runs/20, runs/21): `cre_leaf_production` +6.9 ps and +1.5 ps at 10 ps of hold uncertainty
-  with 2.25% of instances changed, `cre_spine_production` +2.7 ps and +2.0 ps with 1.68%, and
-  no data pin over 90 ps in either.
-- Both tops, `cre_top` and `cre_top_production`, give SIGNOFF OPEN. They pass every check that
-  they can run (`levels`, `slack`, `clocks`, `frozen`, `drc` and `lvs` among them) and are open
-  only on `power` and `ir`, which stop on a locked entry that a top cannot serve (`tool:` rows
-  in signoff/pending, tried again with `signoff` 1.6d in runs/24; runs/signoff/cre_top.txt and
-  cre_top_production.txt). `cre_top` is now the top of the clean run of `37410e8` on the
-  current partitions, +62.0 ps setup and +6.3 ps hold (runs/24); there it failed `record`
-  against the figures of an older top, and judged again with `--record` at `c0d1a15` it
-  gives SIGNOFF OPEN with 27 checks passed. `cre_top_production` still stands on the older
-  partitions (runs/20). The project's own
-  stand-in reads the top's static IR drop at 2.39% against 2.5%, so the split between the
-  levels passes at 2.76% of 3% (runs/18, runs/20, runs/24). That is the project's figure, not a
-  sign-off one.
-- Flat timing across the three levels passes in every mode and corner: +21.1 ps setup and
-  +2.9 ps hold in the first revision (clean run of `37410e8`, runs/24), +2.7 ps and +1.5 ps at
-  10 ps in the production revision (runs/20).
-- `make signoff` has not yet ended as a whole on a clean checkout. At `37410e8` it built the
-  first revision only: that run, cut by the end of one session in the top's detailed route and
-  resumed in the same clone (runs/23, runs/24), built all three levels to GDS, signed off both
-  partitions, passed all 19 of the project's own checks and self-tests, and failed one of its
-  24 steps, the top's verdict (`record`, now renewed; `power` and `ir` open). Its production
-  revision (`make signoff-production` in the same clone) built a production leaf that passes
-  every check but `record` (+6.4 ps, +2.0 ps, 2.05% changed, against a record from an older
-  start; renewed at this commit by a run with `--record`, runs/24), and had not ended when
-  this was written. Since `3c251cb` `make signoff`
-  builds and judges both revisions, and no clean run of it has reached the production revision. Since `2a39fe6`
-  the detailed router runs on seven threads in each partition and fourteen in the top; on
-  both partitions it wrote the same layouts as at four, the spine's route in 35 instead of 72
-  minutes (runs/23, runs/24).
-
-The first revision's figures, at all three levels, come from the clean run of `37410e8`
-(runs/23, runs/24). The production revision comes from the project's build, at the commits that
-runs/20 and runs/21 name: by the script of `8d3069f` (the spine's by that of `aa488de`),
-signed off at `59b4cb4` with the testbench of runs/19, and the production spine and top judged
-again at `4bc036c`. RTL freeze is declared at `665d0a5` (below). A clean clone of `c0d1a15` passed
-`bash .ci/run` (9 passed, 0 failed, 571 s of steps) with an empty HOME and a bare PATH.
+- The RTL changed at `b6af20c`, `c6eaa3b` and `9e13c2c` to mend two round-protocol bugs: a leaf
+  waiting for forward room lost a mask write to the next one, and a stream of results starved
+  the spine's done messages for dropped partials (runs/25). The leaf has a new output,
+  `cfg_busy`, the crossing holds a MASK write's acknowledge until no leaf holds the write, and
+  the spine's egress gives way to a waiting drop message. The testbench run `result_backlog`
+  fails on the RTL before the mend and passes after, and a bench of the leaf alone checks
+  `cfg_busy`.
+- A clean clone of `9e13c2c` laid out both partitions again. `cre_leaf` gives SIGNOFF PASS at
+  +35.0 ps setup and +4.8 ps hold (runs/signoff/cre_leaf.txt); the spine's flow figures are
+  +8.0 ps and +4.9 ps, and its verdict is in runs/signoff/cre_spine.txt (runs/25).
+- Not yet laid out on the mended RTL: the top of either revision and the production revision
+  of every level. Every top and production figure below (runs/20, runs/24) is of the RTL
+  before `b6af20c`, which no longer represents the design.
+- New in the flow and not yet run on a routed top: the top's hand-off views, an abstract LEF
+  and a Liberty model a corner (`make views-cre_top`, `make production-views-cre_top`), and the
+  top's IR stand-in at SS, 0.63 V and 100 C, with the split check in shares of 0.63 V
+  (scripts/check_top_ir.py, scripts/check_ir_split.py). Scaled from the last top's figure, the
+  top's drop at SS is estimated at about 18 mV, 2.9% of 0.63 V, over its 2.5%; no run has
+  measured it.
+- Both tops stay open on `power` and `ir` in `signoff`, which stop on a locked entry that a top
+  cannot serve (`tool:` rows in signoff/pending).
 
 ## Targets
 
+Rows that name runs/20 or runs/24 are of layouts of the RTL before `b6af20c`.
+
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +23.0 ps, spine +17.2 ps, top +62.0 ps (clean run of `37410e8`, runs/23 and runs/24; signoff, extracted); flat timing +21.1 ps (runs/24) | runs/24_clean_first_revision.rst, runs/signoff/cre_top.txt |
-| Hold at FF, 5 ps uncertainty | met | leaf +2.9 ps, spine +3.8 ps, top +6.3 ps (runs/23, runs/24; signoff, worst of SS, TT, FF); flat timing +2.9 ps in every mode (runs/24) | same |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | mended RTL (runs/25): leaf +35.0 ps (signoff), spine +8.0 ps (flow, extracted); before the mend: top +62.0 ps (runs/24); flat timing +21.1 ps (runs/24) | runs/24_clean_first_revision.rst, runs/signoff/cre_top.txt |
+| Hold at FF, 5 ps uncertainty | met | mended RTL (runs/25): leaf +4.8 ps (signoff), spine +4.9 ps (flow); before the mend: top +6.3 ps (runs/24); flat timing +2.9 ps in every mode (runs/24) | same |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
@@ -80,15 +62,12 @@ again at `4bc036c`. RTL freeze is declared at `665d0a5` (below). A clean clone o
 | Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +6.9 ps setup, +1.5 ps hold, 2.25% of instances added or resized; spine +2.7 ps, +2.0 ps, 1.68%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`). Top: 28 checks pass, +58.7 ps, +4.9 ps, 2.49%, open on `power` and `ir` (tool). Flat timing of the three production layouts +2.7 ps, +1.5 ps (runs/20) | runs/20_production_revision.rst, runs/signoff/*_production.txt, signoff/pending |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
 
-## RTL freeze
+## RTL changes
 
-The RTL is frozen at commit `665d0a5`, the last commit that changed rtl/. No sign-off run since
-(runs/11, runs/13 and runs/14) called for an RTL change: every open item below lies in the
-layout, its constraints or the tool. From here an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message and in a record under runs/. Coverage
-is judged by `signoff`'s coverage check in CI (`make test`): 739 of 749 lines (98.7%) and 343
-of 348 branches (98.6%) against the required 90%, in the report of the top's sign-off run of
-runs/13_top_corridors.rst.
+The RTL was frozen at `665d0a5` until two failing sequences called for a change (runs/25). It
+was last changed at `9e13c2c`, and only for those two bugs. Coverage is judged by `signoff`'s
+coverage check in CI (`make test`); on the mended RTL the top's bench covers 98.7% of lines and
+98.6% of branches against the required 90%.
 
 ## What is closed and what is open
 
