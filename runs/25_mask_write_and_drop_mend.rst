@@ -59,8 +59,15 @@ cre_leaf setup / hold (ps)  +23.0 / +2.9  +35.0 / +4.8
 cre_spine setup / hold      +17.2 / +3.8  +8.0 / +4.9
 ==========================  ============  ============
 
-These are the flow's own figures. The sign-off command's verdicts on these layouts are in
-runs/signoff/cre_leaf.txt and cre_spine.txt.
+Both were judged by a whole ``signoff run --record`` from the project's checkout on these
+layouts (``lock`` compared), which wrote their new figures to runs/signoff.csv::
+
+    SIGNOFF PASS cre_leaf: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS cre_spine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The table gives signoff's slack (hold is the worst of SS, TT and FF, so the spine's +3.9 ps is
+below the flow's +4.9 ps at FF). A clean clone of ``4693164`` passed ``bash .ci/run`` with an
+empty HOME and a bare PATH (9 passed, 0 failed).
 
 Not run
 -------

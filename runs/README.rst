@@ -85,7 +85,7 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 24_clean_first_revision, top           GDS, signoff FAIL       +62.0     0         +6.3       0         0        2,473
 24_clean_first_revision, top record    GDS, SIGNOFF OPEN       +62.0     0         +6.3       0         0        2,473
 25_mask_write_and_drop_mend, leaf      GDS, SIGNOFF PASS       +35.0     0         +4.8       0         0        4,260
-25_mask_write_and_drop_mend, spine     GDS (flow figures)      +8.0      0         +4.9
+25_mask_write_and_drop_mend, spine     GDS, SIGNOFF PASS       +8.0      0         +3.9       0         0        4,956
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -149,9 +149,9 @@ The records:
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level (the
 spine's from a clean run with ``--only placement`` and ``--only size,routing``; the top's from
-the layout of the clean run of ``37410e8``, runs/24; the leaf's from its layout on the mended RTL, runs/25; the production leaf's from its layout in runs/24, the production spine's and top's from runs/20), against which ``record`` judges every later run, and ``signoff/`` the
-verdict of each level's last whole run that is kept as a log (the partitions' from the clean run of
-``0ba8ff9``, runs/22; the top's and the production leaf's from their ``--record`` runs of runs/24;
+the layout of the clean run of ``37410e8``, runs/24; the partitions' from their layouts on the mended RTL, runs/25; the production leaf's from its layout in runs/24, the production spine's and top's from runs/20), against which ``record`` judges every later run, and ``signoff/`` the
+verdict of each level's last whole run that is kept as a log (the partitions' from their
+``--record`` runs of runs/25; the top's and the production leaf's from their ``--record`` runs of runs/24;
 runs/23 quotes the verdict lines of the clean run of ``37410e8``).
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register

@@ -34,20 +34,20 @@ cre_leaf_production,timed_endpoints,30768
 cre_leaf_production,wire_length_um,155803
 cre_spine,bench_idle_latency_cycles,22
 cre_spine,bench_ingress_flits_per_kcycle,2000
-cre_spine,bench_workload_end_ns,3321
-cre_spine,bench_workload_start_ns,1321
-cre_spine,cell_area_um2,5021.32
+cre_spine,bench_workload_end_ns,3449
+cre_spine,bench_workload_start_ns,1449
+cre_spine,cell_area_um2,4955.65
 cre_spine,core_area_um2,10221.9
 cre_spine,die_area_um2,10418.3
 cre_spine,excepted_endpoints,0
 cre_spine,exceptions,1
-cre_spine,hold_slack_ns,0.001838
+cre_spine,hold_slack_ns,0.0039
 cre_spine,period_ns,1
-cre_spine,power_mw,46.4627
-cre_spine,setup_slack_ns,0.000297
-cre_spine,synth_cells,30703
+cre_spine,power_mw,46.325
+cre_spine,setup_slack_ns,0.007981
+cre_spine,synth_cells,30731
 cre_spine,timed_endpoints,35256
-cre_spine,wire_length_um,262865
+cre_spine,wire_length_um,264074
 cre_spine_production,bench_idle_latency_cycles,22
 cre_spine_production,bench_ingress_flits_per_kcycle,2000
 cre_spine_production,bench_workload_end_ns,3321

@@ -15,7 +15,7 @@ The picture is the routed top of the production revision (runs/20_production_rev
 spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
-**Status: not signed off.** The figures here come from commit `4693164` and the runs it names.
+**Status: not signed off.** The figures here come from the commits and runs that each line names.
 
 - The RTL changed at `b6af20c`, `c6eaa3b` and `9e13c2c` to mend two round-protocol bugs: a leaf
   waiting for forward room lost a mask write to the next one, and a stream of results starved
@@ -25,8 +25,8 @@ forward buses run up their outer channels and along the north band.
   fails on the RTL before the mend and passes after, and a bench of the leaf alone checks
   `cfg_busy`.
 - A clean clone of `9e13c2c` laid out both partitions again. `cre_leaf` gives SIGNOFF PASS at
-  +35.0 ps setup and +4.8 ps hold (runs/signoff/cre_leaf.txt); the spine's flow figures are
-  +8.0 ps and +4.9 ps, and its verdict is in runs/signoff/cre_spine.txt (runs/25).
+  +35.0 ps setup and +4.8 ps hold, `cre_spine` SIGNOFF PASS at +8.0 ps and +3.9 ps, each by a
+  whole run with `--record` (runs/25, runs/signoff/cre_leaf.txt and cre_spine.txt).
 - Not yet laid out on the mended RTL: the top of either revision and the production revision
   of every level. Every top and production figure below (runs/20, runs/24) is of the RTL
   before `b6af20c`, which no longer represents the design.
@@ -36,6 +36,8 @@ forward buses run up their outer channels and along the north band.
   (scripts/check_top_ir.py, scripts/check_ir_split.py). Scaled from the last top's figure, the
   top's drop at SS is estimated at about 18 mV, 2.9% of 0.63 V, over its 2.5%; no run has
   measured it.
+- A clean clone of `4693164` passed `bash .ci/run` with an empty HOME and a bare PATH (9 passed,
+  0 failed); later commits change only records and documents.
 - Both tops stay open on `power` and `ir` in `signoff`, which stop on a locked entry that a top
   cannot serve (`tool:` rows in signoff/pending).
 
@@ -45,8 +47,8 @@ Rows that name runs/20 or runs/24 are of layouts of the RTL before `b6af20c`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | mended RTL (runs/25): leaf +35.0 ps (signoff), spine +8.0 ps (flow, extracted); before the mend: top +62.0 ps (runs/24); flat timing +21.1 ps (runs/24) | runs/24_clean_first_revision.rst, runs/signoff/cre_top.txt |
-| Hold at FF, 5 ps uncertainty | met | mended RTL (runs/25): leaf +4.8 ps (signoff), spine +4.9 ps (flow); before the mend: top +6.3 ps (runs/24); flat timing +2.9 ps in every mode (runs/24) | same |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | mended RTL (runs/25): leaf +35.0 ps (signoff), spine +8.0 ps (signoff); before the mend: top +62.0 ps (runs/24); flat timing +21.1 ps (runs/24) | runs/24_clean_first_revision.rst, runs/signoff/cre_top.txt |
+| Hold at FF, 5 ps uncertainty | met | mended RTL (runs/25): leaf +4.8 ps (signoff), spine +3.9 ps (signoff); before the mend: top +6.3 ps (runs/24); flat timing +2.9 ps in every mode (runs/24) | same |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
@@ -139,6 +141,10 @@ Open (signoff/pending has each item with its figure):
   the production script reads in the second.
 - Three partition mutants and three top mutants survive, each with the reason that no test at
   the pins shows it (runs/09, runs/19).
+- The crossing's half of the mask-write mend (the acknowledge held on `cfg_busy`, `settle`, the
+  start gate) makes no difference at the top's pins at the specified clocks while the spine's half
+  is in place, so scratch mutants of it pass the top's bench (runs/25); the leaf's own bench
+  covers `cfg_busy`.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
 - The locked cell counts are twice the specification's estimates, and the project keeps the
   estimates as its own measure.
