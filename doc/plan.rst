@@ -795,7 +795,8 @@ connect to the M5 straps that cross them.
 The top uses the same rails and straps for its own cells in the bands, channels and strips, with
 its M5 pairs at 5.4 um pitch. Above them it has M7 straps (0.544 um) at 10.8 um pitch and a mesh of
 M8 and M9 straps, 1.6 um wide at 20 um pitch. The M9 straps are the top's supply pins. Over each
-partition the M7 straps land on the partition's M6 pins and rise to M8. Vias above M6 use a wider
+partition the M7 straps are twice as dense (5.4 um pitch); they land on the partition's M6 pins
+and rise to M8. Vias above M6 use a wider
 cut pitch (0.078 um for M6 to M7 and M7 to M8, 0.114 um for M8 to M9), because the default via
 arrays break the via spacing rules.
 
@@ -823,7 +824,7 @@ between the levels, since their drops add:
 The estimates treat each strap as a line with uniform load, fed at both ends. For the top that is
 an M9 strap with 60 um between the pads of one net, and the load per strap width is 16% above the
 first cut's 1.0 um straps at 10.8 um pitch. For a partition it is an M6 strap fed by the M7 straps
-every 10.8 um, plus the rails between M5 straps. They show that the shares leave room for current
+every 10.8 um (the first cut's spacing; they are 5.4 um apart now), plus the rails between M5 straps. They show that the shares leave room for current
 crowding at the feed points and local hot spots. Each partition's drop is measured by the ir check
 of the sign-off command. That check stops at the top on the locked register-file power
 (signoff/pending), so the top's drop is measured by scripts/check_top_ir.py. The split is checked

@@ -29,9 +29,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # Each partition's supply pins are its M6 straps. M7 straps over the partition land on
-# them and rise to the M8 mesh.
+# them and rise to the M8 mesh, at twice the density of the top's own M7 (5.4 um pitch):
+# at 10.8 um a partition's strap drew its current through vias up to 5.4 um from the
+# analyzer's one contact in its middle, and the top's drop at SS was 17.8 mV on VDD, over
+# the top's 15.75 mV; at 5.4 um the same floorplan read 14.2 mV (runs/26).
 define_pdn_grid -name partitions -macro -cells {cre_leaf cre_spine} -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 
