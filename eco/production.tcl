@@ -18,6 +18,55 @@ source $::env(PROJECT_DIR)/flow/scripts/checks.tcl
 source $::env(PROJECT_DIR)/flow/scripts/routed_eco.tcl
 source $::env(PROJECT_DIR)/flow/scripts/eco_procs.tcl
 
+# NETS LEFT OPEN BY THE DETAILED ROUTER
+# On the leaf of 9e13c2c the route after round 1 ended with one net in two pieces, the
+# router's connectivity check stopped the session (DRT-0206), and it names the net only on
+# its standard output ("checkConnectivity break, net NAME"), which the run's log keeps. The
+# router writes its wires to the database before it stops, so here the named nets lose
+# their wires and the route runs again, where only they are open, four times at most. The
+# first revision's stages keep flow/scripts/load.tcl's procedure as it is.
+rename detailed_route_threads detailed_route_threads_once
+proc detailed_route_threads {args} {
+  set block [ord::get_db_block]
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  for {set attempt 1} {1} {incr attempt} {
+    flush stdout
+    set start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
+    set failed [catch {uplevel 1 [list detailed_route_threads_once {*}$args]} message options]
+    if {!$failed} {
+      return $message
+    }
+    if {![string match *DRT-0206* $message]} {
+      return -options $options $message
+    }
+    # tee writes the log a moment after the router prints.
+    flush stdout
+    after 2000
+    set stream [open $log_file r]
+    seek $stream $start
+    set text [read $stream]
+    close $stream
+    set names [lsort -unique [regexp -all -inline {checkConnectivity break, net (\S+)} $text]]
+    set names [lsearch -all -inline -not -glob $names checkConnectivity*]
+    if {$attempt == 4 || ![llength $names]} {
+      error "detailed route: $message (open nets: [join $names {, }])"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "detailed route: the router names net $name, which the database does not hold"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "REPAIR $::level net $name left open by the router (DRT-0206), routed again"
+    }
+  }
+}
+
 set ::clock_tree_built 1
 # The top's hold rounds put the views' 12 ps on the partitions' clock pins, on top of the
 # first revision's 5 ps (flow/scripts/routed_eco.tcl); a pin's figure replaces the clock's,
