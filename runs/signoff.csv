@@ -17,21 +17,21 @@ cre_leaf,timed_endpoints,30777
 cre_leaf,wire_length_um,154235
 cre_leaf_production,bench_idle_latency_cycles,22
 cre_leaf_production,bench_ingress_flits_per_kcycle,2000
-cre_leaf_production,bench_workload_end_ns,3321
-cre_leaf_production,bench_workload_start_ns,1321
-cre_leaf_production,cell_area_um2,4318.01
-cre_leaf_production,core_area_um2,9209.89
-cre_leaf_production,die_area_um2,9407.72
-cre_leaf_production,eco_changed_percent,2.05164
+cre_leaf_production,bench_workload_end_ns,3449
+cre_leaf_production,bench_workload_start_ns,1449
+cre_leaf_production,cell_area_um2,4310.13
+cre_leaf_production,core_area_um2,9144.11
+cre_leaf_production,die_area_um2,9341.46
+cre_leaf_production,eco_changed_percent,1.85505
 cre_leaf_production,excepted_endpoints,0
 cre_leaf_production,exceptions,1
-cre_leaf_production,hold_slack_ns,0.001995
+cre_leaf_production,hold_slack_ns,0.001791
 cre_leaf_production,period_ns,1
-cre_leaf_production,power_mw,42.8286
-cre_leaf_production,setup_slack_ns,0.006445
-cre_leaf_production,synth_cells,28034
-cre_leaf_production,timed_endpoints,30768
-cre_leaf_production,wire_length_um,155803
+cre_leaf_production,power_mw,42.65
+cre_leaf_production,setup_slack_ns,0.028109
+cre_leaf_production,synth_cells,27898
+cre_leaf_production,timed_endpoints,30777
+cre_leaf_production,wire_length_um,154483
 cre_spine,bench_idle_latency_cycles,22
 cre_spine,bench_ingress_flits_per_kcycle,2000
 cre_spine,bench_workload_end_ns,3449
@@ -50,21 +50,21 @@ cre_spine,timed_endpoints,35256
 cre_spine,wire_length_um,264074
 cre_spine_production,bench_idle_latency_cycles,22
 cre_spine_production,bench_ingress_flits_per_kcycle,2000
-cre_spine_production,bench_workload_end_ns,3321
-cre_spine_production,bench_workload_start_ns,1321
-cre_spine_production,cell_area_um2,5074.79
+cre_spine_production,bench_workload_end_ns,3449
+cre_spine_production,bench_workload_start_ns,1449
+cre_spine_production,cell_area_um2,5001.55
 cre_spine_production,core_area_um2,10221.9
 cre_spine_production,die_area_um2,10418.3
-cre_spine_production,eco_changed_percent,1.68414
+cre_spine_production,eco_changed_percent,1.55342
 cre_spine_production,excepted_endpoints,0
 cre_spine_production,exceptions,1
-cre_spine_production,hold_slack_ns,0.002022
+cre_spine_production,hold_slack_ns,0.000497
 cre_spine_production,period_ns,1
-cre_spine_production,power_mw,46.6174
-cre_spine_production,setup_slack_ns,0.002728
-cre_spine_production,synth_cells,30703
+cre_spine_production,power_mw,46.3546
+cre_spine_production,setup_slack_ns,0.008966
+cre_spine_production,synth_cells,30731
 cre_spine_production,timed_endpoints,35256
-cre_spine_production,wire_length_um,262370
+cre_spine_production,wire_length_um,263904
 cre_top,bench_idle_latency_cycles,22
 cre_top,bench_ingress_flits_per_kcycle,2000
 cre_top,bench_workload_end_ns,3321
