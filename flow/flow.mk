@@ -273,10 +273,17 @@ $(FLOW_BUILD)/cre_top/5_6_eco.odb: $(FLOW_BUILD)/cre_top/5_5_finish.odb $(call f
 		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
 	$(call flow_stage,cre_top,eco.tcl,5_6_eco)
 
+# The top's finished layout then gets its output ports' slew mended (6_ports), in the same
+# rule, since that round rewrites 6_final; a failed round leaves no 6_final.odb.
 $(FLOW_BUILD)/cre_top/6_final.odb: $(FLOW_BUILD)/cre_top/5_6_eco.odb $(call flow_src,$(FLOW_STAGES)/eco_final.tcl) \
 		$(call flow_src,$(FLOW_STAGES)/eco_procs.tcl) $(call flow_src,$(FLOW_STAGES)/extract.tcl) \
-		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl)
+		$(call flow_src,$(FLOW_STAGES)/routed_eco.tcl) $(call flow_src,$(FLOW_STAGES)/top_port_slew.tcl)
 	$(call flow_stage,cre_top,eco_final.tcl,6_final)
+	$(call flow_orfs,cre_top,base) run RUN_SCRIPT=$(FLOW_STAGES)/top_port_slew.tcl RUN_LOG_NAME_STEM=6_ports \
+		> $(FLOW_BUILD)/cre_top/logs/6_ports.log 2>&1 ; \
+	grep -E "^(\[ERROR|Error)" $(FLOW_BUILD)/cre_top/logs/6_ports.log ; \
+	grep -q "^PORTS cre_top done" $(FLOW_BUILD)/cre_top/logs/6_ports.log || \
+		{ tail -20 $(FLOW_BUILD)/cre_top/logs/6_ports.log ; rm -f $@ ; echo "cre_top: 6_ports failed" ; false ; }
 
 # The partitions' layouts are merged in by cell name, and their register files stay empty.
 FLOW_TOP_GDS_INPUTS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/6_final.gds)

@@ -318,7 +318,8 @@ def report_problems(problems):
 
 def self_test(level_dir, reports, builds):
     """Bad inputs that the check must fail: a power that it cannot move to SS, typical Liberty
-    read as SS, and every partition drawing ten times its power."""
+    read as SS, and every partition drawing forty times its power (with the M7 straps over the
+    partitions at 5.4 um, ten times read 2.24% in the along_straps model, under the limit)."""
     folder = os.path.join(ROOT, "build", "layoutcheck", "selftest", "top_ir")
     if os.path.isdir(folder):
         shutil.rmtree(folder)
@@ -350,14 +351,14 @@ def self_test(level_dir, reports, builds):
     if not any(re.search(r"the SS Liberty \S+ states 0\.7 V and 25 C", problem) for problem in problems):
         missed.append("typical_as_slow")
 
-    # Ten times the partitions' power
-    print("self-test case ten_times:")
-    problems = check(level_dir, os.path.join(folder, "ten_times"), reports, builds, power_scale=10.0)
+    # Forty times the partitions' power
+    print("self-test case forty_times:")
+    problems = check(level_dir, os.path.join(folder, "forty_times"), reports, builds, power_scale=40.0)
     if not any(re.fullmatch(r"(VDD|VSS) drops .* in model along_straps, over the top's .*%", problem) for problem in problems):
-        missed.append("ten_times")
+        missed.append("forty_times")
     elif any(not re.search(r"drops .* in model \w+, over the top's", problem) for problem in problems):
-        print("the check did not run cleanly on ten times the power")
-        missed.append("ten_times")
+        print("the check did not run cleanly on forty times the power")
+        missed.append("forty_times")
 
     if missed:
         print(f"SELF-TEST FAILED: {', '.join(missed)} not reported")
