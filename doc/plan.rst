@@ -827,7 +827,9 @@ first cut's 1.0 um straps at 10.8 um pitch. For a partition it is an M6 strap fe
 every 10.8 um (the first cut's spacing; they are 5.4 um apart now), plus the rails between M5 straps. They show that the shares leave room for current
 crowding at the feed points and local hot spots. Each partition's drop is measured by the ir check
 of the sign-off command. That check stops at the top on the locked register-file power
-(signoff/pending), so the top's drop is measured by scripts/check_top_ir.py. The split is checked
+(signoff/pending), so the top's drop is measured by scripts/check_top_ir.py, with the partitions' power moved to SS
+and the rail at 0.63 V. On the routed top of runs/26 it reads 14.2 mV on VDD (2.25% of 0.63 V) and
+12.7 mV on VSS, and the split 2.69% of 0.63 V on VDD with the leaf's share. The split is checked
 by scripts/check_ir_split.py, which adds the worse partition's drop to the top's on each rail.
 
 Clocking

@@ -86,6 +86,11 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 24_clean_first_revision, top record    GDS, SIGNOFF OPEN       +62.0     0         +6.3       0         0        2,473
 25_mask_write_and_drop_mend, leaf      GDS, SIGNOFF PASS       +35.0     0         +4.8       0         0        4,260
 25_mask_write_and_drop_mend, spine     GDS, SIGNOFF PASS       +8.0      0         +3.9       0         0        4,956
+26_top_on_the_mended_rtl, top          global route            +6.4      0         +3.6       0
+26_top_on_the_mended_rtl, top (make)   GDS, signoff FAIL       +51.4     0         +10.4      0         0        2,576
+26_top_on_the_mended_rtl, top ports    GDS, SIGNOFF OPEN       +52.8     0         +9.4       0         0        2,577
+26_top_on_the_mended_rtl, leaf prod.   GDS, SIGNOFF PASS       +28.1     0         +1.8       0         0        4,310
+26_top_on_the_mended_rtl, spine prod.  GDS, SIGNOFF PASS       +9.0      0         +0.5       0         0        5,002
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -146,13 +151,16 @@ The records:
   spine's route and finishing stage at seven threads.
 - ``25_mask_write_and_drop_mend.rst``: two round-protocol bugs mended in the RTL, their
   failing-then-passing test, and both partitions laid out again on the mended RTL.
+- ``26_top_on_the_mended_rtl.rst``: the top's IR drop at SS and its denser M7 over the
+  partitions, the top on the mended RTL with its output ports' slew round and views, the
+  production revision with the router's open nets routed again, and the spine's late launch clock.
 
-``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level (the
-spine's from a clean run with ``--only placement`` and ``--only size,routing``; the top's from
-the layout of the clean run of ``37410e8``, runs/24; the partitions' from their layouts on the mended RTL, runs/25; the production leaf's from its layout in runs/24, the production spine's and top's from runs/20), against which ``record`` judges every later run, and ``signoff/`` the
-verdict of each level's last whole run that is kept as a log (the partitions' from their
-``--record`` runs of runs/25; the top's and the production leaf's from their ``--record`` runs of runs/24;
-runs/23 quotes the verdict lines of the clean run of ``37410e8``).
+``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level,
+against which ``record`` judges every later run: the partitions' from their layouts on the
+mended RTL (runs/25), the top's and the production partitions' from runs/26, the production
+top's from runs/20 until its run of runs/26 ends. ``signoff/`` keeps the verdict of each
+level's last whole run as a log: the partitions' from their ``--record`` runs of runs/25, the
+top's and the production partitions' from runs/26, the production top's from runs/20.
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange; ``cre_top_final.png``

@@ -24,44 +24,50 @@ forward buses run up their outer channels and along the north band.
   the spine's egress gives way to a waiting drop message. The testbench run `result_backlog`
   fails on the RTL before the mend and passes after, and a bench of the leaf alone checks
   `cfg_busy`.
-- A clean clone of `9e13c2c` laid out both partitions again. `cre_leaf` gives SIGNOFF PASS at
-  +35.0 ps setup and +4.8 ps hold, `cre_spine` SIGNOFF PASS at +8.0 ps and +3.9 ps, each by a
-  whole run with `--record` (runs/25, runs/signoff/cre_leaf.txt and cre_spine.txt).
-- Not yet laid out on the mended RTL: the top of either revision and the production revision
-  of every level. Every top and production figure below (runs/20, runs/24) is of the RTL
-  before `b6af20c`, which no longer represents the design.
-- New in the flow and not yet run on a routed top: the top's hand-off views, an abstract LEF
-  and a Liberty model a corner (`make views-cre_top`, `make production-views-cre_top`), and the
-  top's IR stand-in at SS, 0.63 V and 100 C, with the split check in shares of 0.63 V
-  (scripts/check_top_ir.py, scripts/check_ir_split.py). Scaled from the last top's figure, the
-  top's drop at SS is estimated at about 18 mV, 2.9% of 0.63 V, over its 2.5%; no run has
-  measured it.
-- A clean clone of `4693164` passed `bash .ci/run` with an empty HOME and a bare PATH (9 passed,
-  0 failed); later commits change only records and documents.
-- Both tops stay open on `power` and `ir` in `signoff`, which stop on a locked entry that a top
-  cannot serve (`tool:` rows in signoff/pending).
+- Every level of both revisions is laid out on the mended RTL. `cre_leaf` gives SIGNOFF PASS at
+  +35.0 ps setup and +4.8 ps hold, `cre_spine` SIGNOFF PASS at +8.0 ps and +3.9 ps (runs/25).
+  `cre_top` passes 27 checks of `signoff` at +52.8 ps and +9.4 ps and stays open only on `power`
+  and `ir` (runs/26). Each figure comes from a whole run with `--record` from the project's
+  checkout (runs/signoff/*.txt).
+- The top's M7 straps over the partitions are at 5.4 um now (`4934c2e`): at 10.8 um the top's
+  IR stand-in read 17.8 mV at SS, 2.83% of 0.63 V, over the top's 2.5%. On the routed top it
+  reads 14.2 mV on VDD, 2.254% of 0.63 V, in the worse of its two contact models, and the split
+  with the leaf's share 2.69% of 3% (scripts/check_top_ir.py, scripts/check_ir_split.py,
+  runs/26). That is the project's stand-in, not a sign-off figure.
+- The top's output ports within 10 ps of the slew limit get their buffers resized in a routed
+  round after the ECO stage (`9d81ff4`, flow/scripts/top_port_slew.tcl): the top of the whole
+  `make signoff-first` run of `4934c2e` failed `electrical` on scan_out[6] at 121.0 ps.
+- The top's hand-off views, an abstract LEF and a Liberty model a corner, are built by
+  `make views-cre_top` (runs/26) and `make production-views-cre_top`.
+- Production revision: `cre_leaf_production` SIGNOFF PASS at +28.1 ps and +1.8 ps,
+  `cre_spine_production` SIGNOFF PASS at +9.0 ps and +0.5 ps (runs/26). The production top's ECO, GDS and views are built on this top; its sign-off run had not ended at this commit.
+- A clean clone of `f4bb48f` passed `bash .ci/run` with an empty HOME and a bare PATH (9 passed,
+  0 failed). Later commits change the top's flow stages, the IR stand-in's self-test, records
+  and documents; CI has not run on them.
+- Both tops stay open on `power` and `ir` in `signoff` 1.6d, which stop on a locked entry that a
+  top cannot serve (`tool:` rows in signoff/pending).
 
 ## Targets
 
-Rows that name runs/20 or runs/24 are of layouts of the RTL before `b6af20c`.
+Every row is of the mended RTL (runs/25, runs/26) unless it names an older run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | mended RTL (runs/25): leaf +35.0 ps (signoff), spine +8.0 ps (signoff); before the mend: top +62.0 ps (runs/24); flat timing +21.1 ps (runs/24) | runs/24_clean_first_revision.rst, runs/signoff/cre_top.txt |
-| Hold at FF, 5 ps uncertainty | met | mended RTL (runs/25): leaf +4.8 ps (signoff), spine +3.9 ps (signoff); before the mend: top +6.3 ps (runs/24); flat timing +2.9 ps in every mode (runs/24) | same |
-| Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run | runs/signoff/cre_top.txt |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +35.0 ps, spine +8.0 ps (runs/25), top +52.8 ps (runs/26), each by `signoff`; flat timing of the three layouts +8.0 ps (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +4.8 ps, spine +3.9 ps (runs/25), top +9.4 ps (runs/26), each by `signoff`; flat timing +4.8 ps in every mode (runs/26) | same |
+| Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run (runs/26) | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
-| Max transition, data | 120 ps, 90 ps after the ECO | first revision (runs/24): leaf passes (worst 107.2 ps), spine passes (worst 110.3 ps), top passes (worst 119.1 ps at `scan_out[22]`); production revision: no data pin over 90 ps at any level (`electrical`, runs/20) | runs/24_clean_first_revision.rst, runs/signoff/*.txt, runs/20_production_revision.rst |
-| Max transition, clock | 70 ps at every corner and mode | own script on the final layouts of runs/24: leaf passes (worst 51.8 ps at SS), spine passes (worst 59.6 ps at SS), top passes (worst 59.4 ps at SS) | runs/24_clean_first_revision.rst, runs/15_eco_stage.rst |
-| SLVT share of cells | at most 35% | leaf 24.81%, spine 19.37%, top 5.50% of standard cells (final layouts, runs/24) | scripts/check_layout.py, runs/24_clean_first_revision.rst |
+| Max transition, data | 120 ps, 90 ps after the ECO | first revision: `electrical` passes at every level (runs/25, runs/26), the top after its ports round (`9d81ff4`), before which scan_out[6] read 121.0 ps; production revision: `electrical` passes on both partitions, no data pin over 90 ps (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst |
+| Max transition, clock | 70 ps at every corner and mode | own script on the final layouts: leaf passes (worst 61.6 ps at SS), spine passes (worst 54.0 ps), top passes (worst 59.3 ps) (runs/26) | runs/26_top_on_the_mended_rtl.rst, runs/15_eco_stage.rst |
+| SLVT share of cells | at most 35% | leaf 25.09%, spine 21.25%, top 5.41% of standard cells (final layouts, runs/26) | scripts/check_layout.py, runs/26_top_on_the_mended_rtl.rst |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
-| Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level | runs/signoff/*.txt |
-| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.366%, spine 0.374% (runs/16, signoff); top not measured by signoff (it stops on the locked register-file power), 2.39% VDD by the project's stand-in, worst of two contact models (runs/18, and 2.3857% on the top of runs/24); split 2.76%. Production revision: partitions 0.366% and 0.374% (signoff), top's stand-in 2.39%, split 2.76% (runs/20) | runs/signoff/*.txt, runs/18_top_ir_stand_in.rst, runs/20_production_revision.rst, signoff/pending |
-| Hold buffers after the ECO | under 8% of cell area per partition | after the clock tree: leaf 3.2%, spine 2.9% (runs/11); first revision's final layouts: leaf 3.51%, spine 5.24% (runs/24); after the production ECO: leaf 4.09%, spine 5.39% (top 17.42%, no cap; scripts/check_layout.py, runs/20) | runs/11_partition_signoff.rst, runs/24_clean_first_revision.rst, runs/20_production_revision.rst |
-| Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +6.9 ps setup, +1.5 ps hold, 2.25% of instances added or resized; spine +2.7 ps, +2.0 ps, 1.68%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`). Top: 28 checks pass, +58.7 ps, +4.9 ps, 2.49%, open on `power` and `ir` (tool). Flat timing of the three production layouts +2.7 ps, +1.5 ps (runs/20) | runs/20_production_revision.rst, runs/signoff/*_production.txt, signoff/pending |
+| Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level (runs/25, runs/26) | runs/signoff/*.txt |
+| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.365% and spine 0.353% of 0.7 V at the typical corner (`signoff`); at SS in shares of 0.63 V, leaf 0.442%, spine 0.420%; top not measured by `signoff` (it stops on the locked register-file power), 2.254% on VDD (14.2 mV) by the project's stand-in at SS, the worse of two contact models; split 2.695% (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst, signoff/pending |
+| Hold buffers after the ECO | under 8% of cell area per partition | first revision's final layouts: leaf 3.70%, spine 4.00% (runs/26) | scripts/check_layout.py, runs/26_top_on_the_mended_rtl.rst |
+| Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +28.1 ps setup, +1.8 ps hold, 1.86% of instances added or resized; spine +9.0 ps, +0.5 ps, 1.55%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`) (runs/26). Top: the ECO changed 2.28% of its instances (runs/26); not yet judged. | runs/26_top_on_the_mended_rtl.rst, runs/signoff/*_production.txt, signoff/pending |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
 
 ## RTL changes
@@ -77,7 +83,15 @@ Closed at the commit above:
 
 - The specification (doc/plan.rst), the interface tables (doc/interface.rst), the review table
   (doc/design_review.rst) and the protocol models (doc/protocol_model.rst, `make model`).
-- The full RTL at four lanes, the testbench (eleven runs), mutants and coverage, in CI.
+- The full RTL at four lanes, the testbench (twelve runs), mutants and coverage, in CI.
+- On the mended RTL (runs/25, runs/26): `cre_leaf`, `cre_spine`, `cre_leaf_production` and
+  `cre_spine_production` through every check of `signoff run`, and `cre_top` through every check
+  but `power` and `ir`; each first-revision level's own checks pass on its final layout (scan shift of every
+  chain, clock-pin slew, layout), flat timing of the three first-revision layouts passes in every
+  mode and corner, and the top's IR stand-in at SS and the split pass.
+- The partitions' and the top's hand-off views: abstract LEF and a Liberty model for each corner
+  of each revision (`make views-LEVEL`, `make views-cre_top`, `make production-views-LEVEL`,
+  `make production-views-cre_top`), each corner written in a session of its own.
 - `cre_leaf` through every check of `signoff run`, in the clean runs of runs/16 to runs/18 and
   of `0ba8ff9` (runs/22), with its own scan shift simulation, clock-pin slew and layout scripts
   passing, and its figures recorded in runs/signoff.csv.
@@ -124,16 +138,14 @@ Closed at the commit above:
 Open (signoff/pending has each item with its figure):
 
 - `cre_top` and `cre_top_production`: `power` and `ir` stop on the locked register-file power,
-  which a top holds only inside its partitions, so both tops are open. The project's stand-in
-  for the top's IR drop passes on both (runs/18, runs/20), and the IR split passes on it;
-  neither is a sign-off figure.
-- `make signoff` from a clean clone has not yet ended as a whole. The runs of `830516b`
-  (runs/17) and `37410e8` (runs/23, runs/24, resumed after a session's end) built the first
-  revision and ended with the top's `record` failed and its `power` and `ir` open; the record
-  is renewed at `c0d1a15`, but no clean run has judged a top against it. The command now
-  builds the production revision as well, whose levels have so far run step by step on the
-  project's build (runs/20), and the production top's record still comes from a top on the
-  older partitions. Both revisions together are longer than one working session here.
+  which a top holds only inside its partitions, so both tops are open (tried again with
+  `signoff` 1.6d in runs/26). The project's stand-in for the top's IR drop at SS passes
+  (runs/26), and the IR split passes on it; neither is a sign-off figure.
+- `make signoff` from a clean clone has not yet ended as a whole with every step passed. The
+  whole `make signoff-first` of `4934c2e` (runs/26) ended 23 passed, 2 failed (the top's
+  `electrical` and `record`, and the IR stand-in's self-test); `9d81ff4` mends both, and the
+  top laid out with it and the production revision were run step by step in the same clone.
+  Both revisions together are longer than one working session here.
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
   because the flow reads the constraints before the SPEF, so the port budgets count from a
   reference register picked without parasitics; read in the other order, the top reads
