@@ -143,8 +143,18 @@ The production top's ECO ran on the top above::
     ECO cre_top changes: 390 added, 14 resized, 0 removed, 2.28% of 17749 (limit 4.0%)
     ECO cre_top frozen cells unchanged: 3304
 
-and ``make production-views-cre_top`` wrote its views. Its sign-off run had not ended when this
-record was written.
+and ``make production-views-cre_top`` wrote its views. A whole ``signoff run --record`` of its
+production configuration from the project's checkout renewed its record::
+
+    SIGNOFF OPEN cre_top_production (not signed off): 28 passed; open: power, ir; not applicable: antenna, rebuilt, faults, record
+
+with setup +51.7 ps, hold +5.5 ps and 2.28% of its instances added or resized
+(runs/signoff/cre_top_production.txt). The project's own checks on the three production layouts,
+run step by step as scripts/signoff_production.sh runs them: scan shift of every chain, clock-pin
+slew (worst 60.7, 54.4 and 59.3 ps at SS) and the layout check (hold buffers 4.24% and 4.32% of
+the partitions' cell area, SLVT 24.68%, 21.10% and 6.57%) pass at every level; flat timing gives
+setup +9.0 ps and hold +1.8 ps in every mode; the IR stand-in reads the same 14.2 mV on VDD
+(2.254%), and the split 2.695% of 0.63 V. ``make signoff-production`` did not run whole.
 
 The spine's late launch clock
 -----------------------------

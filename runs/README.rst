@@ -91,6 +91,7 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 26_top_on_the_mended_rtl, top ports    GDS, SIGNOFF OPEN       +52.8     0         +9.4       0         0        2,577
 26_top_on_the_mended_rtl, leaf prod.   GDS, SIGNOFF PASS       +28.1     0         +1.8       0         0        4,310
 26_top_on_the_mended_rtl, spine prod.  GDS, SIGNOFF PASS       +9.0      0         +0.5       0         0        5,002
+26_top_on_the_mended_rtl, top prod.    GDS, SIGNOFF OPEN       +51.7     0         +5.5       0         0        2,611
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -157,10 +158,9 @@ The records:
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level,
 against which ``record`` judges every later run: the partitions' from their layouts on the
-mended RTL (runs/25), the top's and the production partitions' from runs/26, the production
-top's from runs/20 until its run of runs/26 ends. ``signoff/`` keeps the verdict of each
-level's last whole run as a log: the partitions' from their ``--record`` runs of runs/25, the
-top's and the production partitions' from runs/26, the production top's from runs/20.
+mended RTL (runs/25), both tops' and the production partitions' from runs/26. ``signoff/``
+keeps the verdict of each level's last whole run as a log: the partitions' from their
+``--record`` runs of runs/25, the others' from runs/26.
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange; ``cre_top_final.png``

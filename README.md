@@ -10,9 +10,9 @@ under `cre_top`.
 
 ![Routed production top level](runs/img/cre_top_production.png)
 
-The picture is the routed top of the production revision (runs/20_production_revision.rst): leaves
+The picture is the routed top of the production revision on the mended RTL (runs/26): leaves
 0 and 1, the spine and the mirrored leaves 2 and 3 in one row, the monitor keep-out under the
-spine in orange, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
+spine in orange, the M7 straps over the partitions at 5.4 um, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
 **Status: not signed off.** The figures here come from the commits and runs that each line names.
@@ -40,10 +40,9 @@ forward buses run up their outer channels and along the north band.
 - The top's hand-off views, an abstract LEF and a Liberty model a corner, are built by
   `make views-cre_top` (runs/26) and `make production-views-cre_top`.
 - Production revision: `cre_leaf_production` SIGNOFF PASS at +28.1 ps and +1.8 ps,
-  `cre_spine_production` SIGNOFF PASS at +9.0 ps and +0.5 ps (runs/26). The production top's ECO, GDS and views are built on this top; its sign-off run had not ended at this commit.
-- A clean clone of `f4bb48f` passed `bash .ci/run` with an empty HOME and a bare PATH (9 passed,
-  0 failed). Later commits change the top's flow stages, the IR stand-in's self-test, records
-  and documents; CI has not run on them.
+  `cre_spine_production` SIGNOFF PASS at +9.0 ps and +0.5 ps (runs/26). `cre_top_production` passes 28 checks at +51.7 ps and +5.5 ps and stays open only on `power` and `ir`.
+- A clean clone of `b0d23e5` passed `bash .ci/run` with an empty HOME and a bare PATH (9 passed,
+  0 failed); later commits change only records and documents.
 - Both tops stay open on `power` and `ir` in `signoff` 1.6d, which stop on a locked entry that a
   top cannot serve (`tool:` rows in signoff/pending).
 
@@ -53,21 +52,21 @@ Every row is of the mended RTL (runs/25, runs/26) unless it names an older run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +35.0 ps, spine +8.0 ps (runs/25), top +52.8 ps (runs/26), each by `signoff`; flat timing of the three layouts +8.0 ps (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +4.8 ps, spine +3.9 ps (runs/25), top +9.4 ps (runs/26), each by `signoff`; flat timing +4.8 ps in every mode (runs/26) | same |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +35.0 ps, spine +8.0 ps (runs/25), top +52.8 ps (runs/26), each by `signoff`; flat timing of the three layouts +8.0 ps (runs/26); production top +51.7 ps (`signoff`), flat +9.0 ps (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +4.8 ps, spine +3.9 ps (runs/25), top +9.4 ps (runs/26), each by `signoff`; flat timing +4.8 ps in every mode (runs/26); production top +5.5 ps (`signoff`), flat +1.8 ps (runs/26) | same |
 | Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run (runs/26) | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
-| Max transition, data | 120 ps, 90 ps after the ECO | first revision: `electrical` passes at every level (runs/25, runs/26), the top after its ports round (`9d81ff4`), before which scan_out[6] read 121.0 ps; production revision: `electrical` passes on both partitions, no data pin over 90 ps (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst |
+| Max transition, data | 120 ps, 90 ps after the ECO | first revision: `electrical` passes at every level (runs/25, runs/26), the top after its ports round (`9d81ff4`), before which scan_out[6] read 121.0 ps; production revision: `electrical` passes at every level, no data pin over 90 ps (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst |
 | Max transition, clock | 70 ps at every corner and mode | own script on the final layouts: leaf passes (worst 61.6 ps at SS), spine passes (worst 54.0 ps), top passes (worst 59.3 ps) (runs/26) | runs/26_top_on_the_mended_rtl.rst, runs/15_eco_stage.rst |
 | SLVT share of cells | at most 35% | leaf 25.09%, spine 21.25%, top 5.41% of standard cells (final layouts, runs/26) | scripts/check_layout.py, runs/26_top_on_the_mended_rtl.rst |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level (runs/25, runs/26) | runs/signoff/*.txt |
-| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.365% and spine 0.353% of 0.7 V at the typical corner (`signoff`); at SS in shares of 0.63 V, leaf 0.442%, spine 0.420%; top not measured by `signoff` (it stops on the locked register-file power), 2.254% on VDD (14.2 mV) by the project's stand-in at SS, the worse of two contact models; split 2.695% (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst, signoff/pending |
-| Hold buffers after the ECO | under 8% of cell area per partition | first revision's final layouts: leaf 3.70%, spine 4.00% (runs/26) | scripts/check_layout.py, runs/26_top_on_the_mended_rtl.rst |
-| Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +28.1 ps setup, +1.8 ps hold, 1.86% of instances added or resized; spine +9.0 ps, +0.5 ps, 1.55%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`) (runs/26). Top: the ECO changed 2.28% of its instances (runs/26); not yet judged. | runs/26_top_on_the_mended_rtl.rst, runs/signoff/*_production.txt, signoff/pending |
+| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.365% and spine 0.353% of 0.7 V at the typical corner (`signoff`); at SS in shares of 0.63 V, leaf 0.442%, spine 0.420%; top not measured by `signoff` (it stops on the locked register-file power), 2.254% on VDD (14.2 mV) by the project's stand-in at SS, the worse of two contact models; split 2.695%; the same on the production layouts (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst, signoff/pending |
+| Hold buffers after the ECO | under 8% of cell area per partition | first revision's final layouts: leaf 3.70%, spine 4.00%; after the production ECO: leaf 4.24%, spine 4.32% (top 16.72%, no cap) (runs/26) | scripts/check_layout.py, runs/26_top_on_the_mended_rtl.rst |
+| Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +28.1 ps setup, +1.8 ps hold, 1.86% of instances added or resized; spine +9.0 ps, +0.5 ps, 1.55%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`) (runs/26). Top: 28 checks pass, +51.7 ps, +5.5 ps, 2.28%, open on `power` and `ir` (tool). Flat timing of the three production layouts +9.0 ps, +1.8 ps (runs/26) | runs/26_top_on_the_mended_rtl.rst, runs/signoff/*_production.txt, signoff/pending |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
 
 ## RTL changes
@@ -85,10 +84,10 @@ Closed at the commit above:
   (doc/design_review.rst) and the protocol models (doc/protocol_model.rst, `make model`).
 - The full RTL at four lanes, the testbench (twelve runs), mutants and coverage, in CI.
 - On the mended RTL (runs/25, runs/26): `cre_leaf`, `cre_spine`, `cre_leaf_production` and
-  `cre_spine_production` through every check of `signoff run`, and `cre_top` through every check
-  but `power` and `ir`; each first-revision level's own checks pass on its final layout (scan shift of every
-  chain, clock-pin slew, layout), flat timing of the three first-revision layouts passes in every
-  mode and corner, and the top's IR stand-in at SS and the split pass.
+  `cre_spine_production` through every check of `signoff run`, and `cre_top` and
+  `cre_top_production` through every check but `power` and `ir`; each level's own checks pass
+  on its final layout in both revisions (scan shift of every chain, clock-pin slew, layout),
+  flat timing of the three layouts of each revision passes in every mode and corner, and the top's IR stand-in at SS and the split pass.
 - The partitions' and the top's hand-off views: abstract LEF and a Liberty model for each corner
   of each revision (`make views-LEVEL`, `make views-cre_top`, `make production-views-LEVEL`,
   `make production-views-cre_top`), each corner written in a session of its own.
@@ -144,7 +143,8 @@ Open (signoff/pending has each item with its figure):
 - `make signoff` from a clean clone has not yet ended as a whole with every step passed. The
   whole `make signoff-first` of `4934c2e` (runs/26) ended 23 passed, 2 failed (the top's
   `electrical` and `record`, and the IR stand-in's self-test); `9d81ff4` mends both, and the
-  top laid out with it and the production revision were run step by step in the same clone.
+  top laid out with it and the production revision were run step by step in the same clone;
+  `make signoff-production` has not run whole.
   Both revisions together are longer than one working session here.
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
   because the flow reads the constraints before the SPEF, so the port budgets count from a
@@ -178,7 +178,8 @@ only, Debian's `rumur` (Murphi).
 | `make place-cre_top` | every level from synthesis to detailed placement (the partitions first) |
 | `make final-cre_leaf` | a partition through clock tree, routing and GDS (`cts-`, `global-route-`, `route-` for the stages) |
 | `make views-cre_leaf` | a partition's hand-off views (LEF, Liberty for each corner, written one corner a session) |
-| `make final-cre_top` | the top through its clock tree, routing and GDS, after both partitions' views |
+| `make final-cre_top` | the top through its clock tree, routing, ECO stage, output-port slew round and GDS, after both partitions' views |
+| `make views-cre_top`, `make production-views-cre_top` | the top's hand-off views in each revision (abstract LEF, Liberty for each corner over the partitions' views, one corner a session) |
 | `make signoff` | both revisions: `make signoff-first`, then `make signoff-production`, each run whole; hours long (runs/23) |
 | `make signoff-first` | every level to GDS, `signoff run` on each, and the project's own checks with their self-tests |
 | `make production-LEVEL` | the production revision of a level by the ECO script (eco/), under build/production/LEVEL, from the first revision's routed database |
