@@ -10,7 +10,7 @@ cre_leaf,excepted_endpoints,0
 cre_leaf,exceptions,1
 cre_leaf,hold_slack_ns,0.004833
 cre_leaf,period_ns,1
-cre_leaf,power_mw,42.6158
+cre_leaf,power_mw,41.7804
 cre_leaf,setup_slack_ns,0.035018
 cre_leaf,synth_cells,27898
 cre_leaf,timed_endpoints,30777
@@ -27,7 +27,7 @@ cre_leaf_production,excepted_endpoints,0
 cre_leaf_production,exceptions,1
 cre_leaf_production,hold_slack_ns,0.001791
 cre_leaf_production,period_ns,1
-cre_leaf_production,power_mw,42.65
+cre_leaf_production,power_mw,41.8101
 cre_leaf_production,setup_slack_ns,0.028109
 cre_leaf_production,synth_cells,27898
 cre_leaf_production,timed_endpoints,30777
@@ -43,7 +43,7 @@ cre_spine,excepted_endpoints,0
 cre_spine,exceptions,1
 cre_spine,hold_slack_ns,0.0039
 cre_spine,period_ns,1
-cre_spine,power_mw,46.325
+cre_spine,power_mw,44.8445
 cre_spine,setup_slack_ns,0.007981
 cre_spine,synth_cells,30731
 cre_spine,timed_endpoints,35256
@@ -60,7 +60,7 @@ cre_spine_production,excepted_endpoints,0
 cre_spine_production,exceptions,1
 cre_spine_production,hold_slack_ns,0.000497
 cre_spine_production,period_ns,1
-cre_spine_production,power_mw,46.3546
+cre_spine_production,power_mw,44.8742
 cre_spine_production,setup_slack_ns,0.008966
 cre_spine_production,synth_cells,30731
 cre_spine_production,timed_endpoints,35256
@@ -77,6 +77,7 @@ cre_top,exceptions,8
 cre_top,hold_slack_ns,0.009411
 cre_top,max_delays_ns,1
 cre_top,period_ns,1
+cre_top,power_mw,214.655
 cre_top,setup_slack_ns,0.052838
 cre_top,synth_cells,6754
 cre_top,timed_endpoints,27610
@@ -94,6 +95,7 @@ cre_top_production,exceptions,8
 cre_top_production,hold_slack_ns,0.005507
 cre_top_production,max_delays_ns,1
 cre_top_production,period_ns,1
+cre_top_production,power_mw,214.841
 cre_top_production,setup_slack_ns,0.051743
 cre_top_production,synth_cells,6754
 cre_top_production,timed_endpoints,27610
