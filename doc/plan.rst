@@ -800,10 +800,10 @@ and rise to M8. Vias above M6 use a wider
 cut pitch (0.078 um for M6 to M7 and M7 to M8, 0.114 um for M8 to M9), because the default via
 arrays break the via spacing rules.
 
-The power density is about 1.4 W/mm2, or about 98 mW over the die (155 mA at 0.63 V), with 1.2 mW
-for each SRAM macro. The top is fed from bumps on M9 at about 40 um pitch, and each bump is modelled
-as feed points along the straps under its pad. The static IR drop limit of 3% per rail is shared out
-between the levels, since their drops add:
+The plan's power density was about 1.4 W/mm2, or about 98 mW over the die (155 mA at 0.63 V),
+with 1.2 mW for each SRAM macro. The top is to be fed from bumps on M9 at about 40 um pitch,
+each bump modelled as feed points along the straps under its pad. The static IR drop limit of
+3% per rail is shared out between the levels, since their drops add:
 
 .. list-table::
    :header-rows: 1
@@ -824,13 +824,49 @@ between the levels, since their drops add:
 The estimates treat each strap as a line with uniform load, fed at both ends. For the top that is
 an M9 strap with 60 um between the pads of one net, and the load per strap width is 16% above the
 first cut's 1.0 um straps at 10.8 um pitch. For a partition it is an M6 strap fed by the M7 straps
-every 10.8 um (the first cut's spacing; they are 5.4 um apart now), plus the rails between M5 straps. They show that the shares leave room for current
-crowding at the feed points and local hot spots. Each partition's drop is measured by the ir check
-of the sign-off command. That check stops at the top on the locked register-file power
-(signoff/pending), so the top's drop is measured by scripts/check_top_ir.py, with the partitions' power moved to SS
-and the rail at 0.63 V. On the routed top of runs/26 it reads 14.2 mV on VDD (2.25% of 0.63 V) and
-12.7 mV on VSS, and the split 2.69% of 0.63 V on VDD with the leaf's share. The split is checked
-by scripts/check_ir_split.py, which adds the worse partition's drop to the top's on each rail.
+every 10.8 um (the first cut's spacing; they are 5.4 um apart now), plus the rails between M5
+straps.
+
+Sign-off figures at SS, 0.63 V and 100 C (runs/27), each from a whole ``signoff run`` of the
+level: power by its ``power`` check, on the workload run with 1.2 mW added for each register
+file and each partition counted at the top with its own run's figure; drop by its ``ir``
+check, worse rail, in percent of 0.63 V. A partition is fed over its M6 supply pins, the top
+over its M9 straps whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (``power``)
+     - Drop (``ir``)
+     - Share
+   * - ``cre_leaf``, ``cre_leaf_production``
+     - 41.78 mW, 41.81 mW
+     - 0.452% (VSS, 2.85 mV), both
+     - 0.5%
+   * - ``cre_spine``, ``cre_spine_production``
+     - 44.84 mW, 44.87 mW
+     - 0.410% (VDD, 2.59 mV), both
+     - 0.5%
+   * - ``cre_top``, ``cre_top_production``
+     - 214.65 mW, 214.84 mW
+     - 2.342%, 2.343% (VDD, 14.8 mV)
+     - 2.5%
+
+The power is over twice the plan's: each register file draws about 5.5 mW on the workload (the
+leaf's power/instances.tsv), and the die about 2.9 W/mm2. The top's worst node is
+the spine's supply terminal, where the analyzer joins the spine's current to its straps.
+scripts/check_ir_split.py adds each rail's worst partition drop to the top's from the sign-off
+reports: 2.792% of 0.63 V on VDD, against 3%. scripts/check_top_ir.py measures the top's drop
+again with OpenROAD's analyzer alone and a second model of the partitions' contacts, which is
+now all that it adds to ``ir``.
+
+Fed from bumps as planned, the top misses its share: with 16 um pads on a 40 um array, VDD and
+VSS alternating, and points every 1 um along the straps under each pad, the routed top reads
+4.485% on VDD (28.3 mV), and 4.046% with the array 20 um over (scripts/top_grid_probe.tcl,
+runs/27). Between bumps the M8 and M9 mesh at 20 um pitch carries the current too far. The same
+study with the mesh at 10 um reads 2.338%, and 1.905% with the M7 straps over the partitions at
+2.7 um. Neither grid is laid out yet (signoff/pending, top_ir_bumps).
 
 Clocking
 ========

@@ -92,6 +92,12 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 26_top_on_the_mended_rtl, leaf prod.   GDS, SIGNOFF PASS       +28.1     0         +1.8       0         0        4,310
 26_top_on_the_mended_rtl, spine prod.  GDS, SIGNOFF PASS       +9.0      0         +0.5       0         0        5,002
 26_top_on_the_mended_rtl, top prod.    GDS, SIGNOFF OPEN       +51.7     0         +5.5       0         0        2,611
+27_locked_limits_at_ss, leaf           GDS, SIGNOFF PASS       +35.0     0         +4.8       0         0        4,260
+27_locked_limits_at_ss, spine          GDS, SIGNOFF PASS       +8.0      0         +3.9       0         0        4,956
+27_locked_limits_at_ss, top            GDS, SIGNOFF PASS       +52.8     0         +9.4       0         0        2,577
+27_locked_limits_at_ss, leaf prod.     GDS, SIGNOFF PASS       +28.1     0         +1.8       0         0        4,310
+27_locked_limits_at_ss, spine prod.    GDS, SIGNOFF PASS       +9.0      0         +0.5       0         0        5,002
+27_locked_limits_at_ss, top prod.      GDS, SIGNOFF PASS       +51.7     0         +5.5       0         0        2,611
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -155,12 +161,13 @@ The records:
 - ``26_top_on_the_mended_rtl.rst``: the top's IR drop at SS and its denser M7 over the
   partitions, the top on the mended RTL with its output ports' slew round and views, the
   production revision with the router's open nets routed again, and the spine's late launch clock.
+- ``27_locked_limits_at_ss.rst``: every level of both revisions signed off against the
+  corrected limits, power and IR drop at SS, and a study of the top's drop fed from bumps,
+  which misses the top's share with the grid as laid out.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level,
-against which ``record`` judges every later run: the partitions' from their layouts on the
-mended RTL (runs/25), both tops' and the production partitions' from runs/26. ``signoff/``
-keeps the verdict of each level's last whole run as a log: the partitions' from their
-``--record`` runs of runs/25, the others' from runs/26.
+against which ``record`` judges every later run, and ``signoff/`` keeps the verdict of each
+level's last whole run as a log: all six from the runs against the corrected limits (runs/27).
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange; ``cre_top_final.png``

@@ -87,9 +87,9 @@ level_checks cre_top
 step flat-timing bash scripts/flat_timing.sh --top build/cre_top --leaf build/cre_leaf --spine build/cre_spine
 step self-test-flat-timing bash scripts/flat_timing.sh --self-test --top build/cre_top --leaf build/cre_leaf --spine build/cre_spine
 
-# The top's share of the IR drop, measured by the project while the sign-off command's ir
-# check stops at the top (signoff/pending, cre_top:ir); the split reads it only where the
-# top's sign-off report has no drop.
+# The top's IR drop again, by OpenROAD's analyzer with a second model of the partitions'
+# contacts; the split adds the levels' drops from the sign-off reports, and reads the
+# stand-in only where the top's sign-off report has no drop.
 wait "$partition_job"
 step top-ir python3 scripts/check_top_ir.py
 step self-test-top-ir python3 scripts/check_top_ir.py --self-test

@@ -55,8 +55,8 @@ foreach lib [env_list ADDITIONAL_LIBS] {
   puts $result "liberty extra [liberty_conditions $lib] [file tail $lib]"
 }
 
-# The top's IR check stands in for the sign-off command's, which stops at the top
-# (signoff/pending, cre_top:ir). scripts/check_top_ir.py runs this script once on each
+# The top's IR drop by OpenROAD's analyzer, beside the sign-off command's ir check, with a
+# second model of the partitions' contacts. scripts/check_top_ir.py runs this script once on each
 # partition's final database, then on the top's.
 if {$level ne "cre_top"} {
   # PARTITION POWER

@@ -15,7 +15,10 @@ The picture is the routed top of the production revision on the mended RTL (runs
 spine in orange, the M7 straps over the partitions at 5.4 um, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
-**Status: not signed off.** The figures here come from the commits and runs that each line names.
+**Status: every level of both revisions gives SIGNOFF PASS against the locked limits (runs/27);
+open items remain (below and signoff/pending).** The figures here come from the commits and runs
+that each line names; the sign-off figures are those of runs/27, on the layouts of runs/25 and
+runs/26, judged at `6dcffe4`.
 
 - The RTL changed at `b6af20c`, `c6eaa3b` and `9e13c2c` to mend two round-protocol bugs: a leaf
   waiting for forward room lost a mask write to the next one, and a stream of results starved
@@ -24,37 +27,31 @@ forward buses run up their outer channels and along the north band.
   the spine's egress gives way to a waiting drop message. The testbench run `result_backlog`
   fails on the RTL before the mend and passes after, and a bench of the leaf alone checks
   `cfg_busy`.
-- Every level of both revisions is laid out on the mended RTL. `cre_leaf` gives SIGNOFF PASS at
-  +35.0 ps setup and +4.8 ps hold, `cre_spine` SIGNOFF PASS at +8.0 ps and +3.9 ps (runs/25).
-  `cre_top` passes 27 checks of `signoff` at +52.8 ps and +9.4 ps and stays open only on `power`
-  and `ir` (runs/26). Each figure comes from a whole run with `--record` from the project's
-  checkout (runs/signoff/*.txt).
-- The top's M7 straps over the partitions are at 5.4 um now (`4934c2e`): at 10.8 um the top's
-  IR stand-in read 17.8 mV at SS, 2.83% of 0.63 V, over the top's 2.5%. On the routed top it
-  reads 14.2 mV on VDD, 2.254% of 0.63 V, in the worse of its two contact models, and the split
-  with the leaf's share 2.69% of 3% (scripts/check_top_ir.py, scripts/check_ir_split.py,
-  runs/26). That is the project's stand-in, not a sign-off figure.
+- Against the locked limits, with power and IR drop at SS, 0.63 V and 100 C (runs/27):
+  `cre_leaf` SIGNOFF PASS at +35.0 ps setup and +4.8 ps hold, `cre_spine` at +8.0 ps and
+  +3.9 ps, `cre_top` at +52.8 ps and +9.4 ps; `cre_leaf_production` at +28.1 ps and +1.8 ps,
+  `cre_spine_production` at +9.0 ps and +0.5 ps, `cre_top_production` at +51.7 ps and +5.5 ps.
+  Each is a whole `signoff run --record` from the project's checkout (runs/signoff/*.txt).
+- The top's `ir` check feeds its grid over its M9 straps whole, as `signoff` feeds any block,
+  and reads 2.342% on VDD. Fed from bumps at 40 um pitch, as the plan models the supply, the
+  same top reads 4.485% (runs/27, scripts/top_grid_probe.tcl): its M8 and M9 mesh at 20 um is
+  too sparse between bumps. At 10 um the study reads 2.338%; that grid is not laid out
+  (signoff/pending, top_ir_bumps).
 - The top's output ports within 10 ps of the slew limit get their buffers resized in a routed
-  round after the ECO stage (`9d81ff4`, flow/scripts/top_port_slew.tcl): the top of the whole
-  `make signoff-first` run of `4934c2e` failed `electrical` on scan_out[6] at 121.0 ps.
+  round after the ECO stage (`9d81ff4`, flow/scripts/top_port_slew.tcl).
 - The top's hand-off views, an abstract LEF and a Liberty model a corner, are built by
   `make views-cre_top` (runs/26) and `make production-views-cre_top`.
-- Production revision: `cre_leaf_production` SIGNOFF PASS at +28.1 ps and +1.8 ps,
-  `cre_spine_production` SIGNOFF PASS at +9.0 ps and +0.5 ps (runs/26). `cre_top_production` passes 28 checks at +51.7 ps and +5.5 ps and stays open only on `power` and `ir`.
-- A clean clone of `b0d23e5` passed `bash .ci/run` with an empty HOME and a bare PATH (9 passed,
-  0 failed); later commits change only records and documents.
-- Both tops stay open on `power` and `ir` in `signoff` 1.6d, which stop on a locked entry that a
-  top cannot serve (`tool:` rows in signoff/pending).
 
 ## Targets
 
-Every row is of the mended RTL (runs/25, runs/26) unless it names an older run.
+Every row is of the mended RTL, laid out in runs/25 and runs/26; the `signoff` figures are those
+of the whole runs against the locked limits in runs/27, unless a row names an older run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +35.0 ps, spine +8.0 ps (runs/25), top +52.8 ps (runs/26), each by `signoff`; flat timing of the three layouts +8.0 ps (runs/26); production top +51.7 ps (`signoff`), flat +9.0 ps (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +4.8 ps, spine +3.9 ps (runs/25), top +9.4 ps (runs/26), each by `signoff`; flat timing +4.8 ps in every mode (runs/26); production top +5.5 ps (`signoff`), flat +1.8 ps (runs/26) | same |
-| Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run (runs/26) | runs/signoff/cre_top.txt |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +35.0 ps, spine +8.0 ps, top +52.8 ps, each by `signoff` (runs/27); flat timing of the three layouts +8.0 ps (runs/26); production top +51.7 ps (`signoff`, runs/27), flat +9.0 ps (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +4.8 ps, spine +3.9 ps, top +9.4 ps, each by `signoff` (runs/27); flat timing +4.8 ps in every mode (runs/26); production top +5.5 ps (`signoff`, runs/27), flat +1.8 ps (runs/26) | same |
+| Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run (runs/27) | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
@@ -64,10 +61,11 @@ Every row is of the mended RTL (runs/25, runs/26) unless it names an older run.
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level (runs/25, runs/26) | runs/signoff/*.txt |
-| Static IR drop (0.5% per partition, 2.5% at the top, 3% in all) | per rail | leaf 0.365% and spine 0.353% of 0.7 V at the typical corner (`signoff`); at SS in shares of 0.63 V, leaf 0.442%, spine 0.420%; top not measured by `signoff` (it stops on the locked register-file power), 2.254% on VDD (14.2 mV) by the project's stand-in at SS, the worse of two contact models; split 2.695%; the same on the production layouts (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst, signoff/pending |
+| Power at SS, 0.63 V, 100 C, on the workload run, 1.2 mW added for each register file | reported | `power` check of `signoff`: leaf 41.78 mW, spine 44.84 mW, top 214.65 mW with each partition counted at its own run's figure; production 41.81, 44.87 and 214.84 mW (runs/27) | runs/signoff/*.txt |
+| Static IR drop at SS, 0.63 V (0.5% per partition, 2.5% at the top, 3% in all) | per rail | `ir` check of `signoff`, worse rail: leaf 0.452% (VSS, 2.85 mV), spine 0.410% (VDD, 2.59 mV), top 2.342% (VDD, 14.8 mV) with its grid fed over its M9 straps; production 0.452%, 0.410%, 2.343%; leaf and top added by scripts/check_ir_split.py: 2.792% on VDD (runs/27). Fed from bumps at 40 um pitch, as the plan models the supply, the top reads 4.485%, over its 2.5% (open, top_ir_bumps) | runs/signoff/*.txt, runs/27_locked_limits_at_ss.rst, signoff/pending |
 | Hold buffers after the ECO | under 8% of cell area per partition | first revision's final layouts: leaf 3.70%, spine 4.00%; after the production ECO: leaf 4.24%, spine 4.32% (top 16.72%, no cap) (runs/26) | scripts/check_layout.py, runs/26_top_on_the_mended_rtl.rst |
-| Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +28.1 ps setup, +1.8 ps hold, 1.86% of instances added or resized; spine +9.0 ps, +0.5 ps, 1.55%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`) (runs/26). Top: 28 checks pass, +51.7 ps, +5.5 ps, 2.28%, open on `power` and `ir` (tool). Flat timing of the three production layouts +9.0 ps, +1.8 ps (runs/26) | runs/26_top_on_the_mended_rtl.rst, runs/signoff/*_production.txt, signoff/pending |
-| Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | | 24,758, 27,730, 6,601 logic cells at placement | runs/06_placement.rst |
+| Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +28.1 ps setup, +1.8 ps hold, 1.86% of instances added or resized; spine +9.0 ps, +0.5 ps, 1.55%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`) (runs/26, signed off again in runs/27). Top: SIGNOFF PASS, +51.7 ps, +5.5 ps, 2.28% (runs/27). Flat timing of the three production layouts +9.0 ps, +1.8 ps (runs/26) | runs/26_top_on_the_mended_rtl.rst, runs/signoff/*_production.txt, signoff/pending |
+| Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | at most 1.5 times | `size` check of `signoff`: 24,625, 27,758 and 6,623 cells of the synthesised netlists, buffers and ties aside (runs/27) | runs/signoff/*.txt |
 
 ## RTL changes
 
@@ -83,11 +81,12 @@ Closed at the commit above:
 - The specification (doc/plan.rst), the interface tables (doc/interface.rst), the review table
   (doc/design_review.rst) and the protocol models (doc/protocol_model.rst, `make model`).
 - The full RTL at four lanes, the testbench (twelve runs), mutants and coverage, in CI.
-- On the mended RTL (runs/25, runs/26): `cre_leaf`, `cre_spine`, `cre_leaf_production` and
-  `cre_spine_production` through every check of `signoff run`, and `cre_top` and
-  `cre_top_production` through every check but `power` and `ir`; each level's own checks pass
-  on its final layout in both revisions (scan shift of every chain, clock-pin slew, layout),
-  flat timing of the three layouts of each revision passes in every mode and corner, and the top's IR stand-in at SS and the split pass.
+- On the mended RTL (laid out in runs/25 and runs/26): all six configurations, `cre_leaf`,
+  `cre_spine`, `cre_top` and their production configurations, give SIGNOFF PASS against the
+  locked limits, with power and IR drop at SS (runs/27); each level's own checks pass on its
+  final layout in both revisions (scan shift of every chain, clock-pin slew, layout), flat
+  timing of the three layouts of each revision passes in every mode and corner (runs/26), and
+  the IR split and the top's IR stand-in pass on the sign-off reports at SS (runs/27).
 - The partitions' and the top's hand-off views: abstract LEF and a Liberty model for each corner
   of each revision (`make views-LEVEL`, `make views-cre_top`, `make production-views-LEVEL`,
   `make production-views-cre_top`), each corner written in a session of its own.
@@ -125,21 +124,24 @@ Closed at the commit above:
   that report, and the reroute stage written to clear it (runs/21) is gone.
 - The production revision (the ECO to 10 ps of hold uncertainty and 90 ps of data slew,
   eco/production.tcl) of both partitions through every check of `signoff run` with their
-  production configurations, and of the top through every check but `power` and `ir`
-  (runs/20); the partitions' testbench answers four more surviving mutants (runs/19).
+  production configurations (runs/20); the partitions' testbench answers four more surviving mutants (runs/19).
 - The project's own checks, each with a self-test that fails on a bad input: scan shift
   simulation (scripts/scan_shift.py), clock-pin slew at every corner and mode
   (scripts/check_clock_slew.py), SLVT share, hold-buffer share, utilization and channels (scripts/check_layout.py),
-  flat timing across the hierarchy (scripts/flat_timing.sh), the top's static IR drop where
-  signoff does not measure it (scripts/check_top_ir.py), the IR split between the levels
-  (scripts/check_ir_split.py) and the four-state reset check (`make xcheck`).
+  flat timing across the hierarchy (scripts/flat_timing.sh), the top's static IR drop by
+  OpenROAD's own analyzer (scripts/check_top_ir.py), which now measures only what `ir` does, in
+  a second tool and with a second model of the partitions' contacts to the top's straps, the
+  IR split between the levels (scripts/check_ir_split.py), which adds each rail's worst
+  partition drop to the top's from the sign-off reports and holds the sum to the 3% that no
+  single `signoff` figure states, and the four-state reset check (`make xcheck`).
 
 Open (signoff/pending has each item with its figure):
 
-- `cre_top` and `cre_top_production`: `power` and `ir` stop on the locked register-file power,
-  which a top holds only inside its partitions, so both tops are open (tried again with
-  `signoff` 1.6d in runs/26). The project's stand-in for the top's IR drop at SS passes
-  (runs/26), and the IR split passes on it; neither is a sign-off figure.
+- The top's IR drop under the plan's supply model: `signoff` feeds the top over its M9
+  straps whole (2.342%, passing); fed from bumps at 40 um pitch with feed points under 16 um
+  pads, the routed top reads 4.485% on VDD against 2.5% (runs/27). The M8 and M9 mesh at 20 um
+  pitch is the cause; a study with the mesh at 10 um reads 2.338%, and 1.905% with the M7
+  straps over the partitions at 2.7 um, but no top is laid out with either grid yet.
 - `make signoff` from a clean clone has not yet ended as a whole with every step passed. The
   whole `make signoff-first` of `4934c2e` (runs/26) ended 23 passed, 2 failed (the top's
   `electrical` and `record`, and the IR stand-in's self-test); `9d81ff4` mends both, and the
@@ -158,8 +160,6 @@ Open (signoff/pending has each item with its figure):
   is in place, so scratch mutants of it pass the top's bench (runs/25); the leaf's own bench
   covers `cfg_busy`.
 - `LANES = 2`: the leaf supports it, the spine stops at elaboration.
-- The locked cell counts are twice the specification's estimates, and the project keeps the
-  estimates as its own measure.
 
 ## Tools
 
