@@ -88,3 +88,11 @@ study's database is not checked against the signal wires: at 10 um the M8 rows b
 above the partitions lengthen 70 of the partitions' M7 straps by about 1.8 um towards the
 bands, where the top routes on M7. No top is laid out with a denser mesh yet, so the top's
 drop under the bump model stays open (signoff/pending, top_ir_bumps).
+
+CI
+--
+
+A clean clone of ``6dcffe4`` ran ``bash .ci/run`` with an empty HOME and a bare PATH::
+
+    failed steps: none
+    9 passed, 0 failed

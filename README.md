@@ -41,6 +41,9 @@ runs/26, judged at `6dcffe4`.
   round after the ECO stage (`9d81ff4`, flow/scripts/top_port_slew.tcl).
 - The top's hand-off views, an abstract LEF and a Liberty model a corner, are built by
   `make views-cre_top` (runs/26) and `make production-views-cre_top`.
+- A clean clone of `6dcffe4`, which holds the corrected limits, passed `bash .ci/run` with an
+  empty HOME and a bare PATH (9 passed, 0 failed); later commits change documents, records and
+  scripts outside CI.
 
 ## Targets
 
