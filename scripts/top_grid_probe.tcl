@@ -14,16 +14,20 @@
 #   M89_PITCH=20 M89_WIDTH=1.6 M89_SPACE=0.4 PART_M7_PITCH=5.4 [FIRST_COLUMN=46.432] \
 #   openroad -no_init -exit scripts/top_grid_probe.tcl
 #
+# With KEEP_GRID=1 (and no grid settings) it writes only the feed points of the grid as laid out.
+#
 # A copy of signoff/cre_top.toml with files.odb set to OUT_ODB and OUT_TOML appended is
 # then judged by 'signoff run COPY --only power,ir --out DIR'. The rebuilt grid is not
 # checked against the signal wires: the database is for the ir check only.
 read_db $::env(IN_ODB)
+set block [ord::get_db_block]
+# With KEEP_GRID=1 the grid stays as laid out and only the feed points are written.
+if {![info exists ::env(KEEP_GRID)] || $::env(KEEP_GRID) ne "1"} {
+# rip up the supply nets' special wires
 set m89_pitch $::env(M89_PITCH)
 set m89_width $::env(M89_WIDTH)
 set m89_space $::env(M89_SPACE)
 set part_m7 $::env(PART_M7_PITCH)
-set block [ord::get_db_block]
-# rip up the supply nets' special wires
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   foreach sw [$net getSWires] { odb::dbSWire_destroy $sw }
@@ -50,6 +54,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 pdngen
 write_db $::env(OUT_ODB)
+}
 
 # bump feed points: 16 um pads at 40 um pitch, VDD and VSS in a checkerboard, columns over strap pairs
 set dbu [$block getDefUnits]
