@@ -866,7 +866,8 @@ VSS alternating, and points every 1 um along the straps under each pad, the rout
 4.485% on VDD (28.3 mV), and 4.046% with the array 20 um over (scripts/top_grid_probe.tcl,
 runs/27). Between bumps the M8 and M9 mesh at 20 um pitch carries the current too far. The same
 study with the mesh at 10 um reads 2.338%, and 1.905% with the M7 straps over the partitions at
-2.7 um. Neither grid is laid out yet (signoff/pending, top_ir_bumps).
+2.7 um; a trial top laid out with the latter reads 1.905% (runs/27). The flow keeps the 20 um
+mesh until both revisions are laid out and signed off with it (signoff/pending, top_ir_bumps).
 
 Clocking
 ========

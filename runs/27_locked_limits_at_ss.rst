@@ -89,6 +89,25 @@ above the partitions lengthen 70 of the partitions' M7 straps by about 1.8 um to
 bands, where the top routes on M7. No top is laid out with a denser mesh yet, so the top's
 drop under the bump model stays open (signoff/pending, top_ir_bumps).
 
+A trial top with the grid of P3
+-------------------------------
+
+A clone with flow/scripts/top_pdn.tcl changed to M8 and M9 at 10 um and the partitions' M7 at
+2.7 um (uncommitted) laid the first-revision top out again from its grid stage with
+``make final-cre_top``, on the same partitions. Placement and the tree gave the same figures
+as before, global route the same M7 use (32.48%, no overflow), and the detailed route ended
+with no violation; the flow's final line::
+
+    TIMING cre_top final setup_wns_ps 52.7 setup_tns_ps 0.0 hold_wns_ps 9.1
+
+Its feed points (``KEEP_GRID=1``) equal P3's to the byte, and ``--only power,ir`` on it::
+
+    ir drop/VDD 1.65 % (at most 2.5), 10.4 mV at u_leaf2 (285.354, 94.317)
+    ir drop/VSS 1.9048 % (at most 2.5), 12 mV at u_spine (199.368, 109.593)
+
+That top had no whole sign-off run, and the production revision was not laid out on it, so
+the grid is not in the flow yet.
+
 CI
 --
 

@@ -144,7 +144,9 @@ Open (signoff/pending has each item with its figure):
   straps whole (2.342%, passing); fed from bumps at 40 um pitch with feed points under 16 um
   pads, the routed top reads 4.485% on VDD against 2.5% (runs/27). The M8 and M9 mesh at 20 um
   pitch is the cause; a study with the mesh at 10 um reads 2.338%, and 1.905% with the M7
-  straps over the partitions at 2.7 um, but no top is laid out with either grid yet.
+  straps over the partitions at 2.7 um. A trial top laid out with that grid routed clean at
+  +52.7 ps and +9.1 ps in the flow and reads 1.905% fed from bumps (runs/27), but it had no
+  whole sign-off run and no production top was built on it, so the flow keeps the 20 um mesh.
 - `make signoff` from a clean clone has not yet ended as a whole with every step passed. The
   whole `make signoff-first` of `4934c2e` (runs/26) ended 23 passed, 2 failed (the top's
   `electrical` and `record`, and the IR stand-in's self-test); `9d81ff4` mends both, and the
