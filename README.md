@@ -15,8 +15,10 @@ The picture is the routed top of the production revision on the mended RTL (runs
 spine in orange, the M7 straps over the partitions at 5.4 um, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
-**Status: every level of both revisions gives SIGNOFF PASS against the locked limits (runs/27);
-open items remain (below and signoff/pending).** The figures here come from the commits and runs
+**Status: not signed off. Every level of both revisions gives SIGNOFF PASS in its own run
+against the locked limits (runs/27), but no whole `make signoff` run has passed, and fed from
+bumps as the plan models the supply, the top misses its IR share (What is closed and what is
+open, below, and signoff/pending).** The figures here come from the commits and runs
 that each line names; the sign-off figures are those of runs/27, on the layouts of runs/25 and
 runs/26, judged at `6dcffe4`.
 
