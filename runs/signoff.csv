@@ -69,19 +69,19 @@ cre_top,bench_idle_latency_cycles,22
 cre_top,bench_ingress_flits_per_kcycle,2000
 cre_top,bench_workload_end_ns,3449
 cre_top,bench_workload_start_ns,1449
-cre_top,cell_area_um2,2576.48
+cre_top,cell_area_um2,2552.16
 cre_top,core_area_um2,72362.1
 cre_top,die_area_um2,72945.7
 cre_top,excepted_endpoints,900
 cre_top,exceptions,8
-cre_top,hold_slack_ns,0.009411
+cre_top,hold_slack_ns,0.00949
 cre_top,max_delays_ns,1
 cre_top,period_ns,1
-cre_top,power_mw,214.655
-cre_top,setup_slack_ns,0.052838
+cre_top,power_mw,214.651
+cre_top,setup_slack_ns,0.051808
 cre_top,synth_cells,6754
 cre_top,timed_endpoints,27610
-cre_top,wire_length_um,248940
+cre_top,wire_length_um,248785
 cre_top_production,bench_idle_latency_cycles,22
 cre_top_production,bench_ingress_flits_per_kcycle,2000
 cre_top_production,bench_workload_end_ns,3449

@@ -1,4 +1,7 @@
-include = "signoff/cre_top.limits.toml"
+# SUPPLY
+# The top is fed from bumps, 16 um pads on a 40 um array (doc/plan.rst, Power grid), as feed
+# points along the M9 straps under each pad (signoff/cre_top.bumps.toml).
+include = ["signoff/cre_top.limits.toml", "signoff/cre_top.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -3,7 +3,9 @@
 # routed database, under eco/cre_top.sdc, which holds the first revision's constraints with
 # 10 ps of hold uncertainty and a data slew limit of 90 ps. Same locked limits as the first
 # revision; the frozen table and the goal below are the ECO's own.
-include = "signoff/cre_top.limits.toml"
+# The supply is fed from bumps as in the first revision (signoff/cre_top.bumps.toml); the
+# ECO leaves the grid as laid out.
+include = ["signoff/cre_top.limits.toml", "signoff/cre_top.bumps.toml"]
 name = "cre_top_production"
 design = "design.json"
 patience = 4
