@@ -52,8 +52,8 @@ level_checks() {
 # LAYOUT OF THE PARTITIONS
 step layout-partitions make -j2 views-cre_leaf views-cre_spine
 
-# The partitions are judged, and then their own checks run, while the top is laid out. The
-# top's IR check reads the partitions' sign-off reports.
+# The partitions are judged, and their own checks run, while the top is laid out. The top's
+# power and IR checks read the partitions' sign-off reports.
 started+=(signoff-cre_leaf signoff-cre_spine)
 started+=(scan-cre_leaf clock-slew-cre_leaf layout-cre_leaf scan-cre_spine clock-slew-cre_spine layout-cre_spine)
 started+=(xcheck self-test-scan self-test-clock-slew self-test-layout self-test-ir-split)
@@ -61,6 +61,9 @@ started+=(xcheck self-test-scan self-test-clock-slew self-test-layout self-test-
   run_step signoff-cre_leaf verdict cre_leaf &
   run_step signoff-cre_spine verdict cre_spine &
   wait
+} &
+partition_signoff_job=$!
+{
   level_checks cre_leaf
   level_checks cre_spine
   run_step xcheck make xcheck
@@ -77,7 +80,9 @@ started+=(views-top)
 step layout-top make final-cre_top && run_step views-top make views-cre_top
 
 # SIGN-OFF OF THE TOP
+# Its power and ir checks read the partitions' sign-off reports, so it waits for their runs.
 started+=(signoff-cre_top)
+wait "$partition_signoff_job"
 run_step signoff-cre_top verdict cre_top &
 top_job=$!
 

@@ -67,6 +67,9 @@ started+=(scan-cre_leaf clock-slew-cre_leaf layout-cre_leaf scan-cre_spine clock
   run_step signoff-cre_leaf_production verdict cre_leaf &
   run_step signoff-cre_spine_production verdict cre_spine &
   wait
+} &
+partition_signoff_job=$!
+{
   level_checks cre_leaf
   level_checks cre_spine
 } &
@@ -76,7 +79,9 @@ partition_job=$!
 started+=(production-views-top)
 step production-top make production-cre_top && run_step production-views-top make production-views-cre_top
 
+# The top's power and ir checks read the partitions' sign-off reports, so it waits for their runs.
 started+=(signoff-cre_top_production)
+wait "$partition_signoff_job"
 run_step signoff-cre_top_production verdict cre_top &
 top_job=$!
 
