@@ -3,7 +3,8 @@
 # builds unchanged under build/LEVEL, and writes the second revision under
 # build/production/LEVEL: 6_final.odb, .def, .v, .spef and .gds, and each level's views.
 # Its constraints are eco/LEVEL.sdc (the first revision's, with 10 ps of hold uncertainty
-# and a data slew limit of 90 ps); the script is eco/production.tcl.
+# and a data slew limit of 90 ps); the script is eco/production.tcl, and at the top
+# eco/production_ports.tcl after it.
 ECO_ROOT := $(FLOW_ROOT)/eco
 ECO_BUILD := $(FLOW_BUILD)/production
 eco_src = $(call flow_src,$(ECO_ROOT)/production.tcl) $(call flow_src,$(ECO_ROOT)/$(1).sdc) \
@@ -29,7 +30,19 @@ ECO_TOP_VIEWS = \
 	PARTITION_SLOW_LIBS="$(call ECO_PARTITION_VIEWS,cre_leaf,_slow.lib) $(call ECO_PARTITION_VIEWS,cre_spine,_slow.lib)" \
 	PARTITION_FAST_LIBS="$(call ECO_PARTITION_VIEWS,cre_leaf,_fast.lib) $(call ECO_PARTITION_VIEWS,cre_spine,_fast.lib)"
 ECO_VIEWS_cre_top = $(ECO_TOP_VIEWS)
-ECO_INPUTS_cre_top = $(foreach level,$(FLOW_PARTITIONS),$(ECO_BUILD)/$(level)/views/$(level).lef)
+ECO_INPUTS_cre_top = $(foreach level,$(FLOW_PARTITIONS),$(ECO_BUILD)/$(level)/views/$(level).lef) \
+	$(call flow_src,$(ECO_ROOT)/production_ports.tcl)
+
+# The production top's output ports then get a port round under the production limit
+# (eco/production_ports.tcl), in the same rule, since it rewrites 6_final. A failed round
+# leaves no 6_final.odb.
+ECO_FINISH_cre_top = $(call eco_orfs,cre_top) $(ECO_TOP_VIEWS) run RUN_SCRIPT=$(ECO_ROOT)/production_ports.tcl \
+	RUN_LOG_NAME_STEM=7_ports > $(ECO_BUILD)/cre_top/logs/7_ports.log 2>&1 ; \
+	grep -E "^(\[ERROR|Error)" $(ECO_BUILD)/cre_top/logs/7_ports.log ; \
+	grep -E "^(PORTS|TIMING)" $(ECO_BUILD)/cre_top/logs/7_ports.log ; \
+	grep -q "^PORTS cre_top done" $(ECO_BUILD)/cre_top/logs/7_ports.log || \
+	{ tail -20 $(ECO_BUILD)/cre_top/logs/7_ports.log ; rm -f $(ECO_BUILD)/cre_top/6_final.odb ; \
+	echo "cre_top: production port round failed" ; false ; }
 
 define eco_rules
 production-$(1): $(ECO_BUILD)/$(1)/6_final.gds
@@ -46,6 +59,7 @@ $(ECO_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.odb $(call eco_src,$(1
 	grep -E "^(\[ERROR|Error)" $(ECO_BUILD)/$(1)/logs/7_production.log ; \
 	grep "^ECO" $(ECO_BUILD)/$(1)/logs/7_production.log ; \
 	test -f $$@ || { tail -20 $(ECO_BUILD)/$(1)/logs/7_production.log ; echo "$(1): production ECO failed" ; false ; }
+	$$(ECO_FINISH_$(1))
 
 .PHONY: production-$(1)
 endef
