@@ -86,17 +86,17 @@ cre_top_production,bench_idle_latency_cycles,22
 cre_top_production,bench_ingress_flits_per_kcycle,2000
 cre_top_production,bench_workload_end_ns,3449
 cre_top_production,bench_workload_start_ns,1449
-cre_top_production,cell_area_um2,2610.91
+cre_top_production,cell_area_um2,2589.92
 cre_top_production,core_area_um2,72362.1
 cre_top_production,die_area_um2,72945.7
-cre_top_production,eco_changed_percent,2.27683
+cre_top_production,eco_changed_percent,2.45574
 cre_top_production,excepted_endpoints,900
 cre_top_production,exceptions,8
-cre_top_production,hold_slack_ns,0.005507
+cre_top_production,hold_slack_ns,0.005241
 cre_top_production,max_delays_ns,1
 cre_top_production,period_ns,1
-cre_top_production,power_mw,214.841
-cre_top_production,setup_slack_ns,0.051743
+cre_top_production,power_mw,214.839
+cre_top_production,setup_slack_ns,0.052241
 cre_top_production,synth_cells,6754
 cre_top_production,timed_endpoints,27610
-cre_top_production,wire_length_um,252268
+cre_top_production,wire_length_um,252309
