@@ -73,10 +73,11 @@ named by their plusarg.
      - medium
      - 0.5% for each partition and 2.5% at the top, with each bump modelled as feed points along the
        straps under its pad.
-     - signoff's ir check at SS at each level (runs/27), which feeds the top over its M9 straps
-       whole; scripts/check_ir_split.py for the split; the bump feeds by the study of
-       scripts/top_grid_probe.tcl (runs/27), under which the top misses its 2.5% (open,
-       signoff/pending top_ir_bumps)
+     - signoff's ir check at SS at each level: the partitions fed over their M6 supply pins
+       (runs/27), the top from bumps at 40 um pitch, 16 um pads with feed points along the
+       straps under them (signoff/cre_top.bumps.toml, from scripts/top_grid_probe.tcl), with
+       its M8 and M9 mesh at 10 um and M7 over the partitions at 2.7 um (runs/28);
+       scripts/check_ir_split.py for the split
    * - DR-8
      - Every macro input needs 50 ps of hold against about 40 ps of clock-to-output at FF. At about
        five buffers on each of 464 inputs, plus scan shift hold, a leaf reaches 7.9% of cell area

@@ -794,9 +794,9 @@ connect to the M5 straps that cross them.
 
 The top uses the same rails and straps for its own cells in the bands, channels and strips, with
 its M5 pairs at 5.4 um pitch. Above them it has M7 straps (0.544 um) at 10.8 um pitch and a mesh of
-M8 and M9 straps, 1.6 um wide at 20 um pitch. The M9 straps are the top's supply pins. Over each
-partition the M7 straps are twice as dense (5.4 um pitch); they land on the partition's M6 pins
-and rise to M8. Vias above M6 use a wider
+M8 and M9 straps, 1.6 um wide, in VSS and VDD pairs at 10 um pitch. The M9 straps are the top's
+supply pins. Over each partition the M7 straps are four times as dense (2.7 um pitch); they land
+on the partition's M6 pins and rise to M8. Vias above M6 use a wider
 cut pitch (0.078 um for M6 to M7 and M7 to M8, 0.114 um for M8 to M9), because the default via
 arrays break the via spacing rules.
 
@@ -827,11 +827,14 @@ first cut's 1.0 um straps at 10.8 um pitch. For a partition it is an M6 strap fe
 every 10.8 um (the first cut's spacing; they are 5.4 um apart now), plus the rails between M5
 straps.
 
-Sign-off figures at SS, 0.63 V and 100 C (runs/27), each from a whole ``signoff run`` of the
-level: power by its ``power`` check, on the workload run with 1.2 mW added for each register
-file and each partition counted at the top with its own run's figure; drop by its ``ir``
-check, worse rail, in percent of 0.63 V. A partition is fed over its M6 supply pins, the top
-over its M9 straps whole.
+Sign-off figures at SS, 0.63 V and 100 C, each from a whole ``signoff run`` of the level
+(partitions runs/27, top runs/28): power by its ``power`` check, on the workload run with
+1.2 mW added for each register file and each partition counted at the top with its own run's
+figure; drop by its ``ir`` check, worse rail, in percent of 0.63 V. A partition is fed over its
+M6 supply pins. The top is fed from bumps: 16 um pads on a 40 um array, nine columns centred on
+the die and five rows about its middle, VDD and VSS alternating, each pad as a point every 1 um
+along the M9 strap of its net under it (signoff/cre_top.bumps.toml, written from the routed top
+by scripts/top_grid_probe.tcl).
 
 .. list-table::
    :header-rows: 1
@@ -850,24 +853,23 @@ over its M9 straps whole.
      - 0.5%
    * - ``cre_top``, ``cre_top_production``
      - 214.65 mW, 214.84 mW
-     - 2.342%, 2.343% (VDD, 14.8 mV)
+     - 1.905%, 1.906% (VSS, 12.0 mV)
      - 2.5%
 
 The power is over twice the plan's: each register file draws about 5.5 mW on the workload (the
-leaf's power/instances.tsv), and the die about 2.9 W/mm2. The top's worst node is
-the spine's supply terminal, where the analyzer joins the spine's current to its straps.
-scripts/check_ir_split.py adds each rail's worst partition drop to the top's from the sign-off
-reports: 2.792% of 0.63 V on VDD, against 3%. scripts/check_top_ir.py measures the top's drop
-again with OpenROAD's analyzer alone and a second model of the partitions' contacts, which is
-now all that it adds to ``ir``.
+leaf's power/instances.tsv), and the die about 2.9 W/mm2. The top's worst VSS node is the
+spine's supply terminal, where the analyzer joins the spine's current to its straps; its worst
+VDD node, 1.65% (10.4 mV), is leaf 2's. scripts/check_ir_split.py adds each rail's worst
+partition drop to the top's from the sign-off reports: 2.357% of 0.63 V on VSS and 2.101% on VDD (production 2.358%), against 3%.
+scripts/check_top_ir.py measures the top's drop again with OpenROAD's analyzer alone and a
+second model of the partitions' contacts, with the grid fed at every M9 node, a lighter supply
+model than the bumps of ``ir``.
 
-Fed from bumps as planned, the top misses its share: with 16 um pads on a 40 um array, VDD and
-VSS alternating, and points every 1 um along the straps under each pad, the routed top reads
-4.485% on VDD (28.3 mV), and 4.046% with the array 20 um over (scripts/top_grid_probe.tcl,
-runs/27). Between bumps the M8 and M9 mesh at 20 um pitch carries the current too far. The same
-study with the mesh at 10 um reads 2.338%, and 1.905% with the M7 straps over the partitions at
-2.7 um; a trial top laid out with the latter reads 1.905% (runs/27). The flow keeps the 20 um
-mesh until both revisions are laid out and signed off with it (signoff/pending, top_ir_bumps).
+With the earlier grid, M8 and M9 straps in pairs at 20 um and the M7 over the partitions at
+5.4 um, the routed top read 4.485% on VDD (28.3 mV) fed from the same kind of bump array, and
+2.342% fed over its M9 straps whole: between bumps 40 to 80 um apart, the mesh carried the
+current too far (runs/27). Studies of the rebuilt grid read 2.338% with the mesh at 10 um and
+1.905% with the partitions' M7 at 2.7 um as well, which the flow now lays out (runs/28).
 
 Clocking
 ========

@@ -98,6 +98,9 @@ Run                                    Stage reached           WNS (ps)  TNS (ps
 27_locked_limits_at_ss, leaf prod.     GDS, SIGNOFF PASS       +28.1     0         +1.8       0         0        4,310
 27_locked_limits_at_ss, spine prod.    GDS, SIGNOFF PASS       +9.0      0         +0.5       0         0        5,002
 27_locked_limits_at_ss, top prod.      GDS, SIGNOFF PASS       +51.7     0         +5.5       0         0        2,611
+28_top_grid_for_bumps, top             GDS, SIGNOFF PASS       +51.8     0         +9.5       0         0        2,552
+28_top_grid_for_bumps, top prod. ECO   GDS, signoff FAIL       +52.8     0         +5.0       0         0
+28_top_grid_for_bumps, top prod.       GDS, SIGNOFF PASS       +52.2     0         +5.2       0         0        2,590
 =====================================  ======================  ========  ========  =========  ========  =======  ==========
 
 The two stops were at global placement, in the flow's own checks, before any timing
@@ -164,10 +167,14 @@ The records:
 - ``27_locked_limits_at_ss.rst``: every level of both revisions signed off against the
   corrected limits, power and IR drop at SS, and a study of the top's drop fed from bumps,
   which misses the top's share with the grid as laid out.
+- ``28_top_grid_for_bumps.rst``: the top's M8 and M9 mesh at 10 um and M7 over the partitions
+  at 2.7 um, both tops signed off fed from bumps, the production top's port round, and
+  ``make signoff`` in a clean clone on the built layouts.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` last wrote for each level,
 against which ``record`` judges every later run, and ``signoff/`` keeps the verdict of each
-level's last whole run as a log: all six from the runs against the corrected limits (runs/27).
+level's last whole run as a log: the partitions' from the runs against the corrected limits
+(runs/27), the tops' from the runs fed from bumps (runs/28).
 
 ``img/`` holds a picture of each placed level (``make image-LEVEL``): cells grey, register
 files and partitions blue, pins red and the monitor keep-out orange; ``cre_top_final.png``

@@ -318,8 +318,10 @@ def report_problems(problems):
 
 def self_test(level_dir, reports, builds):
     """Bad inputs that the check must fail: a power that it cannot move to SS, typical Liberty
-    read as SS, and every partition drawing forty times its power (with the M7 straps over the
-    partitions at 5.4 um, ten times read 2.24% in the along_straps model, under the limit)."""
+    read as SS, and every partition drawing a hundred times its power, which each model must
+    fail. With the M7 straps over the partitions at 5.4 um, ten times read 2.24% in the
+    along_straps model, under the limit; with them at 2.7 um and the M8 and M9 mesh at 10 um,
+    forty times read 1.54% there (runs/28), since the grid is fed at every M9 node."""
     folder = os.path.join(ROOT, "build", "layoutcheck", "selftest", "top_ir")
     if os.path.isdir(folder):
         shutil.rmtree(folder)
@@ -351,14 +353,15 @@ def self_test(level_dir, reports, builds):
     if not any(re.search(r"the SS Liberty \S+ states 0\.7 V and 25 C", problem) for problem in problems):
         missed.append("typical_as_slow")
 
-    # Forty times the partitions' power
-    print("self-test case forty_times:")
-    problems = check(level_dir, os.path.join(folder, "forty_times"), reports, builds, power_scale=40.0)
-    if not any(re.fullmatch(r"(VDD|VSS) drops .* in model along_straps, over the top's .*%", problem) for problem in problems):
-        missed.append("forty_times")
+    # A hundred times the partitions' power
+    print("self-test case hundred_times:")
+    problems = check(level_dir, os.path.join(folder, "hundred_times"), reports, builds, power_scale=100.0)
+    if not all(any(re.fullmatch(rf"(VDD|VSS) drops .* in model {model}, over the top's .*%", problem)
+                   for problem in problems) for model in MODELS):
+        missed.append("hundred_times")
     elif any(not re.search(r"drops .* in model \w+, over the top's", problem) for problem in problems):
-        print("the check did not run cleanly on forty times the power")
-        missed.append("forty_times")
+        print("the check did not run cleanly on a hundred times the power")
+        missed.append("hundred_times")
 
     if missed:
         print(f"SELF-TEST FAILED: {', '.join(missed)} not reported")

@@ -1,8 +1,9 @@
 # The top's bump feed points for signoff, and a study of its static IR drop with them (runs/27).
 #
-# The sign-off command feeds the top's grid over its M9 straps whole, the top's supply
-# pins. The plan (doc/plan.rst, Power grid) has the top fed from bumps at about 40 um pitch,
-# each bump as feed points along the straps under its pad. This script reads a routed top,
+# Without a [power] table of sources the sign-off command feeds the top's grid over its M9
+# straps whole, the top's supply pins. The plan (doc/plan.rst, Power grid) has the top fed
+# from bumps at about 40 um pitch, each bump as feed points along the straps under its pad,
+# and both tops' sign-off configurations include such a table. This script reads a routed top,
 # rebuilds its supply grid with the M8 and M9 pitch and width and the M7 pitch over the
 # partitions given in the environment (the rest as flow/scripts/top_pdn.tcl builds it),
 # writes the database, and writes a [power] table of feed points for signoff: 16 um pads

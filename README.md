@@ -10,17 +10,18 @@ under `cre_top`.
 
 ![Routed production top level](runs/img/cre_top_production.png)
 
-The picture is the routed top of the production revision on the mended RTL (runs/26): leaves
+The picture is the routed top of the production revision on the mended RTL (runs/28): leaves
 0 and 1, the spine and the mirrored leaves 2 and 3 in one row, the monitor keep-out under the
-spine in orange, the M7 straps over the partitions at 5.4 um, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
+spine in orange, the M7 straps over the partitions at 2.7 um, and the top's wires in the bands and channels, where leaf 0's and leaf 3's
 forward buses run up their outer channels and along the north band.
 
 **Status: not signed off. Every level of both revisions gives SIGNOFF PASS in its own run
-against the locked limits (runs/27), but no whole `make signoff` run has passed, and fed from
-bumps as the plan models the supply, the top misses its IR share (What is closed and what is
-open, below, and signoff/pending).** The figures here come from the commits and runs
-that each line names; the sign-off figures are those of runs/27, on the layouts of runs/25 and
-runs/26, judged at `6dcffe4`.
+against the locked limits (partitions runs/27, tops runs/28, the tops fed from bumps as the
+plan models the supply), but no `make signoff` run that rebuilds every level from a clean
+checkout has passed (What is closed and what is open, below, and signoff/pending).** The
+figures here come from the commits and runs that each line names; the partitions' sign-off
+figures are those of runs/27 (layouts of runs/25, judged at `6dcffe4`), the tops' those of
+runs/28 (judged at `f2f9360` and `b1a9453`).
 
 - The RTL changed at `b6af20c`, `c6eaa3b` and `9e13c2c` to mend two round-protocol bugs: a leaf
   waiting for forward room lost a mask write to the next one, and a stream of results starved
@@ -29,18 +30,22 @@ runs/26, judged at `6dcffe4`.
   the spine's egress gives way to a waiting drop message. The testbench run `result_backlog`
   fails on the RTL before the mend and passes after, and a bench of the leaf alone checks
   `cfg_busy`.
-- Against the locked limits, with power and IR drop at SS, 0.63 V and 100 C (runs/27):
+- Against the locked limits, with power and IR drop at SS, 0.63 V and 100 C:
   `cre_leaf` SIGNOFF PASS at +35.0 ps setup and +4.8 ps hold, `cre_spine` at +8.0 ps and
-  +3.9 ps, `cre_top` at +52.8 ps and +9.4 ps; `cre_leaf_production` at +28.1 ps and +1.8 ps,
-  `cre_spine_production` at +9.0 ps and +0.5 ps, `cre_top_production` at +51.7 ps and +5.5 ps.
-  Each is a whole `signoff run --record` from the project's checkout (runs/signoff/*.txt).
-- The top's `ir` check feeds its grid over its M9 straps whole, as `signoff` feeds any block,
-  and reads 2.342% on VDD. Fed from bumps at 40 um pitch, as the plan models the supply, the
-  same top reads 4.485% (runs/27, scripts/top_grid_probe.tcl): its M8 and M9 mesh at 20 um is
-  too sparse between bumps. At 10 um the study reads 2.338%; that grid is not laid out
-  (signoff/pending, top_ir_bumps).
+  +3.9 ps (runs/27), `cre_top` at +51.8 ps and +9.5 ps (runs/28); `cre_leaf_production` at
+  +28.1 ps and +1.8 ps, `cre_spine_production` at +9.0 ps and +0.5 ps (runs/27),
+  `cre_top_production` at +52.2 ps and +5.2 ps (runs/28). Each is a whole
+  `signoff run --record` from the project's checkout (runs/signoff/*.txt).
+- The top's supply grid has its M8 and M9 mesh at 10 um and the M7 straps over the partitions
+  at 2.7 um (`f2f9360`), and both tops' `ir` checks feed it from bumps: 16 um pads on a 40 um
+  array, as feed points along the M9 straps under them (signoff/cre_top.bumps.toml, written
+  by scripts/top_grid_probe.tcl). The top reads 1.905% on VSS and 1.65% on VDD (production
+  1.906%, 1.651%), against 2.5%; with the mesh at 20 um it read 4.485% fed so (runs/27, runs/28).
 - The top's output ports within 10 ps of the slew limit get their buffers resized in a routed
-  round after the ECO stage (`9d81ff4`, flow/scripts/top_port_slew.tcl).
+  round after the ECO stage (`9d81ff4`, flow/scripts/top_port_slew.tcl), and the production
+  top's ports over 85 ps in a round after the production ECO (`85f5848`,
+  eco/production_ports.tcl): on the top with the new grid the ECO left scan_out[19] at 93.5 ps
+  against 90 ps (runs/28).
 - The top's hand-off views, an abstract LEF and a Liberty model a corner, are built by
   `make views-cre_top` (runs/26) and `make production-views-cre_top`.
 - A clean clone of `6dcffe4`, which holds the corrected limits, passed `bash .ci/run` with an
@@ -49,27 +54,28 @@ runs/26, judged at `6dcffe4`.
 
 ## Targets
 
-Every row is of the mended RTL, laid out in runs/25 and runs/26; the `signoff` figures are those
-of the whole runs against the locked limits in runs/27, unless a row names an older run.
+Every row is of the mended RTL, the partitions laid out in runs/25 and the tops in runs/28; the
+partitions' `signoff` figures are those of the whole runs against the locked limits in runs/27,
+the tops' those of runs/28, unless a row names an older run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +35.0 ps, spine +8.0 ps, top +52.8 ps, each by `signoff` (runs/27); flat timing of the three layouts +8.0 ps (runs/26); production top +51.7 ps (`signoff`, runs/27), flat +9.0 ps (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst |
-| Hold at FF, 5 ps uncertainty | met | leaf +4.8 ps, spine +3.9 ps, top +9.4 ps, each by `signoff` (runs/27); flat timing +4.8 ps in every mode (runs/26); production top +5.5 ps (`signoff`, runs/27), flat +1.8 ps (runs/26) | same |
-| Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run (runs/27) | runs/signoff/cre_top.txt |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 1.0 ns | leaf +35.0 ps, spine +8.0 ps (runs/27), top +51.8 ps (runs/28), each by `signoff`; flat timing of the three layouts +8.0 ps; production top +52.2 ps (`signoff`), flat +9.0 ps (runs/28) | runs/signoff/*.txt, runs/28_top_grid_for_bumps.rst |
+| Hold at FF, 5 ps uncertainty | met | leaf +4.8 ps, spine +3.9 ps (runs/27), top +9.5 ps (runs/28), each by `signoff`; flat timing +4.8 ps in every mode; production top +5.2 ps (`signoff`), flat +1.8 ps (runs/28) | same |
+| Fabric clock | 4.0 ns, 120 ps uncertainty | no failing path in the top's signoff run (runs/28) | runs/signoff/cre_top.txt |
 | Ingress throughput, 16-port masks | at least 1,980 flits per 1,000 cycles | 2,000 | `signoff` bench, run `test=workload` |
 | Latency, last contribution to result, no contention | at most 24 cycles | 22 | run `test=idle_latency` |
 | Port budgets (425 ps in, 470 ps out, AHB 1.6 ns) | as written | held by `signoff --early` at every level; slack at the top's ports not judged yet | runs/08_early_signoff.rst |
-| Max transition, data | 120 ps, 90 ps after the ECO | first revision: `electrical` passes at every level (runs/25, runs/26), the top after its ports round (`9d81ff4`), before which scan_out[6] read 121.0 ps; production revision: `electrical` passes at every level, no data pin over 90 ps (runs/26) | runs/signoff/*.txt, runs/26_top_on_the_mended_rtl.rst |
-| Max transition, clock | 70 ps at every corner and mode | own script on the final layouts: leaf passes (worst 61.6 ps at SS), spine passes (worst 54.0 ps), top passes (worst 59.3 ps) (runs/26) | runs/26_top_on_the_mended_rtl.rst, runs/15_eco_stage.rst |
-| SLVT share of cells | at most 35% | leaf 25.09%, spine 21.25%, top 5.41% of standard cells (final layouts, runs/26) | scripts/check_layout.py, runs/26_top_on_the_mended_rtl.rst |
+| Max transition, data | 120 ps, 90 ps after the ECO | first revision: `electrical` passes at every level (runs/27, runs/28), the top after its ports round (`9d81ff4`), before which scan_out[6] read 121.0 ps (runs/26); production revision: `electrical` passes at every level, the top after its production ports round (`85f5848`), before which scan_out[19] read 93.5 ps (runs/28) | runs/signoff/*.txt, runs/28_top_grid_for_bumps.rst |
+| Max transition, clock | 70 ps at every corner and mode | own script on the final layouts: leaf passes (worst 61.6 ps at SS), spine passes (worst 54.0 ps) (runs/26), top passes (worst 59.4 ps, both revisions) (runs/28) | runs/28_top_grid_for_bumps.rst, runs/26_top_on_the_mended_rtl.rst |
+| SLVT share of cells | at most 35% | leaf 25.09%, spine 21.25% (runs/26), top 5.47%, production top 6.67% (runs/28) of standard cells (final layouts) | scripts/check_layout.py, runs/28_top_grid_for_bumps.rst |
 | Starting utilization | leaf 54%, spine 52% | 53.6%, 51.9% | runs/06_placement.rst |
 | Channels between partitions | at most 12 um | 11.664 um, 11.682 um beside the mirrored leaves | runs/07_floorplan_check.rst |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 for power | partitions on M2 to M6, top on M2 to M7, no marker at any level (runs/25, runs/26) | runs/signoff/*.txt |
-| Power at SS, 0.63 V, 100 C, on the workload run, 1.2 mW added for each register file | reported | `power` check of `signoff`: leaf 41.78 mW, spine 44.84 mW, top 214.65 mW with each partition counted at its own run's figure; production 41.81, 44.87 and 214.84 mW (runs/27) | runs/signoff/*.txt |
-| Static IR drop at SS, 0.63 V (0.5% per partition, 2.5% at the top, 3% in all) | per rail | `ir` check of `signoff`, worse rail: leaf 0.452% (VSS, 2.85 mV), spine 0.410% (VDD, 2.59 mV), top 2.342% (VDD, 14.8 mV) with its grid fed over its M9 straps; production 0.452%, 0.410%, 2.343%; leaf and top added by scripts/check_ir_split.py: 2.792% on VDD (runs/27). Fed from bumps at 40 um pitch, as the plan models the supply, the top reads 4.485%, over its 2.5% (open, top_ir_bumps) | runs/signoff/*.txt, runs/27_locked_limits_at_ss.rst, signoff/pending |
-| Hold buffers after the ECO | under 8% of cell area per partition | first revision's final layouts: leaf 3.70%, spine 4.00%; after the production ECO: leaf 4.24%, spine 4.32% (top 16.72%, no cap) (runs/26) | scripts/check_layout.py, runs/26_top_on_the_mended_rtl.rst |
-| Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +28.1 ps setup, +1.8 ps hold, 1.86% of instances added or resized; spine +9.0 ps, +0.5 ps, 1.55%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`) (runs/26, signed off again in runs/27). Top: SIGNOFF PASS, +51.7 ps, +5.5 ps, 2.28% (runs/27). Flat timing of the three production layouts +9.0 ps, +1.8 ps (runs/26) | runs/26_top_on_the_mended_rtl.rst, runs/signoff/*_production.txt, signoff/pending |
+| Power at SS, 0.63 V, 100 C, on the workload run, 1.2 mW added for each register file | reported | `power` check of `signoff`: leaf 41.78 mW, spine 44.84 mW (runs/27), top 214.65 mW with each partition counted at its own run's figure (runs/28); production 41.81, 44.87 (runs/27) and 214.84 mW (runs/28) | runs/signoff/*.txt |
+| Static IR drop at SS, 0.63 V (0.5% per partition, 2.5% at the top, 3% in all) | per rail | `ir` check of `signoff`, worse rail: leaf 0.452% (VSS, 2.85 mV), spine 0.410% (VDD, 2.59 mV) (runs/27), top 1.905% (VSS, 12.0 mV) fed from bumps at 40 um pitch (runs/28); production 0.452%, 0.410%, 1.906%; leaf and top added by scripts/check_ir_split.py: 2.357% on VSS (production 2.358%) | runs/signoff/*.txt, runs/28_top_grid_for_bumps.rst |
+| Hold buffers after the ECO | under 8% of cell area per partition | first revision's final layouts: leaf 3.70%, spine 4.00%; after the production ECO: leaf 4.24%, spine 4.32% (runs/26); top 16.98%, production top 16.86%, no cap (runs/28) | scripts/check_layout.py, runs/26_top_on_the_mended_rtl.rst |
+| Production ECO: hold uncertainty 10 ps, data slew 90 ps, at most 4% of instances per partition, setup met | as written | SIGNOFF PASS of both partitions' production configurations: leaf +28.1 ps setup, +1.8 ps hold, 1.86% of instances added or resized; spine +9.0 ps, +0.5 ps, 1.55%; no data pin over 90 ps, clock tree, registers and macros unchanged (`frozen`) (runs/26, signed off again in runs/27). Top: SIGNOFF PASS, +52.2 ps, +5.2 ps, 2.46% (runs/28). Flat timing of the three production layouts +9.0 ps, +1.8 ps (runs/28) | runs/26_top_on_the_mended_rtl.rst, runs/signoff/*_production.txt, signoff/pending |
 | Cells against the estimates (leaf 22,000, spine 24,000, top 8,000 own) | at most 1.5 times | `size` check of `signoff`: 24,625, 27,758 and 6,623 cells of the synthesised netlists, buffers and ties aside (runs/27) | runs/signoff/*.txt |
 
 ## RTL changes
@@ -86,12 +92,19 @@ Closed at the commit above:
 - The specification (doc/plan.rst), the interface tables (doc/interface.rst), the review table
   (doc/design_review.rst) and the protocol models (doc/protocol_model.rst, `make model`).
 - The full RTL at four lanes, the testbench (twelve runs), mutants and coverage, in CI.
-- On the mended RTL (laid out in runs/25 and runs/26): all six configurations, `cre_leaf`,
-  `cre_spine`, `cre_top` and their production configurations, give SIGNOFF PASS against the
-  locked limits, with power and IR drop at SS (runs/27); each level's own checks pass on its
-  final layout in both revisions (scan shift of every chain, clock-pin slew, layout), flat
-  timing of the three layouts of each revision passes in every mode and corner (runs/26), and
-  the IR split and the top's IR stand-in pass on the sign-off reports at SS (runs/27).
+- On the mended RTL (partitions laid out in runs/25, tops in runs/28): all six
+  configurations, `cre_leaf`, `cre_spine`, `cre_top` and their production configurations, give
+  SIGNOFF PASS against the locked limits, with power and IR drop at SS (runs/27, runs/28), the
+  tops fed from bumps as the plan models the supply; each level's own checks pass on its final
+  layout in both revisions (scan shift of every chain, clock-pin slew, layout), flat timing of
+  the three layouts of each revision passes in every mode and corner, and the IR split and the
+  top's IR stand-in pass on the sign-off reports at SS (runs/28).
+- `make signoff` in a clean clone of `201799f` (with `85f5848` pulled in before its production
+  half), on layouts already built, judged every level of both revisions again, built the
+  production top again to the same netlist, and ran every one of the project's checks: all
+  passed but the production top's `record` (the clone held the older record, since renewed)
+  and the IR stand-in's self-test, whose forty-times case no longer failed one of its two
+  models on the new grid; that case now draws a hundred times and passes (runs/28).
 - The partitions' and the top's hand-off views: abstract LEF and a Liberty model for each corner
   of each revision (`make views-LEVEL`, `make views-cre_top`, `make production-views-LEVEL`,
   `make production-views-cre_top`), each corner written in a session of its own.
@@ -134,27 +147,19 @@ Closed at the commit above:
   simulation (scripts/scan_shift.py), clock-pin slew at every corner and mode
   (scripts/check_clock_slew.py), SLVT share, hold-buffer share, utilization and channels (scripts/check_layout.py),
   flat timing across the hierarchy (scripts/flat_timing.sh), the top's static IR drop by
-  OpenROAD's own analyzer (scripts/check_top_ir.py), which now measures only what `ir` does, in
-  a second tool and with a second model of the partitions' contacts to the top's straps, the
+  OpenROAD's own analyzer (scripts/check_top_ir.py), in a second tool, with a second model of
+  the partitions' contacts to the top's straps and the grid fed at every M9 node (a lighter
+  supply model than the bumps of `ir`), the
   IR split between the levels (scripts/check_ir_split.py), which adds each rail's worst
   partition drop to the top's from the sign-off reports and holds the sum to the 3% that no
   single `signoff` figure states, and the four-state reset check (`make xcheck`).
 
 Open (signoff/pending has each item with its figure):
 
-- The top's IR drop under the plan's supply model: `signoff` feeds the top over its M9
-  straps whole (2.342%, passing); fed from bumps at 40 um pitch with feed points under 16 um
-  pads, the routed top reads 4.485% on VDD against 2.5% (runs/27). The M8 and M9 mesh at 20 um
-  pitch is the cause; a study with the mesh at 10 um reads 2.338%, and 1.905% with the M7
-  straps over the partitions at 2.7 um. A trial top laid out with that grid routed clean at
-  +52.7 ps and +9.1 ps in the flow and reads 1.905% fed from bumps (runs/27), but it had no
-  whole sign-off run and no production top was built on it, so the flow keeps the 20 um mesh.
-- `make signoff` from a clean clone has not yet ended as a whole with every step passed. The
-  whole `make signoff-first` of `4934c2e` (runs/26) ended 23 passed, 2 failed (the top's
-  `electrical` and `record`, and the IR stand-in's self-test); `9d81ff4` mends both, and the
-  top laid out with it and the production revision were run step by step in the same clone;
-  `make signoff-production` has not run whole.
-  Both revisions together are longer than one working session here.
+- No `make signoff` run has rebuilt every level from a clean checkout and an empty build folder
+  and ended with every step passed; both revisions together are longer than one working
+  session here. The last whole run (runs/28) reused built layouts and ended with the two
+  failures named above, both since answered, and has not run again since.
 - A database read back reads the first revision's top hold 3.6 to 4.6 ps below `signoff`,
   because the flow reads the constraints before the SPEF, so the port budgets count from a
   reference register picked without parasitics; read in the other order, the top reads
