@@ -145,6 +145,15 @@ The top's own checks on the new layouts: clock-pin slew worst 59.4 ps at SS, 0 o
 both revisions; SLVT share 5.47% (production 6.67%); hold buffers 16.98% of the standard cells'
 area (16.86%), no cap at the top; utilization 69.56% (69.61%).
 
+CI
+--
+
+A clean clone of ``fed5092`` ran ``bash .ci/run`` with an empty HOME and a bare PATH, in about
+ten minutes::
+
+    failed steps: none
+    9 passed, 0 failed
+
 What this record does not show
 ------------------------------
 

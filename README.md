@@ -47,10 +47,10 @@ runs/28 (judged at `f2f9360` and `b1a9453`).
   eco/production_ports.tcl): on the top with the new grid the ECO left scan_out[19] at 93.5 ps
   against 90 ps (runs/28).
 - The top's hand-off views, an abstract LEF and a Liberty model a corner, are built by
-  `make views-cre_top` (runs/26) and `make production-views-cre_top`.
-- A clean clone of `6dcffe4`, which holds the corrected limits, passed `bash .ci/run` with an
-  empty HOME and a bare PATH (9 passed, 0 failed); later commits change documents, records and
-  scripts outside CI.
+  `make views-cre_top` and `make production-views-cre_top` (built again in runs/28).
+- A clean clone of `fed5092`, which holds the new grid, the bump feed points and the
+  production port round, passed `bash .ci/run` with an empty HOME and a bare PATH (9 passed,
+  0 failed, runs/28); later commits change documents only.
 
 ## Targets
 
